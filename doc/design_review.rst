@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and it was reviewed again after the ranging and reset changes listed under R11 to R16.
+Each row gives the failing case as found, the fix now in :doc:`specification`, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A two-entry output queue throttled by registered occupancy gives a beat only two cycles in four, or loses a beat when ``fft_ready`` drops for two cycles, since the SRAM output does not hold.
+     - high
+     - Four-word queue; a read is issued only while occupancy plus reads in flight is below four.
+     - ``test=burst`` (1,024 consecutive beats), ``test=ready_random``
+   * - R2
+     - Back-to-back 2,048-sample windows: window B overwrites about 32 words of window A while A waits behind a 4K symbol burst.
+     - high
+     - Windows drain in segments of at most 64 beats as they are captured, ahead of waiting symbols; overruns are reported by ``fft_error`` and counted; the longest ``fft_ready`` hold is stated.
+     - ``test=long_windows``
+   * - R3
+     - With 320 ps of external delay in each macro's constraints, two abutted halves of 450 ps each pass alone but miss the cycle together.
+     - medium
+     - 544 ps of input and output delay on the chain ports; the chain register drives only the east pins and the datapath's input register.
+     - sign-off timing of the chain ports; flat timing of two abutted copies at SS and FF with 80 ps of skew (not yet run)
+   * - R4
+     - Back-to-back windows with advances of 40 and 8 samples overlap by 32 samples after the shift, and one rotator and writer lose them.
+     - medium
+     - Superseded by R11: windows are address ranges in a ring written once, and each is rotated as it drains.
+     - ``test=advance``
+   * - R5
+     - Holding ``scan_en`` in both modes leaves the scan enable tree and the clock gates' test enables untimed, and the flow repairs no shift hold behind the gates.
+     - high
+     - ``shift`` holds only ``test_mode`` and times ``scan_en`` as an input; the flow's constraints leave it free.
+     - sign-off timing in ``shift``; the scan shift simulation (not yet written)
+   * - R6
+     - With a synchronous reset ``desc_ready`` and ``fft_valid`` stay high until the next edge, so one transfer completes into logic that is being reset.
+     - high
+     - Superseded by R13: both are ANDed after their flops with the registered, synchronized reset.
+     - ``test=core_reset``
+   * - R7
+     - ``rst_n`` at beat 300 of a 4K symbol leaves the engine an open unit that the next unit's beats join.
+     - medium
+     - Superseded by R12: ``fft_restart`` marks the first beat after reset.
+     - ``test=core_reset``
+   * - R8
+     - A capture write to the macro being read steals the read cycle and leaves a gap or a lost beat.
+     - medium
+     - Ring words interleaved across macros; a write meeting a read waits one cycle in a holding register.
+     - ``test=burst`` (``fft_valid`` held through each symbol burst)
+   * - R9
+     - Liberty views written with a driving cell on the clock carry about 25 ps in every arc, against the 10 ps allowed.
+     - medium
+     - Views written from constraints without ``set_driving_cell``, one corner per session.
+     - model comparison script (not yet written)
+   * - R10
+     - A block at the full 3% drop leaves the chip's grid nothing.
+     - medium
+     - The limit stays 3%; the block is designed to 1.5% and the integration notes state the measured figure.
+     - sign-off ``ir`` (not yet run)
+   * - R11
+     - Windows A, B and C of eight samples at 100, 108 and 116, with C's advance 12, need C's lane from 104 while A still holds it until 107, and C's context is fetched too late. Any two lanes fail when advances differ by more than a window's length.
+     - high
+     - The decimated stream is written once, unrotated, into the ranging ring at a place given by its time. Each context is fetched when its descriptor arrives, windows are address ranges, and each is rotated while it drains.
+     - ``test=advance``
+   * - R12
+     - Windows and symbols interleave, so the engine cannot use ``fft_first`` alone to drop a unit abandoned by reset.
+     - medium
+     - New output ``fft_restart``, high from reset until the first beat after it is transferred; the engine discards this instance's open units on that beat and otherwise joins by kind and tag.
+     - ``test=core_reset``
+   * - R13
+     - An asynchronously asserted reset drops ``desc_ready`` and ``fft_valid`` inside the receivers' setup window, and reaches synchronous-reset flops at different edges.
+     - high
+     - Reset assertion is synchronized as well as release; the outputs are gated with the registered reset; the minimum pulse is three cycles.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - R14
+     - A descriptor arriving after its shifted start waits 5.24 s for the timestamp to wrap, and the queue then blocks all ranging.
+     - high
+     - Times are compared as signed differences. A window reaching the head 1,792 or more samples after its opening is discarded, flagged and counted; one whose samples are still in the ring is sent.
+     - ``test=late_window``
+   * - R15
+     - An overwritten symbol or window has no defined result on the port, and the drain and engine can choose differently.
+     - medium
+     - Every unit is sent with its full beat count and ``fft_last``; ``fft_error`` on the last beat marks an overwritten unit, for symbols and windows alike.
+     - ``test=overrun``
+   * - R16
+     - ``cfg_rst_n`` during a write clears the requester's address and data while the request is still crossing, so ``clk`` writes a mixed value.
+     - medium
+     - The ``cfg_clk`` side loads write enable, address and data into holding registers without reset, only with a new request, and keeps them until ``clk`` has finished.
+     - ``test=cfg_reset``
