@@ -301,7 +301,7 @@ Counters are 16 bits, stop at 65,535, and clear on any write.
      - ``SYM_DONE``
      - counter
      - 0
-     - symbols queued for draining
+     - symbols completed by the writer, dropped ones included
    * - 0x009
      - ``SYM_ERRORS``
      - counter
@@ -311,7 +311,7 @@ Counters are 16 bits, stop at 65,535, and clear on any write.
      - ``WIN_DONE``
      - counter
      - 0
-     - windows sent in full
+     - windows sent without ``fft_error``
    * - 0x00B
      - ``WIN_ERRORS``
      - counter
