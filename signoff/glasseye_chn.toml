@@ -1,0 +1,78 @@
+include = "signoff/glasseye_chn.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/glasseye_chn/synth.v"
+odb = "build/glasseye_chn/final.odb"
+gds = "build/glasseye_chn/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[timing]
+max_delay_ns = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, sampled for assertion and release by its own two-flop reset_sync in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "register port reset pin, sampled for assertion and release by its own two-flop reset_sync in cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses both reset synchronisers, and the tester drives the reset pins as inputs timed against their clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level"]
+reason = "register request level from cfg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.served_level"]
+reason = "register acknowledge level from clk back into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "write enable, address and data held in cfg_clk from the request until the clk side has finished, used only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_rdata"]
+reason = "read data held in clk under the acknowledge level, read in cfg_clk only after the synchronised acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement, so the RTL has the scan ports with scan_out tied low"
+
+# POWER
+[power]
+workload = "test=workload"
