@@ -3,7 +3,11 @@ create_clock -name clk -period 889 [get_ports clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 
 # test_mode and scan_en have no case analysis here. The flow then times the scan enable tree, the clock gates' test enables and the reset bypass, and repairs their hold.
+# The flow reads a copy of this file from its results folder, so the shared files are looked up beside SDC_FILE when the copy has none.
 set constraints [file dirname [file normalize [info script]]]
+if {![file exists $constraints/functional.tcl] && [info exists ::env(SDC_FILE)]} {
+    set constraints [file dirname [file normalize $::env(SDC_FILE)]]
+}
 source $constraints/environment.tcl
 source $constraints/functional.tcl
 source $constraints/crossings.tcl
