@@ -1,0 +1,194 @@
+glasseye-CHN integration notes
+==============================
+
+``glasseye_chn`` is hardened as one flat macro, and the chip abuts six copies west to east on each upstream port's wideband bus.
+The chain bus passes from each copy's east edge straight into the next copy's west edge, so the pin map and the chain budgets below are shared by every copy in the row.
+
+Pin map
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - ``chain_in_*``
+     - at mid-height of the datapath band
+   * - east
+     - ``chain_out_*``
+     - each on the layer and at the height of its ``chain_in_*`` partner, so that abutted copies meet pin on pin
+   * - south
+     - ``fft_*``
+     - centre of the edge, with ``fft_ready`` in the middle of the group
+   * - north
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_*``, ``desc_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - descriptor, register, clock and test groups
+
+Signals use M1 to M7.
+The supply straps on M7 are the macro's supply pins, and the chip joins them on M8.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - reaches
+   * - ``clk``
+     - 889 ps
+     - 10 ns
+     - everything but the ``cfg_clk`` side of the register port
+   * - ``cfg_clk``
+     - 4 ns, asynchronous to ``clk``
+     - 10 ns
+     - register port request capture and acknowledge, scan chain 8
+
+Each clock carries 25 ps of setup and 8 ps of hold uncertainty.
+The tree is built for at most 350 ps of insertion delay and 80 ps of skew, which leaves the chip room to balance twelve copies.
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous.
+Each is sampled by two flops in its own domain for assertion and release, and a pulse must cover at least three edges of its clock.
+In test mode the synchronisers are bypassed and the pins act directly.
+The chain register has no reset, so a copy in reset still repeats the chain bus.
+
+Constraints by mode
+-------------------
+
+The constraints sit in ``flow/constraints``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - read by
+     - case analysis
+   * - ``func.sdc``
+     - sign-off, mode ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift.sdc``
+     - sign-off, mode ``shift``
+     - ``test_mode`` = 1
+   * - ``flow.sdc``
+     - the place-and-route flow
+     - none
+
+``flow.sdc`` has the functional clocks and budgets with both test pins free.
+The flow then times the scan enable tree, the clock gates' test enables and the reset bypass, and repairs their hold.
+All three share ``environment.tcl`` (uncertainty, derates, drivers, loads) and ``crossings.tcl``, and ``func.sdc`` and ``flow.sdc`` also share ``functional.tcl``.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+Cells and nets are derated by 5% early and late, and the SRAM macros by 10%, because their views are typical only.
+
+Port budgets count from the mean clock arrival at the registers.
+The table gives the outside delay of each group in ``func``, with a minimum of 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - left inside
+   * - ``chain_in_*``, ``chain_out_*``
+     - ``clk``
+     - 544 ps
+     - 320 ps
+   * - ``fft_ready``, ``fft_*`` outputs
+     - ``clk``
+     - 580 ps
+     - 284 ps
+   * - ``desc_*``
+     - ``clk``
+     - 400 ps
+     - 464 ps
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - 1800 ps
+     - 2175 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
+     - ``clk``
+     - 178 ps
+     - 686 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 800 ps
+     - 3175 ps
+
+The chain ports are held to 544 ps rather than the 320 ps of the plan's crossing budget.
+The neighbour's half of an abutted crossing takes 320 ps, so each of our halves must also fit in 320 ps, or two copies together miss the cycle.
+In ``shift`` every port has 2 ns outside, which is 20% of the period, and the reset pins are timed as inputs of their own clocks.
+
+Asynchronous paths are bounded with ``set_max_delay -ignore_clock_latency`` and have their hold check dropped.
+No path is cut outright.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - modes
+   * - ``rst_n`` to its first synchroniser stage
+     - 889 ps
+     - ``func``
+   * - ``cfg_rst_n`` to its first synchroniser stage
+     - 4000 ps
+     - ``func``
+   * - request level and held write words, ``cfg_clk`` to ``clk``
+     - 889 ps
+     - both
+   * - served level and held read data, ``clk`` to ``cfg_clk``
+     - 4000 ps
+     - both
+
+The same ``clk`` to ``cfg_clk`` bound covers ``scan_en`` into chain 8, since ``scan_en`` is timed against ``clk`` alone.
+
+What the chip must do
+---------------------
+
+- Abut the copies with no gap, so that each ``chain_out_*`` pin lands on the next copy's ``chain_in_*`` pin.
+- Time two abutted copies flat at SS and FF with 80 ps of skew between them. This run has not been done yet.
+- Hold ``test_mode`` and ``scan_en`` low in functional operation, and set ``test_mode`` before the clocks start.
+- Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
+- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. The measured figure is not available yet.
+- Balance the copies' clock insertion delays, which are at most 350 ps each.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a database and the flow's settings to the floorplan and scan targets.
+It runs in ``openroad`` with the database and settings file named by ``DATABASE`` and ``SETTINGS``, prints one line per rule, and exits 1 when any rule fails or 2 when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - target
+   * - ``utilization``
+     - cells and macros over the core at 53%, within 3 points, with taps, fill and end caps left out
+   * - ``outline``
+     - die height 1.0 to 1.3 times its width
+   * - ``pin_edges``
+     - every pin on the edge of its group
+   * - ``chain_partners``
+     - 65 pairs, each ``chain_out_*`` pin on its partner's layer and height
+   * - ``fft_ready``
+     - within the middle fifth of the ``fft_*`` group
+   * - ``macro_count``
+     - eight ``fakeram_256x128`` and one ``fakeram7_64x28``, all placed
+   * - ``macro_pairs``
+     - partners in each row with the west one ``MY`` and the east one ``R0``, 7 um apart within 0.5 um
+   * - ``channel_blockages``
+     - at least 95% of each channel between partners under a placement blockage
+   * - ``routing_layers``
+     - ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` within M1 to M7, the platform's defaults counting where the settings are silent
+   * - ``scan_flops``
+     - no plain ``DFF*`` flop left
+
+``tests/cases`` holds inputs that the check must reject.
+Each case has a DEF, a settings file and an ``.expect`` file that names the rules which must fail on it, and CI passes the case only if the check exits 1 with each of those rules failed.
+``swapped_pair`` has its third SRAM pair turned the wrong way, no blockage over the fourth channel, a ``chain_out_i[0]`` pin 1 um above its partner, a plain flop and ``MAX_ROUTING_LAYER`` at M9.
