@@ -119,6 +119,7 @@ proc edge_of {bterm die} {
 set problems {}
 set positions {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     switch -glob -- $name {
         chain_in_* { set wanted west }
