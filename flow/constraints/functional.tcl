@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 # clk INTERFACES
 set outside [at_mean_arrival clk]
 
-# The neighbour's half of an abutted chain crossing takes 320 ps, so each of our halves is held to the same: 889 - 320 - 25 = 544 ps outside.
+# The neighbour's half of an abutted chain crossing takes 320 ps, so each of our halves is held to the same, which leaves 889 - 320 - 25 = 544 ps outside.
 set_input_delay {*}$outside -max 544 [get_ports {chain_in_i[*] chain_in_q[*] chain_in_valid chain_in_time[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {chain_in_i[*] chain_in_q[*] chain_in_valid chain_in_time[*]}]
 set_output_delay {*}$outside -max 544 [get_ports {chain_out_i[*] chain_out_q[*] chain_out_valid chain_out_time[*]}]
