@@ -28,11 +28,12 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "glasseye_chn_tb",
-    "files": ["tb/glasseye_chn_tb.sv"],
+    "files": ["tb/glasseye_chn_model.sv", "tb/glasseye_chn_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=burst", "+test=ready_random", "+test=long_windows", "+test=advance", "+test=registers",
+                 "+test=core_reset", "+test=cfg_reset", "+test=late_window", "+test=overrun", "+test=time_jump"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/glasseye_chn_model.sv",

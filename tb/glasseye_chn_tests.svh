@@ -1,0 +1,557 @@
+// WORKLOAD
+task automatic test_workload();
+  bit [31:0] clean_from;
+  watchdog = 100000;
+  power_up();
+  set_nco(32'h0C49_BA5E, 32'h1357_9BDF);
+  random_contexts(16, 300);
+  start_bus(32'h6A00_0000, 8192, 11250);
+  wait_clean(clean_from);
+  configure_symbols(clean_from + 32'd2400, 1'b0, 192);
+  set_ctrl(1'b1, 1'b1);
+  fork
+    window_stream(clean_from, 16, 700, 16, 25, 3);
+    register_reader();
+  join_none
+
+  // a whole number of fill periods, so that the count is exact
+  span_request = 6 * 11250;
+  while (!span_done) @(posedge clk);
+  $display("FIGURE input_msps %0.2f", real'(span_samples) / ((span_end - span_begin) / 1000.0));
+  finish_test(2, 30);
+endtask
+
+// BURST
+task automatic test_burst();
+  bit [31:0] clean_from;
+  watchdog = 85000;
+  power_up();
+  set_nco(32'hF3B6_4C1D, 32'h0000_8000);
+  random_contexts(8, 100);
+  start_bus(32'h0123_4560, 1, 1);
+  wait_clean(clean_from);
+  configure_symbols(clean_from + 32'd1600, 1'b1, 64);
+  set_ctrl(1'b1, 1'b1);
+  gapless_required = 1'b1;
+  fork
+    window_stream(clean_from, 32, 400, 8, 30, 2);
+  join_none
+  while (model.symbols_completed < 2) @(posedge clk);
+  wait_symbols_done(20000);
+  if (bursts_gapless < 2) fail($sformatf("only %0d symbol bursts ran without a gap", bursts_gapless));
+  finish_test(2, 10);
+endtask
+
+// READY PATTERNS
+task automatic test_ready_random();
+  bit [31:0] clean_from;
+  int mark;
+  watchdog = 70000;
+  power_up();
+  set_nco(32'h2F00_0001, 32'hC000_0000);
+  random_contexts(16, 500);
+  start_bus(32'h0000_1000, 1, 1);
+  fill_random_pct = 85;
+  wait_clean(clean_from);
+  configure_symbols(clean_from + 32'd1600, 1'b0, 100);
+  set_ctrl(1'b1, 1'b1);
+  ready_pct = 50;
+  ready_mode = READY_RANDOM;
+  fork
+    window_stream(clean_from, 8, 300, 16, 40, 3);
+    register_reader();
+  join_none
+  while (model.symbols_completed < 1) @(posedge clk);
+
+  ready_low_max = 400;
+  ready_mode = READY_BURSTY;
+  wait_cycles(8000);
+
+  // the longest hold the engine may use, with a window and a symbol behind it
+  ready_mode = READY_RANDOM;
+  stop_stream();
+  wait_windows_done(20000);
+  while (model.symbol_samples_left() > 150) @(posedge clk);
+  void'(queue_window(model.newest + 32'd512, 512, 3));
+  ready_mode = READY_LOW;
+  wait_cycles(12000);
+  ready_pct = 80;
+  ready_mode = READY_RANDOM;
+  wait_windows_done(20000);
+  wait_symbols_done(20000);
+  finish_test(2, 20);
+endtask
+
+// LONG WINDOWS
+task automatic test_long_windows();
+  bit [31:0] clean_from, start, symbol_end, opening;
+  bit [7:0] tag_a, tag_b;
+  watchdog = 75000;
+  power_up();
+  set_nco(32'h7654_3210, 32'h0000_0000);
+  set_context(1, 32'h00D00, 24);
+  set_context(2, -32'sd3072, 0);
+  start_bus(32'hA000_0000, 1, 1);
+  wait_clean(clean_from);
+  start = align8(clean_from + 32'd1600);
+  symbol_end = start + 32'd8 * 4096;
+  configure_symbols(start, 1'b1, 0);
+  set_ctrl(1'b1, 1'b1);
+  opening = symbol_end - 32'd8 * 1024;
+  tag_a = queue_window(opening, 2048, 1);
+  tag_b = queue_window(opening + 32'd8 * 2048, 2048, 2);
+  while (model.symbols_completed < 1) @(posedge clk);
+  ready_mode = READY_LOW;
+  wait_cycles(6000);
+  ready_mode = READY_HIGH;
+  wait_windows_done(40000);
+  finish_test(1, 2);
+endtask
+
+// TIMING ADVANCE
+task automatic test_advance();
+  bit [31:0] clean_from, base, start;
+  watchdog = 40000;
+  power_up();
+  set_nco(32'h1111_1111, 32'h8000_0000);
+  set_context(1, 3000, 40);
+  set_context(2, -5000, 8);
+  set_context(3, 700, 0);
+  set_context(4, -20000, 0);
+  set_context(5, 12345, 12);
+  set_context(6, 32'h1FFFF, 1023);
+  set_context(7, 32'h20000, 0);
+  start_bus(32'h3333_0000, 1, 1);
+  wait_clean(clean_from);
+  set_ctrl(1'b0, 1'b1);
+  wait_samples(8 * 760);
+
+  // the largest advance opens deep in the ring and runs into the future
+  start = align8(model.newest + 32'd8 * 300);
+  desc_queue.push_back(descriptor(start, 1100, 6, next_tag));
+  next_tag++;
+
+  // advances 40 then 8, and 8 then 40, so that the second pair overlaps by 32 samples
+  base = align8(model.newest + 32'd8 * 400);
+  start = base + 32'd8 * 40;
+  desc_queue.push_back(descriptor(start, 256, 1, next_tag));
+  next_tag++;
+  desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 2, next_tag));
+  next_tag++;
+  start = start + 32'd8 * 600;
+  desc_queue.push_back(descriptor(start, 256, 2, next_tag));
+  next_tag++;
+  desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 1, next_tag));
+  next_tag++;
+
+  // A, B and C of eight samples; C opens at 104, inside B
+  base = start + 32'd8 * 600;
+  desc_queue.push_back(descriptor(base + 32'd8 * 100, 8, 3, next_tag));
+  next_tag++;
+  desc_queue.push_back(descriptor(base + 32'd8 * 108, 8, 4, next_tag));
+  next_tag++;
+  desc_queue.push_back(descriptor(base + 32'd8 * 116, 8, 5, next_tag));
+  next_tag++;
+
+  // a window that opens before the one ahead of it, and a half-turn rotation
+  desc_queue.push_back(descriptor(base + 32'd8 * 300, 40, 3, next_tag));
+  next_tag++;
+  desc_queue.push_back(descriptor(base + 32'd8 * 200, 61, 7, next_tag));
+  next_tag++;
+  desc_queue.push_back(descriptor(base + 32'd8 * 150, 1, 4, next_tag));
+  next_tag++;
+  wait_windows_done(30000);
+  finish_test(0, 11);
+endtask
+
+// REGISTERS
+task automatic test_registers();
+  bit [11:0] unmapped[] = '{12'h00D, 12'h00E, 12'h010, 12'h011, 12'h0FF, 12'h140, 12'h141, 12'h17F, 12'h1C0, 12'h200,
+                            12'h401, 12'h80F, 12'h90C, 12'hFFF};
+  bit [31:0] patterns[] = '{32'hFFFF_FFFF, 32'hA5C3_5A3C, 32'h0000_0000};
+  bit [31:0] clean_from;
+  bit [9:0] advance[8];
+  int number;
+  watchdog = 150000;
+  power_up();
+
+  // reset values, before any sample
+  for (int a = 0; a < 16; a++) if (a != A_STATUS) reg_check(12'(a));
+  status_check(0, 0, 0);
+  foreach (unmapped[k]) reg_check(unmapped[k]);
+
+  // access types
+  foreach (patterns[p]) begin
+    for (int a = 0; a < 16; a++) reg_write(12'(a), patterns[p] ^ 32'(a));
+    foreach (unmapped[k]) reg_write(unmapped[k], patterns[p]);
+    for (int a = 0; a < 16; a++) if (a != A_STATUS) reg_check(12'(a));
+    status_check(-1, 0, 0);
+    foreach (unmapped[k]) reg_check(unmapped[k]);
+  end
+  reg_write(A_CTRL, 32'd0);
+
+  // context table, with the unused top bits set
+  for (int n = 0; n < 64; n++) reg_write(A_CONTEXT + 12'(n), rand32());
+  for (int n = 0; n < 64; n++) reg_check(A_CONTEXT + 12'(n));
+  reg_write(A_SCRATCH, 32'h1357_2468);
+  foreach (unmapped[k]) reg_write(unmapped[k], ~32'(unmapped[k]));
+  reg_check(A_SCRATCH);
+  reg_check(A_CTRL);
+  reg_check(A_CONTEXT);
+  reg_check(A_CONTEXT + 12'd63);
+  foreach (unmapped[k]) reg_check(unmapped[k]);
+
+  // NCO lock follows the samples
+  set_nco(32'h0ABC_DEF1, 32'h1234_5678);
+  start_bus(32'h7FFF_0000, 1, 1);
+  wait_samples(400);
+  status_check(-1, 1, 0);
+  reg_check_live(A_TIME_NOW);
+  stop_bus();
+  wait_cycles(300);
+  reg_check(A_TIME_NOW);
+  reg_write(A_NCO_FREQ, 32'h0ABC_DEF3);
+  status_check(-1, 0, 0);
+  bus_on = 1'b1;
+  wait_samples(300);
+  status_check(-1, 1, 0);
+
+  // a jump, then the bus pauses before the NCO can relock
+  stop_bus();
+  jump_pending = 1'b1;
+  jump_to = bus_time + 32'd5003;
+  bus_budget = 1;
+  bus_on = 1'b1;
+  while (bus_on) @(posedge clk);
+  wait_cycles(300);
+  status_check(-1, 0, 0);
+  reg_check(A_TIME_JUMPS);
+  reg_check(A_TIME_NOW);
+  bus_on = 1'b1;
+  wait_clean(clean_from);
+
+  // SYM_LATE, and SYM_START low bits read as written
+  configure_symbols(model.newest - 32'd800, 1'b0, 32);
+  reg_check(A_SYM_START);
+  set_ctrl(1'b1, 1'b1);
+  wait_cycles(400);
+  status_check(0, 1, 0);
+  set_ctrl(1'b0, 1'b1);
+  configure_symbols(align8(model.newest + 32'd8 * 700), 1'b0, 32);
+  set_ctrl(1'b1, 1'b1);
+  wait_samples(8 * 460);
+
+  // descriptor fetches meet context writes and reads
+  for (int n = 0; n < 8; n++) begin
+    advance[n] = 10'(rand_range(0, 30));
+    set_context(n, int'(rand32() % 32'h40000), advance[n]);
+  end
+  fork
+    begin
+      for (int k = 0; k < 120; k++) begin
+        while (desc_queue.size() >= 2) @(posedge clk);
+        void'(queue_window(model.newest - 32'(8 * rand_range(40, 400)), rand_range(1, 12), rand_range(0, 7)));
+      end
+    end
+  join_none
+  for (int k = 0; k < 40; k++) begin
+    number = rand_range(0, 7);
+    reg_write(A_CONTEXT + 12'(number), {4'(rand32()), advance[number], 18'(rand32())});
+    reg_check(A_CONTEXT + 12'(rand_range(0, 7)));
+  end
+  while (desc_queue.size() > 0) @(posedge clk);
+  wait_windows_done(20000);
+
+  // four windows waiting fill the queue
+  for (int k = 0; k < 5; k++) void'(queue_window(align8(model.newest + 32'(8 * (300 + 16 * k))), 8, 0));
+  wait_cycles(100);
+  if (model.windows_outstanding() != 4 || desc_queue.size() != 1)
+    fail($sformatf("the queue took %0d descriptors, expected 4", model.windows_outstanding() + 1 - desc_queue.size()));
+  if (desc_ready !== 1'b0) fail("desc_ready is high with four windows waiting");
+  status_check(-1, 1, 4);
+  wait_windows_done(20000);
+
+  // a symbol completes, and a jump abandons the next
+  while (model.symbols_completed < 1) @(posedge clk);
+  status_check(1, 1, 0);
+  wait_symbols_done(5000);
+  while (model.writer == W_RUN && model.sym_position < 200) @(posedge clk);
+  jump_pending = 1'b1;
+  jump_to = bus_time + 32'd12345;
+  wait_samples(400);
+  status_check(0, 1, 0);
+  wait_clean(clean_from);
+
+  // a window discarded as late
+  void'(queue_window(model.newest - 32'd8 * 1900, 32, 1));
+  wait_windows_done(3000);
+
+  // counters and sticky bits with the bus paused
+  stop_bus();
+  wait_cycles(2500);
+  for (int k = 0; k < 5; k++) reg_check(A_TIME_JUMPS + 12'(k));
+  status_check(0, 1, 0);
+  reg_write(A_STATUS, 32'h0000_FF80);
+  status_check(0, 1, 0);
+  reg_write(A_STATUS, 32'd1 << ST_SYM_LATE);
+  status_check(0, 1, 0);
+  reg_write(A_STATUS, 32'hFFFF_FFFF);
+  status_check(0, 1, 0);
+  for (int k = 0; k < 5; k++) begin
+    reg_write(A_TIME_JUMPS + 12'(k), rand32());
+    for (int j = 0; j < 5; j++) reg_check(A_TIME_JUMPS + 12'(j));
+  end
+
+  // TIME_JUMPS stops at 65,535 under a jump on every sample
+  set_ctrl(1'b0, 1'b1);
+  jump_storm = 1'b1;
+  bus_on = 1'b1;
+  wait_samples(65600);
+  jump_storm = 1'b0;
+  wait_samples(MARGIN + RELOCK + 96);
+  reg_check(A_TIME_JUMPS);
+  reg_write(A_TIME_JUMPS, 32'd0);
+  reg_check(A_TIME_JUMPS);
+  finish_test(1, 100);
+endtask
+
+// CORE RESET
+task automatic test_core_reset();
+  bit [31:0] clean_from;
+  int taken;
+  watchdog = 75000;
+  power_up();
+  set_nco(32'h0F0F_0F0F, 32'h0);
+  random_contexts(4, 60);
+  start_bus(32'h5555_0000, 1, 1);
+  wait_clean(clean_from);
+  set_ctrl(1'b0, 1'b1);
+  for (int k = 0; k < 8; k++) void'(queue_window(align8(model.newest + 32'(8 * (900 + 40 * k))), 24, k % 4));
+
+  // rst_n falls in the middle of a cycle that transfers a descriptor
+  do begin
+    @(posedge clk);
+    #0.1;
+  end while (!(desc_valid && desc_ready));
+  #0.25;
+  model.core_reset_begin();
+  rst_n = 1'b0;
+  fork
+    begin
+      while (!core_reset) @(posedge clk);
+      reg_write(A_SCRATCH, 32'h5A5A_C3C3);
+    end
+  join_none
+  repeat (6) @(posedge clk);
+  #0.3 rst_n = 1'b1;
+  while (core_reset) @(posedge clk);
+  while (cfg_busy) @(posedge cfg_clk);
+  reg_check(A_SCRATCH);
+  for (int a = 1; a < 16; a++) if (a != A_STATUS && a != A_SCRATCH && a != A_TIME_NOW) reg_check(12'(a));
+  for (int n = 0; n < 4; n++) reg_check(A_CONTEXT + 12'(n));
+
+  // the descriptor on offer is taken in the first cycle desc_ready is high again
+  taken = descriptors_taken;
+  fork
+    begin
+      do begin
+        @(posedge clk);
+        #0.1;
+      end while (desc_ready !== 1'b1);
+      @(posedge clk);
+      #0.1;
+      if (descriptors_taken != taken + 1) fail("the descriptor on offer is not taken in the first cycle desc_ready is high");
+    end
+  join_none
+  set_ctrl(1'b0, 1'b1);
+  wait_windows_done(20000);
+
+  // rst_n at beat 300 of a 4K symbol burst, and a register access right after release
+  wait_clean(clean_from);
+  configure_symbols(clean_from + 32'd1600, 1'b1, 0);
+  set_ctrl(1'b1, 1'b1);
+  do begin
+    @(posedge clk);
+    #0.1;
+  end while (!(sym_open && open_symbol_beats >= 300));
+  #0.2;
+  model.core_reset_begin();
+  rst_n = 1'b0;
+  repeat (5) @(posedge clk);
+  #0.3 rst_n = 1'b1;
+  reg_check(A_ID);
+  while (core_reset) @(posedge clk);
+  reg_check(A_SYM_DONE);
+  set_ctrl(1'b0, 1'b1);
+  void'(queue_window(align8(model.newest + 32'd8 * 150), 100, 2));
+  wait_windows_done(20000);
+  finish_test(0, 4);
+endtask
+
+// REGISTER PORT RESET
+task automatic test_cfg_reset();
+  bit [31:0] clean_from, old_value, new_value, data, mask;
+  bit [11:0] target, decoy;
+  watchdog = 60000;
+  power_up();
+  set_nco(32'h4000_0001, 32'h0000_1111);
+  random_contexts(8, 100);
+  for (int n = 56; n < 64; n++) set_context(n, int'(rand32() % 32'h40000), rand_range(0, 1023));
+  start_bus(32'hC000_0000, 1, 1);
+  wait_clean(clean_from);
+  configure_symbols(clean_from + 32'd1600, 1'b0, 0);
+  set_ctrl(1'b1, 1'b1);
+  fork
+    window_stream(clean_from, 16, 200, 8, 30, 2);
+  join_none
+
+  for (int k = 0; k < 14; k++) begin
+    target = k % 2 == 0 ? A_SCRATCH : A_CONTEXT + 12'(60 + k % 4);
+    decoy = k % 2 == 0 ? A_CONTEXT + 12'd59 : A_SCRATCH;
+    old_value = model.read_expect(target, mask);
+    new_value = ~old_value & (target == A_SCRATCH ? 32'hFFFF_FFFF : 32'h0FFF_FFFF);
+    while (cfg_busy) @(posedge cfg_clk);
+    cfg_busy = 1'b1;
+    cfg_edge();
+    cfg_we = 1'b1;
+    cfg_addr = target;
+    cfg_wdata = new_value;
+    cfg_req = 1'b1;
+
+    // cfg_rst_n falls at a different point of the access each time, and the requester loses its request
+    #(0.45 + 3.1 * k);
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    cfg_addr = decoy;
+    cfg_wdata = rand32();
+    repeat (4) @(posedge cfg_clk);
+    #1.1 cfg_rst_n = 1'b1;
+
+    // a read in the first cycle out of reset
+    @(posedge cfg_clk);
+    cfg_edge();
+    cfg_we = 1'b0;
+    cfg_addr = target;
+    cfg_req = 1'b1;
+    cfg_edge();
+    cfg_wait_ack(1'b1, "the first request after cfg_rst_n is never acknowledged");
+    data = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_edge();
+    cfg_wait_ack(1'b0, "cfg_ack does not fall");
+    cfg_busy = 1'b0;
+    if (target != A_SCRATCH) data &= 32'h0FFF_FFFF;
+    if (data !== old_value && data !== new_value)
+      fail($sformatf("register %03h holds %08h after cfg_rst_n, neither the old %08h nor the new %08h", target, data, old_value, new_value));
+    if (data === new_value) begin
+      model.write_begin(target, new_value);
+      model.write_end(target, new_value);
+    end
+    reg_check(decoy);
+    reg_check(A_SYM_START);
+  end
+  while (model.symbols_completed < 1) @(posedge clk);
+  finish_test(1, 5);
+endtask
+
+// LATE WINDOWS
+task automatic test_late_window();
+  bit [31:0] clean_from;
+  watchdog = 45000;
+  power_up();
+  set_nco(32'hEDCB_A987, 32'h0BAD_F00D);
+  set_context(0, 1234, 0);
+  set_context(1, -999, 400);
+  set_context(2, 777, 0);
+  start_bus(32'h0000_0000, 1, 1);
+  wait_clean(clean_from);
+  set_ctrl(1'b0, 1'b1);
+  wait_dec(clean_from + 32'd8 * 2100);
+
+  // opening 1,900 samples old through a 400-sample advance, then windows behind it
+  void'(queue_window(model.newest - 32'd8 * 1900, 64, 1));
+  void'(queue_window(model.newest - 32'd8 * 100, 64, 0));
+  void'(queue_window(model.newest - 32'd8 * 300, 512, 2));
+  void'(queue_window(model.newest - 32'd8 * 600, 100, 0));
+  wait_windows_done(10000);
+
+  // a window that turns late while it waits behind one still being captured
+  void'(queue_window(model.newest + 32'd8 * 50, 256, 2));
+  void'(queue_window(model.newest - 32'd8 * 1700, 64, 0));
+  void'(queue_window(model.newest + 32'd8 * 400, 32, 1));
+  wait_windows_done(10000);
+
+  // old but in time
+  void'(queue_window(model.newest - 32'd8 * 1600, 16, 2));
+  wait_windows_done(5000);
+  finish_test(0, 6);
+endtask
+
+// OVERRUN
+task automatic test_overrun();
+  bit [31:0] clean_from, start;
+  watchdog = 80000;
+  power_up();
+  set_nco(32'h0123_4567, 32'h89AB_CDEF);
+  random_contexts(4, 0);
+  start_bus(32'h1357_0000, 1, 1);
+  wait_clean(clean_from);
+  start = align8(clean_from + 32'd1600);
+  configure_symbols(start, 1'b0, 0);
+  ready_mode = READY_LOW;
+  set_ctrl(1'b1, 1'b1);
+  void'(queue_window(clean_from + 32'd128, 128, 1));
+  while (model.windows_outstanding() == 0) @(posedge clk);
+  model.windows[0].expect_error = ERR_ALWAYS;
+  while (model.symbols_completed < 1) @(posedge clk);
+  model.symbols[0].expect_error = ERR_ALWAYS;
+
+  // symbol 3 writes over the first words of symbol 0, which still waits
+  while (!(model.sym_number == 3 && model.sym_position >= 420)) @(posedge clk);
+  ready_mode = READY_HIGH;
+  wait_windows_done(5000);
+  wait_cycles(3000);
+  if (symbol_errors != 1 || window_errors != 1)
+    fail($sformatf("%0d symbols and %0d windows arrived with fft_error, expected one of each", symbol_errors, window_errors));
+  finish_test(2, 0);
+endtask
+
+// TIMESTAMP JUMP AND WRAP
+task automatic test_time_jump();
+  bit [31:0] clean_from, start, opening_a, opening_b, target;
+  watchdog = 75000;
+  power_up();
+  set_nco(32'h0345_6789, 32'h4444_4444);
+  random_contexts(4, 20);
+  start_bus(32'hFFFF_6000, 1, 1);
+  wait_clean(clean_from);
+  start = align8(clean_from + 32'd1600);
+  configure_symbols(start, 1'b0, 64);
+  set_ctrl(1'b1, 1'b1);
+
+  // window A runs in symbol 1 when the jump comes, window B waits behind it
+  opening_a = start + 32'd8 * (2112 + 80);
+  opening_b = opening_a + 32'd8 * 1024;
+  void'(queue_window(opening_a, 1024, 1));
+  void'(queue_window(opening_b, 64, 2));
+  while (signed_diff(bus_time, opening_a + 32'd8 * 600) < 0) @(posedge clk);
+  target = opening_b + 32'd2403;
+  jump_to = target;
+  jump_pending = 1'b1;
+  wait_windows_done(10000);
+  if (window_errors != 2) fail($sformatf("%0d windows arrived with fft_error after the jump, expected 2", window_errors));
+  wait_symbols_done(5000);
+
+  // symbols again, across the wrap of the timestamp
+  wait_clean(clean_from);
+  set_ctrl(1'b0, 1'b1);
+  start = align8(clean_from + 32'd1600);
+  if (signed_diff(start, 32'hFFFF_FFFF - 32'd8 * 1000) < 0) start = 32'hFFFF_FFFF - 32'd8 * 1000 + 32'd1;
+  configure_symbols(start, 1'b0, 64);
+  set_ctrl(1'b1, 1'b1);
+  void'(queue_window(32'd0 - 32'd8 * 100, 300, 3));
+  void'(queue_window(32'd8 * 900, 40, 0));
+  while (model.symbols_completed < 2) @(posedge clk);
+  wait_symbols_done(5000);
+  finish_test(2, 2);
+endtask
