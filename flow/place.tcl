@@ -1,0 +1,91 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_CORES)
+
+read_db $build/floorplan.odb
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+source [file dirname [info script]]/read_constraints.tcl
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform estimates clock wires at 51 ohm/um, and the tree is built on M5 at 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_dont_use $::env(DONT_USE_CELLS)
+
+# TIES AND PORT BUFFERS
+set tie_cells [lsort -unique [lmap inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  expr {[string match TIE* $name] ? $name : [continue]}
+}]]
+foreach tie_cell $tie_cells {
+  set lib_cell [lindex [get_lib_cells */$tie_cell] 0]
+  set library [get_name [get_property $lib_cell library]]
+  set pin [get_name [get_lib_pins -of_objects $lib_cell]]
+  repair_tie_fanout $library/$tie_cell/$pin
+}
+
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.6
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_global_slack.rpt
+write_db $build/place_global.odb
+
+# REPAIR
+repair_design
+write_db $build/place_repair.odb
+
+# DETAILED PLACEMENT
+# Setup is repaired on the legal placement, and the new and resized cells are
+# legalized again around the fixed datapath registers.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+improve_placement
+optimize_mirroring
+estimate_parasitics -placement
+global_connect
+
+# REPORTS
+report_worst_slack -max -digits 1 > $reports/place_slack.rpt
+report_tns -digits 1 >> $reports/place_slack.rpt
+report_design_area > $reports/place_area.rpt
+report_cell_usage > $reports/place_cells.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $reports/place_paths.rpt
+
+# Worst setup slack for each pair of start and end unit, from one path per endpoint.
+set worst [dict create]
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set units {}
+  foreach point [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    set name [get_full_name $point]
+    lappend units [expr {[string first / $name] < 0 ? "port" : [lindex [split $name /] 0]}]
+  }
+  set slack [get_property $path_end slack]
+  if {![dict exists $worst $units] || $slack < [dict get $worst $units]} {
+    dict set worst $units $slack
+  }
+}
+set report [open $reports/place_unit_paths.rpt w]
+puts $report [format "%-24s %-24s %10s" start end "slack ps"]
+foreach {units slack} [lrange [lsort -stride 2 -index 1 -real $worst] 0 19] {
+  puts $report [format "%-24s %-24s %10.1f" {*}$units $slack]
+}
+close $report
+
+source [file dirname [info script]]/checks.tcl
+
+write_db $build/place.odb
+save_image -width 2000 $build/place.png
