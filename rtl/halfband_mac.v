@@ -1,0 +1,366 @@
+// Halfband 3 decimator with two multiply-accumulate units per rail.
+module halfband_mac #(
+    parameter TAPS = 55
+) (
+    input clk,
+    input rst_n,
+    input scan_en,
+    input in_valid,
+    input signed [15:0] in_i,
+    input signed [15:0] in_q,
+    input [31:0] in_time,
+    output out_valid,
+    output signed [15:0] out_i,
+    output signed [15:0] out_q,
+    output [31:0] out_time
+);
+
+`include "glasseye_tables.vh"
+
+localparam FRAC = 17;
+localparam MODULUS = 8;
+localparam RESIDUE = 4;
+localparam DELAY = 4 * (TAPS - 1) / 2;
+localparam PAIRS = (TAPS + 1) / 4;
+localparam STEPS = (PAIRS + 1) / 2;     // pairs per unit, at most 8
+localparam WIDTH = FRAC + 18;           // product and accumulator
+localparam DIGITS = 9;                  // Booth digits of an 18-bit coefficient
+localparam ROWS = DIGITS + 2;
+
+// CONSTANT FUNCTIONS
+function integer tree_levels;
+    input integer rows;
+    integer count;
+    integer level;
+    begin
+        count = rows;
+        tree_levels = 0;
+        for (level = 0; level < 32; level = level + 1) begin
+            if (count > 2) begin
+                count = count - count / 3;
+                tree_levels = tree_levels + 1;
+            end
+        end
+    end
+endfunction
+
+function integer rows_at;
+    input integer rows;
+    input integer depth;
+    integer level;
+    begin
+        rows_at = rows;
+        for (level = 0; level < depth; level = level + 1)
+            rows_at = rows_at - rows_at / 3;
+    end
+endfunction
+
+function [WIDTH-1:0] sign_offset;
+    input integer digits;
+    input integer sign_bit;
+    integer digit;
+    begin
+        sign_offset = {WIDTH{1'b0}};
+        for (digit = 0; digit < digits; digit = digit + 1)
+            sign_offset = sign_offset - ({{(WIDTH - 1){1'b0}}, 1'b1} << (2 * digit + sign_bit));
+    end
+endfunction
+
+function [18*8-1:0] unit_coefficients;
+    input integer unit;
+    integer step;
+    integer pair;
+    reg [17:0] value;
+    begin
+        unit_coefficients = {(18 * 8){1'b0}};
+        for (step = 0; step < STEPS; step = step + 1) begin
+            pair = unit * STEPS + step;
+            value = (pair < PAIRS) ? hb3_pair_coefficient(TAPS, pair) : 18'd0;
+            unit_coefficients = unit_coefficients | ({{(18 * 7){1'b0}}, value} << (18 * step));
+        end
+    end
+endfunction
+
+function [WIDTH-1:0] spread_negatives;
+    input [DIGITS-1:0] negative;
+    integer digit;
+    begin
+        spread_negatives = {WIDTH{1'b0}};
+        for (digit = 0; digit < DIGITS; digit = digit + 1)
+            spread_negatives[2 * digit] = negative[digit];
+    end
+endfunction
+
+function signed [15:0] round_saturate;
+    input [WIDTH-1:0] total;
+    begin
+        if (total[WIDTH-1:FRAC+15] != {(WIDTH - FRAC - 15){total[WIDTH-1]}})
+            round_saturate = total[WIDTH-1] ? 16'sh8000 : 16'sh7fff;
+        else
+            round_saturate = {total[FRAC+15:FRAC+1], total[FRAC] & (|total[FRAC-1:0])};
+    end
+endfunction
+
+localparam LEVELS = tree_levels(ROWS);
+localparam LAST_STEP = STEPS - 1;
+localparam [WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS, 17);
+localparam [18*8-1:0] COEFFICIENTS_0 = unit_coefficients(0);
+localparam [18*8-1:0] COEFFICIENTS_1 = unit_coefficients(1);
+
+// DECIMATION CONTROL
+reg emitted;
+reg run;
+reg [2:0] step;
+
+wire fire = in_valid & ((in_time & (MODULUS - 1)) == RESIDUE) & ~emitted;
+wire last_step = (step == LAST_STEP[2:0]);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        emitted <= 1'b0;
+        run <= 1'b0;
+        step <= 3'd0;
+    end else begin
+        if (in_valid)
+            emitted <= fire;
+        if (fire) begin
+            run <= 1'b1;
+            step <= 3'd0;
+        end else if (run) begin
+            run <= ~last_step;
+            step <= step + 3'd1;
+        end
+    end
+end
+
+// DELAY LINES
+// The inputs that decimate fill the pair line and the others the centre line.
+// With outputs on every second input this equals the full delay line, and the
+// pair line then holds still for a whole slot of at least eight cycles.
+wire pair_clk;
+wire centre_clk;
+
+clock_gate u_gate_pair (.clk(clk), .enable(fire), .test_enable(scan_en), .gated_clk(pair_clk));
+clock_gate u_gate_centre (.clk(clk), .enable(in_valid & ~fire), .test_enable(scan_en), .gated_clk(centre_clk));
+
+reg [64*PAIRS-1:0] pair_line;
+reg [32*PAIRS-1:0] centre_line;
+reg [31:0] centre_slot;
+reg [31:0] time_slot;
+
+always @(posedge pair_clk) begin
+    pair_line <= {pair_line[64*PAIRS-33:0], in_q, in_i};
+    centre_slot <= centre_line[32*PAIRS-1 -: 32];
+    time_slot <= in_time - DELAY;
+end
+
+always @(posedge centre_clk)
+    centre_line <= {centre_line[32*PAIRS-33:0], in_q, in_i};
+
+// OPERAND SELECTION
+// Unit 0 takes pairs 0 to STEPS-1 and unit 1 the rest; a step past the last
+// pair reads a zero coefficient.
+wire [32*8-1:0] near_0;
+wire [32*8-1:0] far_0;
+wire [32*8-1:0] near_1;
+wire [32*8-1:0] far_1;
+
+genvar index;
+generate
+    for (index = 0; index < 8; index = index + 1) begin : choice
+        if (index < STEPS) begin : first_unit
+            assign near_0[32*index +: 32] = pair_line[32*(PAIRS-1-index) +: 32];
+            assign far_0[32*index +: 32] = pair_line[32*(PAIRS+index) +: 32];
+        end else begin : first_unit_idle
+            assign near_0[32*index +: 32] = 32'd0;
+            assign far_0[32*index +: 32] = 32'd0;
+        end
+        if (index < PAIRS - STEPS) begin : second_unit
+            assign near_1[32*index +: 32] = pair_line[32*(PAIRS-1-STEPS-index) +: 32];
+            assign far_1[32*index +: 32] = pair_line[32*(PAIRS+STEPS+index) +: 32];
+        end else begin : second_unit_idle
+            assign near_1[32*index +: 32] = 32'd0;
+            assign far_1[32*index +: 32] = 32'd0;
+        end
+    end
+endgenerate
+
+wire [31:0] near_0_now = near_0[32*step +: 32];
+wire [31:0] far_0_now = far_0[32*step +: 32];
+wire [31:0] near_1_now = near_1[32*step +: 32];
+wire [31:0] far_1_now = far_1[32*step +: 32];
+
+// PRE-ADD STAGE
+reg valid_read;
+reg first_read;
+reg last_read;
+reg [2:0] step_read;
+reg [4*17-1:0] presum;                  // lanes: I unit 0, I unit 1, Q unit 0, Q unit 1
+reg [31:0] time_last;
+
+wire read_clk;
+
+clock_gate u_gate_read (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(read_clk));
+
+always @(posedge clk) begin
+    if (!rst_n)
+        valid_read <= 1'b0;
+    else
+        valid_read <= run;
+end
+
+always @(posedge read_clk) begin
+    first_read <= (step == 3'd0);
+    last_read <= last_step;
+    step_read <= step;
+    presum[0 +: 17] <= {near_0_now[15], near_0_now[15:0]} + {far_0_now[15], far_0_now[15:0]};
+    presum[17 +: 17] <= {near_1_now[15], near_1_now[15:0]} + {far_1_now[15], far_1_now[15:0]};
+    presum[34 +: 17] <= {near_0_now[31], near_0_now[31:16]} + {far_0_now[31], far_0_now[31:16]};
+    presum[51 +: 17] <= {near_1_now[31], near_1_now[31:16]} + {far_1_now[31], far_1_now[31:16]};
+    if (last_step)
+        time_last <= time_slot;
+end
+
+// MULTIPLY AND ACCUMULATE
+reg valid_partial;
+reg first_partial;
+reg last_partial;
+reg valid_product;
+reg first_product;
+reg last_product;
+reg done;
+
+wire partial_clk;
+wire product_clk;
+wire accumulate_clk;
+
+clock_gate u_gate_partial (.clk(clk), .enable(valid_read), .test_enable(scan_en), .gated_clk(partial_clk));
+clock_gate u_gate_product (.clk(clk), .enable(valid_partial), .test_enable(scan_en), .gated_clk(product_clk));
+clock_gate u_gate_accumulate (.clk(clk), .enable(valid_product), .test_enable(scan_en), .gated_clk(accumulate_clk));
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        valid_partial <= 1'b0;
+        valid_product <= 1'b0;
+        done <= 1'b0;
+    end else begin
+        valid_partial <= valid_read;
+        valid_product <= valid_partial;
+        done <= valid_product & last_product;
+    end
+end
+
+always @(posedge partial_clk) begin
+    first_partial <= first_read;
+    last_partial <= last_read;
+end
+
+always @(posedge product_clk) begin
+    first_product <= first_partial;
+    last_product <= last_partial;
+end
+
+wire [17:0] coefficient_0 = COEFFICIENTS_0[18*step_read +: 18];
+wire [17:0] coefficient_1 = COEFFICIENTS_1[18*step_read +: 18];
+wire [4*WIDTH-1:0] accumulators;
+
+genvar lane;
+genvar digit;
+genvar level;
+genvar group;
+generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : mac
+        wire [16:0] operand = presum[17*lane +: 17];
+        wire [18:0] multiplier = {(lane % 2 == 1) ? coefficient_1 : coefficient_0, 1'b0};
+        wire [DIGITS-1:0] negative;
+        wire [WIDTH*ROWS-1:0] partial;
+
+        // BOOTH ROWS
+        for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
+            wire [2:0] window = multiplier[2*digit +: 3];
+            wire one = window[1] ^ window[0];
+            wire two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+            wire [17:0] chosen = one ? {operand[16], operand} : (two ? {operand, 1'b0} : 18'd0);
+            wire [17:0] row = chosen ^ {18{window[2]}};
+            assign negative[digit] = window[2];
+            assign partial[WIDTH*digit +: WIDTH] = {{(WIDTH - 18){1'b0}}, ~row[17], row[16:0]} << (2 * digit);
+        end
+        assign partial[WIDTH*DIGITS +: WIDTH] = spread_negatives(negative);
+        assign partial[WIDTH*(DIGITS+1) +: WIDTH] = SIGN_OFFSET;
+
+        // CARRY-SAVE TREE
+        for (level = 0; level <= LEVELS; level = level + 1) begin : reduce
+            localparam COUNT = rows_at(ROWS, level);
+            wire [WIDTH*COUNT-1:0] rows;
+            if (level == 0) begin : start
+                assign rows = partial;
+            end else begin : compress
+                localparam ABOVE = rows_at(ROWS, level - 1);
+                localparam GROUPS = ABOVE / 3;
+                wire [WIDTH*ABOVE-1:0] above = reduce[level-1].rows;
+                for (group = 0; group < GROUPS; group = group + 1) begin : adder
+                    wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
+                    wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
+                    wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
+                    wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+                    assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
+                    assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
+                end
+                for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
+                    assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
+                end
+            end
+        end
+
+        // PIPELINE
+        reg [WIDTH-1:0] sum_row;
+        reg [WIDTH-1:0] carry_row;
+        reg [WIDTH-1:0] product;
+        reg [WIDTH-1:0] accumulator;
+        wire [15:0] centre = (lane < 2) ? centre_slot[15:0] : centre_slot[31:16];
+        wire [WIDTH-1:0] preset = (lane % 2 == 1) ? ({{(WIDTH - 1){1'b0}}, 1'b1} << (FRAC - 1)) : ({{(WIDTH - 16){centre[15]}}, centre} << (FRAC - 1));
+
+        always @(posedge partial_clk) begin
+            sum_row <= reduce[LEVELS].rows[0 +: WIDTH];
+            carry_row <= reduce[LEVELS].rows[WIDTH +: WIDTH];
+        end
+
+        always @(posedge product_clk)
+            product <= sum_row + carry_row;
+
+        always @(posedge accumulate_clk)
+            accumulator <= (first_product ? preset : accumulator) + product;
+
+        assign accumulators[WIDTH*lane +: WIDTH] = accumulator;
+    end
+endgenerate
+
+// ROUND AND SATURATE
+reg valid_output;
+reg signed [15:0] result_i;
+reg signed [15:0] result_q;
+reg [31:0] result_time;
+
+wire output_clk;
+
+clock_gate u_gate_output (.clk(clk), .enable(done), .test_enable(scan_en), .gated_clk(output_clk));
+
+always @(posedge clk) begin
+    if (!rst_n)
+        valid_output <= 1'b0;
+    else
+        valid_output <= done;
+end
+
+always @(posedge output_clk) begin
+    result_i <= round_saturate(accumulators[0 +: WIDTH] + accumulators[WIDTH +: WIDTH]);
+    result_q <= round_saturate(accumulators[2*WIDTH +: WIDTH] + accumulators[3*WIDTH +: WIDTH]);
+    result_time <= time_last;
+end
+
+assign out_valid = valid_output;
+assign out_i = result_i;
+assign out_q = result_q;
+assign out_time = result_time;
+
+endmodule
