@@ -59,8 +59,7 @@ global_connect
 # REPORTS
 report_worst_slack -max -digits 1 > $reports/place_slack.rpt
 report_tns -digits 1 >> $reports/place_slack.rpt
-report_design_area > $reports/place_area.rpt
-report_cell_usage > $reports/place_cells.rpt
+report_cell_usage -verbose -file $reports/place_cells.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   -digits 1 > $reports/place_paths.rpt
 
@@ -88,4 +87,5 @@ close $report
 source [file dirname [info script]]/checks.tcl
 
 write_db $build/place.odb
-save_image -width 2000 $build/place.png
+save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/place.png
