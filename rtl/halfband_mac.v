@@ -25,25 +25,8 @@ localparam PAIRS = (TAPS + 1) / 4;
 localparam STEPS = (PAIRS + 1) / 2;     // pairs per unit, at most 8
 localparam WIDTH = FRAC + 18;           // product and accumulator
 localparam DIGITS = 9;                  // Booth digits of an 18-bit coefficient
-localparam ROWS = DIGITS + 2;
 
 // CONSTANT FUNCTIONS
-function integer tree_levels;
-    input integer rows;
-    integer count;
-    integer level;
-    begin
-        count = rows;
-        tree_levels = 0;
-        for (level = 0; level < 32; level = level + 1) begin
-            if (count > 2) begin
-                count = count - count / 3;
-                tree_levels = tree_levels + 1;
-            end
-        end
-    end
-endfunction
-
 function integer rows_at;
     input integer rows;
     input integer depth;
@@ -55,39 +38,73 @@ function integer rows_at;
     end
 endfunction
 
-function [WIDTH-1:0] sign_offset;
-    input integer digits;
-    input integer sign_bit;
-    integer digit;
+function integer tree_levels;
+    input integer rows;
+    integer level;
     begin
-        sign_offset = {WIDTH{1'b0}};
-        for (digit = 0; digit < digits; digit = digit + 1)
-            sign_offset = sign_offset - ({{(WIDTH - 1){1'b0}}, 1'b1} << (2 * digit + sign_bit));
+        tree_levels = 0;
+        for (level = 0; level < 32; level = level + 1)
+            if (rows_at(rows, level) > 2)
+                tree_levels = level + 1;
     end
 endfunction
 
-function [18*8-1:0] unit_coefficients;
-    input integer unit;
-    integer step;
-    integer pair;
-    reg [17:0] value;
+// A Booth digit is coded as {negative, two, one}, and a step holds the
+// digits of one coefficient.
+function [3*DIGITS-1:0] booth_code;
+    input [17:0] coefficient;
+    integer digit;
+    reg [18:0] bits;
+    reg [2:0] window;
     begin
-        unit_coefficients = {(18 * 8){1'b0}};
-        for (step = 0; step < STEPS; step = step + 1) begin
-            pair = unit * STEPS + step;
-            value = (pair < PAIRS) ? hb3_pair_coefficient(TAPS, pair) : 18'd0;
-            unit_coefficients = unit_coefficients | ({{(18 * 7){1'b0}}, value} << (18 * step));
+        bits = {coefficient, 1'b0};
+        for (digit = 0; digit < DIGITS; digit = digit + 1) begin
+            window = bits[2 * digit +: 3];
+            booth_code[3 * digit] = window[1] ^ window[0];
+            booth_code[3 * digit + 1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+            booth_code[3 * digit + 2] = window[2];
         end
     end
 endfunction
 
-function [WIDTH-1:0] spread_negatives;
-    input [DIGITS-1:0] negative;
-    integer digit;
+function [17:0] step_coefficient;
+    input integer unit;
+    input integer step;
+    integer pair;
     begin
-        spread_negatives = {WIDTH{1'b0}};
-        for (digit = 0; digit < DIGITS; digit = digit + 1)
-            spread_negatives[2 * digit] = negative[digit];
+        pair = unit * STEPS + step;
+        step_coefficient = (step < STEPS && pair < PAIRS) ? hb3_pair_coefficient(TAPS, pair) : 18'd0;
+    end
+endfunction
+
+function [8*3*DIGITS-1:0] unit_codes;
+    input integer unit;
+    integer step;
+    begin
+        unit_codes = {(8 * 3 * DIGITS){1'b0}};
+        for (step = 0; step < 8; step = step + 1)
+            unit_codes = unit_codes | ({{(7 * 3 * DIGITS){1'b0}}, booth_code(step_coefficient(unit, step))} << (3 * DIGITS * step));
+    end
+endfunction
+
+// The trees add neither the ones that complete the negative digits nor the
+// sign weights of the rows. Both are constants of the coefficient, so their
+// sum over a unit's steps is added once, in the accumulator's preset.
+function [WIDTH-1:0] unit_offset;
+    input integer unit;
+    integer step;
+    integer digit;
+    reg [3*DIGITS-1:0] code;
+    begin
+        unit_offset = {WIDTH{1'b0}};
+        for (step = 0; step < STEPS; step = step + 1) begin
+            code = booth_code(step_coefficient(unit, step));
+            for (digit = 0; digit < DIGITS; digit = digit + 1) begin
+                if (code[3 * digit + 2])
+                    unit_offset = unit_offset + ({{(WIDTH - 1){1'b0}}, 1'b1} << (2 * digit));
+                unit_offset = unit_offset - ({{(WIDTH - 1){1'b0}}, 1'b1} << (2 * digit + 17));
+            end
+        end
     end
 endfunction
 
@@ -101,11 +118,12 @@ function signed [15:0] round_saturate;
     end
 endfunction
 
-localparam LEVELS = tree_levels(ROWS);
+localparam LEVELS = tree_levels(DIGITS);
 localparam LAST_STEP = STEPS - 1;
-localparam [WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS, 17);
-localparam [18*8-1:0] COEFFICIENTS_0 = unit_coefficients(0);
-localparam [18*8-1:0] COEFFICIENTS_1 = unit_coefficients(1);
+localparam [8*3*DIGITS-1:0] CODES_0 = unit_codes(0);
+localparam [8*3*DIGITS-1:0] CODES_1 = unit_codes(1);
+localparam [WIDTH-1:0] OFFSET_0 = unit_offset(0);
+localparam [WIDTH-1:0] PRESET_1 = unit_offset(1) + ({{(WIDTH - 1){1'b0}}, 1'b1} << (FRAC - 1));
 
 // DECIMATION CONTROL
 reg emitted;
@@ -137,20 +155,23 @@ end
 // The inputs that decimate fill the pair line and the others the centre line.
 // With outputs on every second input this equals the full delay line, and the
 // pair line then holds still for a whole slot of at least eight cycles.
+reg [64*PAIRS-1:0] pair_line;
+reg [32*PAIRS-1:0] centre_line;
+reg [WIDTH-1:0] preset_i;
+reg [WIDTH-1:0] preset_q;
+reg [31:0] time_slot;
+
 wire pair_clk;
 wire centre_clk;
+wire [31:0] centre = centre_line[32*PAIRS-1 -: 32];
 
 clock_gate u_gate_pair (.clk(clk), .enable(fire), .test_enable(scan_en), .gated_clk(pair_clk));
 clock_gate u_gate_centre (.clk(clk), .enable(in_valid & ~fire), .test_enable(scan_en), .gated_clk(centre_clk));
 
-reg [64*PAIRS-1:0] pair_line;
-reg [32*PAIRS-1:0] centre_line;
-reg [31:0] centre_slot;
-reg [31:0] time_slot;
-
 always @(posedge pair_clk) begin
     pair_line <= {pair_line[64*PAIRS-33:0], in_q, in_i};
-    centre_slot <= centre_line[32*PAIRS-1 -: 32];
+    preset_i <= ({{(WIDTH - 16){centre[15]}}, centre[15:0]} << (FRAC - 1)) + OFFSET_0;
+    preset_q <= ({{(WIDTH - 16){centre[31]}}, centre[31:16]} << (FRAC - 1)) + OFFSET_0;
     time_slot <= in_time - DELAY;
 end
 
@@ -194,8 +215,9 @@ wire [31:0] far_1_now = far_1[32*step +: 32];
 reg valid_read;
 reg first_read;
 reg last_read;
-reg [2:0] step_read;
 reg [4*17-1:0] presum;                  // lanes: I unit 0, I unit 1, Q unit 0, Q unit 1
+reg [3*DIGITS-1:0] code_0;
+reg [3*DIGITS-1:0] code_1;
 reg [31:0] time_last;
 
 wire read_clk;
@@ -212,11 +234,12 @@ end
 always @(posedge read_clk) begin
     first_read <= (step == 3'd0);
     last_read <= last_step;
-    step_read <= step;
     presum[0 +: 17] <= {near_0_now[15], near_0_now[15:0]} + {far_0_now[15], far_0_now[15:0]};
     presum[17 +: 17] <= {near_1_now[15], near_1_now[15:0]} + {far_1_now[15], far_1_now[15:0]};
     presum[34 +: 17] <= {near_0_now[31], near_0_now[31:16]} + {far_0_now[31], far_0_now[31:16]};
     presum[51 +: 17] <= {near_1_now[31], near_1_now[31:16]} + {far_1_now[31], far_1_now[31:16]};
+    code_0 <= CODES_0[3*DIGITS*step +: 3*DIGITS];
+    code_1 <= CODES_1[3*DIGITS*step +: 3*DIGITS];
     if (last_step)
         time_last <= time_slot;
 end
@@ -260,8 +283,6 @@ always @(posedge product_clk) begin
     last_product <= last_partial;
 end
 
-wire [17:0] coefficient_0 = COEFFICIENTS_0[18*step_read +: 18];
-wire [17:0] coefficient_1 = COEFFICIENTS_1[18*step_read +: 18];
 wire [4*WIDTH-1:0] accumulators;
 
 genvar lane;
@@ -271,31 +292,30 @@ genvar group;
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : mac
         wire [16:0] operand = presum[17*lane +: 17];
-        wire [18:0] multiplier = {(lane % 2 == 1) ? coefficient_1 : coefficient_0, 1'b0};
-        wire [DIGITS-1:0] negative;
-        wire [WIDTH*ROWS-1:0] partial;
+        wire [3*DIGITS-1:0] code = (lane % 2 == 1) ? code_1 : code_0;
+        wire [WIDTH-1:0] preset = (lane % 2 == 1) ? PRESET_1 : ((lane < 2) ? preset_i : preset_q);
+        wire [WIDTH*DIGITS-1:0] partial;
+        reg [WIDTH-1:0] sum_row;
+        reg [WIDTH-1:0] carry_row;
+        reg [WIDTH-1:0] product;
+        reg [WIDTH-1:0] accumulator;
 
         // BOOTH ROWS
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
-            wire [2:0] window = multiplier[2*digit +: 3];
-            wire one = window[1] ^ window[0];
-            wire two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-            wire [17:0] chosen = one ? {operand[16], operand} : (two ? {operand, 1'b0} : 18'd0);
-            wire [17:0] row = chosen ^ {18{window[2]}};
-            assign negative[digit] = window[2];
+            wire [2:0] digit_code = code[3*digit +: 3];
+            wire [17:0] chosen = digit_code[0] ? {operand[16], operand} : (digit_code[1] ? {operand, 1'b0} : 18'd0);
+            wire [17:0] row = chosen ^ {18{digit_code[2]}};
             assign partial[WIDTH*digit +: WIDTH] = {{(WIDTH - 18){1'b0}}, ~row[17], row[16:0]} << (2 * digit);
         end
-        assign partial[WIDTH*DIGITS +: WIDTH] = spread_negatives(negative);
-        assign partial[WIDTH*(DIGITS+1) +: WIDTH] = SIGN_OFFSET;
 
         // CARRY-SAVE TREE
         for (level = 0; level <= LEVELS; level = level + 1) begin : reduce
-            localparam COUNT = rows_at(ROWS, level);
+            localparam COUNT = rows_at(DIGITS, level);
             wire [WIDTH*COUNT-1:0] rows;
             if (level == 0) begin : start
                 assign rows = partial;
             end else begin : compress
-                localparam ABOVE = rows_at(ROWS, level - 1);
+                localparam ABOVE = rows_at(DIGITS, level - 1);
                 localparam GROUPS = ABOVE / 3;
                 wire [WIDTH*ABOVE-1:0] above = reduce[level-1].rows;
                 for (group = 0; group < GROUPS; group = group + 1) begin : adder
@@ -313,13 +333,6 @@ generate
         end
 
         // PIPELINE
-        reg [WIDTH-1:0] sum_row;
-        reg [WIDTH-1:0] carry_row;
-        reg [WIDTH-1:0] product;
-        reg [WIDTH-1:0] accumulator;
-        wire [15:0] centre = (lane < 2) ? centre_slot[15:0] : centre_slot[31:16];
-        wire [WIDTH-1:0] preset = (lane % 2 == 1) ? ({{(WIDTH - 1){1'b0}}, 1'b1} << (FRAC - 1)) : ({{(WIDTH - 16){centre[15]}}, centre} << (FRAC - 1));
-
         always @(posedge partial_clk) begin
             sum_row <= reduce[LEVELS].rows[0 +: WIDTH];
             carry_row <= reduce[LEVELS].rows[WIDTH +: WIDTH];
@@ -335,6 +348,29 @@ generate
     end
 endgenerate
 
+// TOTAL
+reg valid_total;
+reg [WIDTH-1:0] total_i;
+reg [WIDTH-1:0] total_q;
+reg [31:0] time_total;
+
+wire total_clk;
+
+clock_gate u_gate_total (.clk(clk), .enable(done), .test_enable(scan_en), .gated_clk(total_clk));
+
+always @(posedge clk) begin
+    if (!rst_n)
+        valid_total <= 1'b0;
+    else
+        valid_total <= done;
+end
+
+always @(posedge total_clk) begin
+    total_i <= accumulators[0 +: WIDTH] + accumulators[WIDTH +: WIDTH];
+    total_q <= accumulators[2*WIDTH +: WIDTH] + accumulators[3*WIDTH +: WIDTH];
+    time_total <= time_last;
+end
+
 // ROUND AND SATURATE
 reg valid_output;
 reg signed [15:0] result_i;
@@ -343,19 +379,19 @@ reg [31:0] result_time;
 
 wire output_clk;
 
-clock_gate u_gate_output (.clk(clk), .enable(done), .test_enable(scan_en), .gated_clk(output_clk));
+clock_gate u_gate_output (.clk(clk), .enable(valid_total), .test_enable(scan_en), .gated_clk(output_clk));
 
 always @(posedge clk) begin
     if (!rst_n)
         valid_output <= 1'b0;
     else
-        valid_output <= done;
+        valid_output <= valid_total;
 end
 
 always @(posedge output_clk) begin
-    result_i <= round_saturate(accumulators[0 +: WIDTH] + accumulators[WIDTH +: WIDTH]);
-    result_q <= round_saturate(accumulators[2*WIDTH +: WIDTH] + accumulators[3*WIDTH +: WIDTH]);
-    result_time <= time_last;
+    result_i <= round_saturate(total_i);
+    result_q <= round_saturate(total_q);
+    result_time <= time_total;
 end
 
 assign out_valid = valid_output;

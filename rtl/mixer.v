@@ -23,17 +23,18 @@ localparam DIGITS = 8;                  // Booth digits of a 16-bit multiplier
 localparam ROWS = 2 * DIGITS + 3;
 
 // CONSTANT FUNCTIONS
-function integer tree_levels;
+function integer levels_to;
     input integer rows;
+    input integer target;
     integer count;
     integer level;
     begin
         count = rows;
-        tree_levels = 0;
+        levels_to = 0;
         for (level = 0; level < 32; level = level + 1) begin
-            if (count > 2) begin
+            if (count > target) begin
                 count = count - count / 3;
-                tree_levels = tree_levels + 1;
+                levels_to = levels_to + 1;
             end
         end
     end
@@ -63,33 +64,46 @@ function [WIDTH-1:0] row_offset;
     end
 endfunction
 
-// BOOTH ROWS
+// BOOTH DIGITS
+// A digit is coded as {negative, two, one}.
+function [3*DIGITS-1:0] booth_encode;
+    input [15:0] multiplier;
+    integer digit;
+    reg [16:0] bits;
+    reg [2:0] window;
+    begin
+        bits = {multiplier, 1'b0};
+        for (digit = 0; digit < DIGITS; digit = digit + 1) begin
+            window = bits[2 * digit +: 3];
+            booth_encode[3 * digit] = window[1] ^ window[0];
+            booth_encode[3 * digit + 1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+            booth_encode[3 * digit + 2] = window[2];
+        end
+    end
+endfunction
+
 function [WIDTH-1:0] booth_row;
     input [15:0] multiplicand;
-    input [2:0] window;
+    input [2:0] code;
     input invert;
     input integer digit;
-    reg one;
-    reg two;
     reg [16:0] chosen;
     reg [16:0] row;
     begin
-        one = window[1] ^ window[0];
-        two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-        chosen = one ? {multiplicand[15], multiplicand} : (two ? {multiplicand, 1'b0} : 17'd0);
-        row = chosen ^ {17{window[2] ^ invert}};
+        chosen = code[0] ? {multiplicand[15], multiplicand} : (code[1] ? {multiplicand, 1'b0} : 17'd0);
+        row = chosen ^ {17{code[2] ^ invert}};
         booth_row = {{(WIDTH - 17){1'b0}}, ~row[16], row[15:0]} << (2 * digit);
     end
 endfunction
 
 function [WIDTH-1:0] booth_negatives;
-    input [16:0] multiplier;
+    input [3*DIGITS-1:0] codes;
     input invert;
     integer digit;
     begin
         booth_negatives = {WIDTH{1'b0}};
         for (digit = 0; digit < DIGITS; digit = digit + 1)
-            booth_negatives[2 * digit] = multiplier[2 * digit + 2] ^ invert;
+            booth_negatives[2 * digit] = codes[3 * digit + 2] ^ invert;
     end
 endfunction
 
@@ -103,15 +117,81 @@ function signed [15:0] round_saturate;
     end
 endfunction
 
-localparam LEVELS = tree_levels(ROWS);
+localparam EARLY_LEVELS = levels_to(ROWS, 3);
+localparam MIDDLE = rows_at(ROWS, EARLY_LEVELS);
+localparam LATE_LEVELS = levels_to(MIDDLE, 2);
 localparam [WIDTH-1:0] OFFSET = row_offset(2 * DIGITS, 16);
+
+// DIGIT STAGE
+// The Booth digits are coded and registered ahead of the trees, so that the
+// trees start from local flops.
+reg valid_coded;
+reg [15:0] sample_i;
+reg [15:0] sample_q;
+reg [3*DIGITS-1:0] cos_code;
+reg [3*DIGITS-1:0] sin_code;
+reg [SIDE_WIDTH-1:0] side_coded;
+
+wire coded_clk;
+
+clock_gate u_gate_coded (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(coded_clk));
+
+always @(posedge clk) begin
+    if (!rst_n)
+        valid_coded <= 1'b0;
+    else
+        valid_coded <= in_valid;
+end
+
+always @(posedge coded_clk) begin
+    sample_i <= in_i;
+    sample_q <= in_q;
+    cos_code <= booth_encode(in_cos);
+    sin_code <= booth_encode(in_sin);
+    side_coded <= in_side;
+end
 
 // PRODUCT TREES
 // Rail 0 forms I cos + Q sin and rail 1 forms Q cos - I sin, the minus taken
-// by negating the Booth digits of the sine.
-wire [16:0] cos_bits = {in_cos, 1'b0};
-wire [16:0] sin_bits = {in_sin, 1'b0};
-wire [4*WIDTH-1:0] reduced;
+// by negating the Booth digits of the sine. The tree is cut after the level
+// that leaves three rows, and the last level shares a cycle with the carry add.
+reg valid_early;
+reg valid_sum;
+reg valid_result;
+reg [SIDE_WIDTH-1:0] side_early;
+reg [SIDE_WIDTH-1:0] side_sum;
+reg [SIDE_WIDTH-1:0] side_result;
+
+wire early_clk;
+wire sum_clk;
+wire result_clk;
+
+clock_gate u_gate_early (.clk(clk), .enable(valid_coded), .test_enable(scan_en), .gated_clk(early_clk));
+clock_gate u_gate_sum (.clk(clk), .enable(valid_early), .test_enable(scan_en), .gated_clk(sum_clk));
+clock_gate u_gate_result (.clk(clk), .enable(valid_sum), .test_enable(scan_en), .gated_clk(result_clk));
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        valid_early <= 1'b0;
+        valid_sum <= 1'b0;
+        valid_result <= 1'b0;
+    end else begin
+        valid_early <= valid_coded;
+        valid_sum <= valid_early;
+        valid_result <= valid_sum;
+    end
+end
+
+always @(posedge early_clk)
+    side_early <= side_coded;
+
+always @(posedge sum_clk)
+    side_sum <= side_early;
+
+always @(posedge result_clk)
+    side_result <= side_sum;
+
+wire [31:0] results;
 
 genvar rail;
 genvar digit;
@@ -119,20 +199,24 @@ genvar level;
 genvar group;
 generate
     for (rail = 0; rail < 2; rail = rail + 1) begin : product
-        wire [15:0] cos_operand = (rail == 0) ? in_i : in_q;
-        wire [15:0] sin_operand = (rail == 0) ? in_q : in_i;
+        wire [15:0] cos_operand = (rail == 0) ? sample_i : sample_q;
+        wire [15:0] sin_operand = (rail == 0) ? sample_q : sample_i;
         wire sin_invert = (rail == 1);
         wire [WIDTH*ROWS-1:0] partial;
+        reg [WIDTH*MIDDLE-1:0] middle;
+        reg [WIDTH-1:0] sum;
+        reg [15:0] result;
 
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
-            assign partial[WIDTH*digit +: WIDTH] = booth_row(cos_operand, cos_bits[2*digit +: 3], 1'b0, digit);
-            assign partial[WIDTH*(DIGITS+digit) +: WIDTH] = booth_row(sin_operand, sin_bits[2*digit +: 3], sin_invert, digit);
+            assign partial[WIDTH*digit +: WIDTH] = booth_row(cos_operand, cos_code[3*digit +: 3], 1'b0, digit);
+            assign partial[WIDTH*(DIGITS+digit) +: WIDTH] = booth_row(sin_operand, sin_code[3*digit +: 3], sin_invert, digit);
         end
-        assign partial[WIDTH*(2*DIGITS) +: WIDTH] = booth_negatives(cos_bits, 1'b0);
-        assign partial[WIDTH*(2*DIGITS+1) +: WIDTH] = booth_negatives(sin_bits, sin_invert);
+        assign partial[WIDTH*(2*DIGITS) +: WIDTH] = booth_negatives(cos_code, 1'b0);
+        assign partial[WIDTH*(2*DIGITS+1) +: WIDTH] = booth_negatives(sin_code, sin_invert);
         assign partial[WIDTH*(2*DIGITS+2) +: WIDTH] = OFFSET;
 
-        for (level = 0; level <= LEVELS; level = level + 1) begin : reduce
+        // EARLY LEVELS
+        for (level = 0; level <= EARLY_LEVELS; level = level + 1) begin : early
             localparam COUNT = rows_at(ROWS, level);
             wire [WIDTH*COUNT-1:0] rows;
             if (level == 0) begin : start
@@ -140,7 +224,7 @@ generate
             end else begin : compress
                 localparam ABOVE = rows_at(ROWS, level - 1);
                 localparam GROUPS = ABOVE / 3;
-                wire [WIDTH*ABOVE-1:0] above = reduce[level-1].rows;
+                wire [WIDTH*ABOVE-1:0] above = early[level-1].rows;
                 for (group = 0; group < GROUPS; group = group + 1) begin : adder
                     wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
                     wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
@@ -155,57 +239,47 @@ generate
             end
         end
 
-        assign reduced[2*WIDTH*rail +: 2*WIDTH] = reduce[LEVELS].rows;
+        always @(posedge early_clk)
+            middle <= early[EARLY_LEVELS].rows;
+
+        // LATE LEVELS AND CARRY ADD
+        for (level = 0; level <= LATE_LEVELS; level = level + 1) begin : late
+            localparam COUNT = rows_at(MIDDLE, level);
+            wire [WIDTH*COUNT-1:0] rows;
+            if (level == 0) begin : start
+                assign rows = middle;
+            end else begin : compress
+                localparam ABOVE = rows_at(MIDDLE, level - 1);
+                localparam GROUPS = ABOVE / 3;
+                wire [WIDTH*ABOVE-1:0] above = late[level-1].rows;
+                for (group = 0; group < GROUPS; group = group + 1) begin : adder
+                    wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
+                    wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
+                    wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
+                    wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+                    assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
+                    assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
+                end
+                for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
+                    assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
+                end
+            end
+        end
+
+        always @(posedge sum_clk)
+            sum <= late[LATE_LEVELS].rows[0 +: WIDTH] + late[LATE_LEVELS].rows[WIDTH +: WIDTH];
+
+        // ROUND AND SATURATE
+        always @(posedge result_clk)
+            result <= round_saturate(sum);
+
+        assign results[16*rail +: 16] = result;
     end
 endgenerate
 
-// CARRY-SAVE STAGE
-reg valid_reduced;
-reg [4*WIDTH-1:0] reduced_rows;
-reg [SIDE_WIDTH-1:0] side_reduced;
-
-wire reduced_clk;
-
-clock_gate u_gate_reduced (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(reduced_clk));
-
-always @(posedge clk) begin
-    if (!rst_n)
-        valid_reduced <= 1'b0;
-    else
-        valid_reduced <= in_valid;
-end
-
-always @(posedge reduced_clk) begin
-    reduced_rows <= reduced;
-    side_reduced <= in_side;
-end
-
-// ROUND AND SATURATE
-reg valid_result;
-reg signed [15:0] result_i;
-reg signed [15:0] result_q;
-reg [SIDE_WIDTH-1:0] side_result;
-
-wire result_clk;
-
-clock_gate u_gate_result (.clk(clk), .enable(valid_reduced), .test_enable(scan_en), .gated_clk(result_clk));
-
-always @(posedge clk) begin
-    if (!rst_n)
-        valid_result <= 1'b0;
-    else
-        valid_result <= valid_reduced;
-end
-
-always @(posedge result_clk) begin
-    result_i <= round_saturate(reduced_rows[0 +: WIDTH] + reduced_rows[WIDTH +: WIDTH]);
-    result_q <= round_saturate(reduced_rows[2*WIDTH +: WIDTH] + reduced_rows[3*WIDTH +: WIDTH]);
-    side_result <= side_reduced;
-end
-
 assign out_valid = valid_result;
-assign out_i = result_i;
-assign out_q = result_q;
+assign out_i = results[15:0];
+assign out_q = results[31:16];
 assign out_side = side_result;
 
 endmodule
