@@ -122,8 +122,7 @@ localparam LEVELS = tree_levels(DIGITS);
 localparam LAST_STEP = STEPS - 1;
 localparam [8*3*DIGITS-1:0] CODES_0 = unit_codes(0);
 localparam [8*3*DIGITS-1:0] CODES_1 = unit_codes(1);
-localparam [WIDTH-1:0] OFFSET_0 = unit_offset(0);
-localparam [WIDTH-1:0] PRESET_1 = unit_offset(1) + ({{(WIDTH - 1){1'b0}}, 1'b1} << (FRAC - 1));
+localparam [WIDTH-1:0] OFFSET = unit_offset(0) + unit_offset(1) + ({{(WIDTH - 1){1'b0}}, 1'b1} << (FRAC - 1));
 
 // DECIMATION CONTROL
 reg emitted;
@@ -170,9 +169,9 @@ clock_gate u_gate_centre (.clk(clk), .enable(in_valid & ~fire), .test_enable(sca
 
 always @(posedge pair_clk) begin
     pair_line <= {pair_line[64*PAIRS-33:0], in_q, in_i};
-    preset_i <= ({{(WIDTH - 16){centre[15]}}, centre[15:0]} << (FRAC - 1)) + OFFSET_0;
-    preset_q <= ({{(WIDTH - 16){centre[31]}}, centre[31:16]} << (FRAC - 1)) + OFFSET_0;
-    time_slot <= in_time - DELAY;
+    preset_i <= ({{(WIDTH - 16){centre[15]}}, centre[15:0]} << (FRAC - 1)) + OFFSET;
+    preset_q <= ({{(WIDTH - 16){centre[31]}}, centre[31:16]} << (FRAC - 1)) + OFFSET;
+    time_slot <= in_time;
 end
 
 always @(posedge centre_clk)
@@ -206,10 +205,39 @@ generate
     end
 endgenerate
 
-wire [31:0] near_0_now = near_0[32*step +: 32];
-wire [31:0] far_0_now = far_0[32*step +: 32];
-wire [31:0] near_1_now = near_1[32*step +: 32];
-wire [31:0] far_1_now = far_1[32*step +: 32];
+// SELECT STAGE
+reg valid_select;
+reg first_select;
+reg last_select;
+reg [2:0] step_select;
+reg [31:0] near_0_chosen;
+reg [31:0] far_0_chosen;
+reg [31:0] near_1_chosen;
+reg [31:0] far_1_chosen;
+reg [31:0] time_last;
+
+wire select_clk;
+
+clock_gate u_gate_select (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(select_clk));
+
+always @(posedge clk) begin
+    if (!rst_n)
+        valid_select <= 1'b0;
+    else
+        valid_select <= run;
+end
+
+always @(posedge select_clk) begin
+    first_select <= (step == 3'd0);
+    last_select <= last_step;
+    step_select <= step;
+    near_0_chosen <= near_0[32*step +: 32];
+    far_0_chosen <= far_0[32*step +: 32];
+    near_1_chosen <= near_1[32*step +: 32];
+    far_1_chosen <= far_1[32*step +: 32];
+    if (last_step)
+        time_last <= time_slot;
+end
 
 // PRE-ADD STAGE
 reg valid_read;
@@ -218,58 +246,46 @@ reg last_read;
 reg [4*17-1:0] presum;                  // lanes: I unit 0, I unit 1, Q unit 0, Q unit 1
 reg [3*DIGITS-1:0] code_0;
 reg [3*DIGITS-1:0] code_1;
-reg [31:0] time_last;
 
 wire read_clk;
 
-clock_gate u_gate_read (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(read_clk));
+clock_gate u_gate_read (.clk(clk), .enable(valid_select), .test_enable(scan_en), .gated_clk(read_clk));
 
 always @(posedge clk) begin
     if (!rst_n)
         valid_read <= 1'b0;
     else
-        valid_read <= run;
+        valid_read <= valid_select;
 end
 
 always @(posedge read_clk) begin
-    first_read <= (step == 3'd0);
-    last_read <= last_step;
-    presum[0 +: 17] <= {near_0_now[15], near_0_now[15:0]} + {far_0_now[15], far_0_now[15:0]};
-    presum[17 +: 17] <= {near_1_now[15], near_1_now[15:0]} + {far_1_now[15], far_1_now[15:0]};
-    presum[34 +: 17] <= {near_0_now[31], near_0_now[31:16]} + {far_0_now[31], far_0_now[31:16]};
-    presum[51 +: 17] <= {near_1_now[31], near_1_now[31:16]} + {far_1_now[31], far_1_now[31:16]};
-    code_0 <= CODES_0[3*DIGITS*step +: 3*DIGITS];
-    code_1 <= CODES_1[3*DIGITS*step +: 3*DIGITS];
-    if (last_step)
-        time_last <= time_slot;
+    first_read <= first_select;
+    last_read <= last_select;
+    presum[0 +: 17] <= {near_0_chosen[15], near_0_chosen[15:0]} + {far_0_chosen[15], far_0_chosen[15:0]};
+    presum[17 +: 17] <= {near_1_chosen[15], near_1_chosen[15:0]} + {far_1_chosen[15], far_1_chosen[15:0]};
+    presum[34 +: 17] <= {near_0_chosen[31], near_0_chosen[31:16]} + {far_0_chosen[31], far_0_chosen[31:16]};
+    presum[51 +: 17] <= {near_1_chosen[31], near_1_chosen[31:16]} + {far_1_chosen[31], far_1_chosen[31:16]};
+    code_0 <= CODES_0[3*DIGITS*step_select +: 3*DIGITS];
+    code_1 <= CODES_1[3*DIGITS*step_select +: 3*DIGITS];
 end
 
-// MULTIPLY AND ACCUMULATE
+// MULTIPLY
 reg valid_partial;
 reg first_partial;
 reg last_partial;
-reg valid_product;
-reg first_product;
-reg last_product;
 reg done;
 
 wire partial_clk;
-wire product_clk;
-wire accumulate_clk;
 
 clock_gate u_gate_partial (.clk(clk), .enable(valid_read), .test_enable(scan_en), .gated_clk(partial_clk));
-clock_gate u_gate_product (.clk(clk), .enable(valid_partial), .test_enable(scan_en), .gated_clk(product_clk));
-clock_gate u_gate_accumulate (.clk(clk), .enable(valid_product), .test_enable(scan_en), .gated_clk(accumulate_clk));
 
 always @(posedge clk) begin
     if (!rst_n) begin
         valid_partial <= 1'b0;
-        valid_product <= 1'b0;
         done <= 1'b0;
     end else begin
         valid_partial <= valid_read;
-        valid_product <= valid_partial;
-        done <= valid_product & last_product;
+        done <= valid_partial & last_partial;
     end
 end
 
@@ -278,12 +294,7 @@ always @(posedge partial_clk) begin
     last_partial <= last_read;
 end
 
-always @(posedge product_clk) begin
-    first_product <= first_partial;
-    last_product <= last_partial;
-end
-
-wire [4*WIDTH-1:0] accumulators;
+wire [8*WIDTH-1:0] products;            // sum and carry rows, lanes as in presum
 
 genvar lane;
 genvar digit;
@@ -293,12 +304,8 @@ generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : mac
         wire [16:0] operand = presum[17*lane +: 17];
         wire [3*DIGITS-1:0] code = (lane % 2 == 1) ? code_1 : code_0;
-        wire [WIDTH-1:0] preset = (lane % 2 == 1) ? PRESET_1 : ((lane < 2) ? preset_i : preset_q);
         wire [WIDTH*DIGITS-1:0] partial;
-        reg [WIDTH-1:0] sum_row;
-        reg [WIDTH-1:0] carry_row;
-        reg [WIDTH-1:0] product;
-        reg [WIDTH-1:0] accumulator;
+        reg [2*WIDTH-1:0] product;
 
         // BOOTH ROWS
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
@@ -332,31 +339,65 @@ generate
             end
         end
 
-        // PIPELINE
-        always @(posedge partial_clk) begin
-            sum_row <= reduce[LEVELS].rows[0 +: WIDTH];
-            carry_row <= reduce[LEVELS].rows[WIDTH +: WIDTH];
-        end
+        always @(posedge partial_clk)
+            product <= reduce[LEVELS].rows;
 
-        always @(posedge product_clk)
-            product <= sum_row + carry_row;
-
-        always @(posedge accumulate_clk)
-            accumulator <= (first_product ? preset : accumulator) + product;
-
-        assign accumulators[WIDTH*lane +: WIDTH] = accumulator;
+        assign products[2*WIDTH*lane +: 2*WIDTH] = product;
     end
 endgenerate
 
-// TOTAL
+// ACCUMULATE
+// Each rail keeps its sum in carry-save form and takes both units' products
+// every cycle, so no carry chain sits in the loop. The preset restarts the
+// sum on a slot's first product, in the same cycle as the total reads the last.
 reg valid_total;
 reg [WIDTH-1:0] total_i;
 reg [WIDTH-1:0] total_q;
 reg [31:0] time_total;
 
+wire accumulate_clk;
 wire total_clk;
+wire [2*WIDTH-1:0] totals;
 
+clock_gate u_gate_accumulate (.clk(clk), .enable(valid_partial), .test_enable(scan_en), .gated_clk(accumulate_clk));
 clock_gate u_gate_total (.clk(clk), .enable(done), .test_enable(scan_en), .gated_clk(total_clk));
+
+genvar rail;
+generate
+    for (rail = 0; rail < 2; rail = rail + 1) begin : accumulate
+        wire [WIDTH-1:0] preset = (rail == 0) ? preset_i : preset_q;
+        reg [2*WIDTH-1:0] accumulator;
+        wire [2*WIDTH-1:0] base = first_partial ? {{WIDTH{1'b0}}, preset} : accumulator;
+
+        for (level = 0; level <= 3; level = level + 1) begin : reduce
+            localparam COUNT = rows_at(6, level);
+            wire [WIDTH*COUNT-1:0] rows;
+            if (level == 0) begin : start
+                assign rows = {products[4*WIDTH*rail +: 4*WIDTH], base};
+            end else begin : compress
+                localparam ABOVE = rows_at(6, level - 1);
+                localparam GROUPS = ABOVE / 3;
+                wire [WIDTH*ABOVE-1:0] above = reduce[level-1].rows;
+                for (group = 0; group < GROUPS; group = group + 1) begin : adder
+                    wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
+                    wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
+                    wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
+                    wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+                    assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
+                    assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
+                end
+                for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
+                    assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
+                end
+            end
+        end
+
+        always @(posedge accumulate_clk)
+            accumulator <= reduce[3].rows;
+
+        assign totals[WIDTH*rail +: WIDTH] = accumulator[0 +: WIDTH] + accumulator[WIDTH +: WIDTH];
+    end
+endgenerate
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -366,9 +407,9 @@ always @(posedge clk) begin
 end
 
 always @(posedge total_clk) begin
-    total_i <= accumulators[0 +: WIDTH] + accumulators[WIDTH +: WIDTH];
-    total_q <= accumulators[2*WIDTH +: WIDTH] + accumulators[3*WIDTH +: WIDTH];
-    time_total <= time_last;
+    total_i <= totals[0 +: WIDTH];
+    total_q <= totals[WIDTH +: WIDTH];
+    time_total <= time_last - DELAY;
 end
 
 // ROUND AND SATURATE
