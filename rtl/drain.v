@@ -102,6 +102,7 @@ module drain (
         else if (symbol_write_held != 6'd0)
             symbol_hold_valid <= 1'b0;
 
+    // write position
     always @(posedge clk)
         if (!rst_n) begin
             symbol_write_macro   <= 3'd0;
@@ -193,6 +194,7 @@ module drain (
         queue_checked     <= queue_check;
     end
 
+    // queue entries
     always @(posedge clk)
         if (queue_push) begin
             queue_macro[queue_write]   <= base_macro;
@@ -254,6 +256,7 @@ module drain (
     assign burst_issue = send == SEND_SYMBOL && room;
     assign burst_end = burst_beat == {burst_size, 9'h1FF};
 
+    // read position
     always @(posedge clk)
         if (symbol_go) begin
             burst_macro   <= queue_macro[queue_read];
@@ -321,6 +324,7 @@ module drain (
                 default:  window_state <= W_NONE;
             endcase
 
+    // sample position and phase
     always @(posedge clk)
         if (window_state == W_NONE) begin
             window_time   <= win_open[31:3];
@@ -352,6 +356,7 @@ module drain (
         window_overwritten <= stamp_valid && window_state != W_NONE && !window_issued
                            && !window_age[26] && window_age[25:9] != 17'd0;
 
+    // word and overwrite flags
     always @(posedge clk)
         if (!rst_n) begin
             window_have_word <= 1'b0;
@@ -482,6 +487,7 @@ module drain (
     reg  [127:0] sram_word;
     wire         read_word_clk;
 
+    // ring output select
     always @(*)
         case (sram_macro)
             3'd0:    sram_word = symbol_data0;
@@ -534,6 +540,7 @@ module drain (
     wire signed [15:0]    rotated_q;
     wire [5:0]            rotated_side;
 
+    // ring lane select
     always @(*)
         case (read_lane)
             2'd0:    read_sample = read_word[31:0];

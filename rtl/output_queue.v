@@ -76,6 +76,7 @@ module output_queue (
     always @(posedge slot2_clk)
         slot2 <= push_word;
 
+    // write pointer
     always @(posedge clk)
         if (!rst_n)
             write_pointer <= 3'b001;
@@ -126,6 +127,7 @@ module output_queue (
         else
             head <= head_held;
 
+    // restart until the first transfer
     always @(posedge clk)
         if (!rst_n)
             restart <= 1'b1;

@@ -105,8 +105,7 @@ module ranging (
             count      <= count + {2'd0, take} - {2'd0, pop};
         end
 
-    // Room is judged on the count after this cycle's pop, with take as the
-    // last select.
+    // room for the next cycle
     wire [2:0]   count_after_pop = count - {2'd0, pop};
     wire         room_after_take = count_after_pop < 3'd3;
     wire         room_without_take = count_after_pop < 3'd4;
@@ -201,6 +200,7 @@ module ranging (
     wire [5:0]   access_slot = access_parked ? access_address : ctx_addr;
     wire [27:0]  access_value = access_parked ? access_data : ctx_wdata;
 
+    // access held from its request
     always @(posedge clk)
         if (ctx_req) begin
             access_we      <= ctx_we;
@@ -219,6 +219,7 @@ module ranging (
             access_done   <= access_read;
         end
 
+    // context table
     sram_64x28 u_context_table (
         .clk(clk),
         .enable(fetch_valid | access_go),
@@ -232,9 +233,6 @@ module ranging (
 
     // HEAD WINDOW
 
-    // The head's opening time is formed and registered, then compared with
-    // the newest sample, and the head is then either discarded or shown to
-    // the drain until it pops it.
     localparam HEAD_NONE  = 2'd0;
     localparam HEAD_LOAD  = 2'd1;
     localparam HEAD_CHECK = 2'd2;
@@ -247,6 +245,7 @@ module ranging (
     wire [28:0]  head_age = newest_time - head_open;
     wire         discard = head_state == HEAD_CHECK && head_late;
 
+    // opening time of the head
     always @(posedge clk)
         head_open <= slot_start[head_slot] - {19'd0, slot_advance[head_slot]};
 
@@ -254,6 +253,7 @@ module ranging (
     always @(posedge clk)
         head_late <= have_time && !head_age[28] && (head_age[27:11] != 17'd0 || head_age[10:8] == 3'b111);
 
+    // discard, or show until popped
     assign pop = discard || (head_state == HEAD_SHOWN && win_pop);
 
     always @(posedge clk)

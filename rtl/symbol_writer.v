@@ -120,6 +120,7 @@ module symbol_writer (
 
     // SYMBOL POSITION
 
+    // CP countdown
     always @(posedge clk)
         if (accept) begin
             if (sample_in_cp)
@@ -130,6 +131,7 @@ module symbol_writer (
                 cp_left <= 11'd0;
         end
 
+    // body index and symbol number
     always @(posedge clk)
         if (!rst_n) begin
             body          <= 12'd0;
@@ -188,6 +190,7 @@ module symbol_writer (
         if (word_full)
             write_word <= next_word;
 
+    // symbol base and first write
     always @(posedge clk)
         if (body_sample && sample_body_first) begin
             symbol_base  <= next_word;
