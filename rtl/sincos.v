@@ -54,6 +54,16 @@ function [WIDTH-1:0] sign_offset;
     end
 endfunction
 
+function [128*54-1:0] segment_table;
+    input integer first;
+    integer index;
+    begin
+        segment_table = {(128 * 54){1'b0}};
+        for (index = first; index < 128; index = index + 1)
+            segment_table = segment_table | ({{(127 * 54){1'b0}}, sine_segment(index[6:0])} << (54 * index));
+    end
+endfunction
+
 // Only bits 25:10 of the sum are kept, and the low bits give just their carry.
 function [15:0] shifted_sum;
     input [WIDTH-1:0] sum;
@@ -64,14 +74,34 @@ function [15:0] shifted_sum;
 endfunction
 
 localparam LEVELS = tree_levels(ROWS);
+localparam [128*54-1:0] TABLE = segment_table(0);
 localparam [WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS, 12);
 
 // TABLE STAGE
 // Each output is sin_q or cos_q of the segment, possibly negated, and each is
 // formed as one floor division by 1024. Where the wanted value is minus a floor
 // (cos_q and -sin_q), 1023 is added to the negated sum before the division.
+// The table is read through an explicit mux tree. Read as a case statement
+// it becomes a 128-entry ROM, which synthesis refuses above 4,096 bits.
 wire [1:0] quadrant = in_phase[17:16];
-wire [53:0] segment = sine_segment(in_phase[15:9]);
+wire [53:0] segment;
+
+genvar stage;
+genvar node;
+generate
+    for (stage = 0; stage <= 7; stage = stage + 1) begin : lookup
+        wire [54*(128>>stage)-1:0] entries;
+        if (stage == 0) begin : full
+            assign entries = TABLE;
+        end else begin : halve
+            for (node = 0; node < (128 >> stage); node = node + 1) begin : choose
+                assign entries[54*node +: 54] = in_phase[8+stage] ? lookup[stage-1].entries[54*(2*node+1) +: 54] : lookup[stage-1].entries[54*(2*node) +: 54];
+            end
+        end
+    end
+endgenerate
+
+assign segment = lookup[7].entries;
 wire [15:0] segment_sin = segment[53:38];
 wire [15:0] segment_cos = segment[37:22];
 wire [10:0] slope_sin = segment[21:11];   // SF
