@@ -21,7 +21,7 @@ module nco (
 );
 
 localparam LEAD = 64;                   // samples from the event to the loaded one
-localparam LAST_STEP = 33;              // setup, 32 product bits, then one step ahead
+localparam LAST_STEP = 32;              // setup, then 32 product bits
 
 // TIME CHECK
 reg seen;
@@ -31,10 +31,13 @@ wire jump = sample_valid & seen & (sample_time != next_time);
 wire trigger = (sample_valid & ~seen) | jump | (reload & (seen | sample_valid));
 
 // SEEDING
-// The seed is phase_offset + freq * t_ref, taken from the low bit of t_ref up,
-// one bit a cycle. Each step's addend is registered a cycle ahead, so the seed
-// adder has flops on both inputs. t_ref rotates right once for each of its 32
-// bits, which puts it back in place for the compare when the seed is armed.
+// An event disarms the seed at once and restarts seeding a cycle later, when
+// next_time already holds the latest valid time plus one whether or not the
+// event came with a sample. The seed is phase_offset + freq * t_ref, taken
+// from the low bit of t_ref up, one bit a cycle, with each addend registered a
+// cycle ahead. t_ref rotates right once for each of its 32 bits, which puts it
+// back in place for the compare when the seed is armed.
+reg restart;
 reg seeding;
 reg armed;
 reg [5:0] count;
@@ -42,27 +45,24 @@ reg [31:0] reference;
 reg [30:0] multiplicand;
 reg [31:0] addend;
 reg [31:0] seed;
-reg [31:0] seed_ahead;
-reg load;
 
 wire match = armed & sample_valid & (sample_time == reference) & ~trigger;
 wire [31:0] seed_sum = seed + addend;
 wire [31:0] multiplicand_next = (count == 6'd0) ? freq : {multiplicand, 1'b0};
 wire seed_clk;
 
-clock_gate u_gate_seed (.clk(clk), .enable(trigger | seeding), .test_enable(scan_en), .gated_clk(seed_clk));
+clock_gate u_gate_seed (.clk(clk), .enable(restart | seeding), .test_enable(scan_en), .gated_clk(seed_clk));
 
 always @(posedge clk) begin
     if (!rst_n) begin
+        restart <= 1'b0;
         seeding <= 1'b0;
         armed <= 1'b0;
         count <= 6'd0;
-        load <= 1'b0;
     end else begin
-        load <= match;
-        if (trigger) begin
+        restart <= trigger;
+        if (restart) begin
             seeding <= 1'b1;
-            armed <= 1'b0;
             count <= 6'd0;
         end else if (seeding) begin
             count <= count + 6'd1;
@@ -70,29 +70,22 @@ always @(posedge clk) begin
                 seeding <= 1'b0;
                 armed <= 1'b1;
             end
-        end else if (match) begin
-            armed <= 1'b0;
         end
+        if (trigger | match)
+            armed <= 1'b0;
     end
 end
 
 always @(posedge seed_clk) begin
-    if (trigger) begin
-        reference <= sample_valid ? sample_time + LEAD : next_time + (LEAD - 1);
+    if (restart) begin
+        reference <= next_time + (LEAD - 1);
     end else begin
         if (count < 6'd32) begin
             reference <= {reference[0], reference[31:1]};
             multiplicand <= multiplicand_next[30:0];
             addend <= reference[0] ? multiplicand_next : 32'd0;
-        end else begin
-            addend <= freq;
         end
-        if (count == 6'd0)
-            seed <= phase_offset;
-        else if (count <= 6'd32)
-            seed <= seed_sum;
-        else
-            seed_ahead <= seed_sum;
+        seed <= (count == 6'd0) ? phase_offset : seed_sum;
     end
 end
 
@@ -121,7 +114,7 @@ always @(posedge clk) begin
         valid_sample <= sample_valid;
         if (trigger)
             lock_flag <= 1'b0;
-        else if (load)
+        else if (match)
             lock_flag <= 1'b1;
     end
 end
@@ -134,18 +127,12 @@ always @(posedge sample_clk) begin
 end
 
 // PHASE ACCUMULATOR
-// The accumulator holds the phase of the next valid sample. The sample at
-// t_ref takes the seed instead, and the accumulator then takes the seed plus
-// one step, formed while armed, so the loop keeps a single adder.
+// The accumulator holds the phase of the latest valid sample and steps by freq
+// on each one. The sample at t_ref takes the seed instead.
 reg [31:0] accumulator;
 
-wire accumulate_clk;
-wire [17:0] phase = load ? seed[31:14] : accumulator[31:14];
-
-clock_gate u_gate_accumulate (.clk(clk), .enable(valid_sample), .test_enable(scan_en), .gated_clk(accumulate_clk));
-
-always @(posedge accumulate_clk)
-    accumulator <= load ? seed_ahead : accumulator + freq;
+always @(posedge sample_clk)
+    accumulator <= match ? seed : accumulator + freq;
 
 // SINE AND COSINE
 wire [63:0] side;
@@ -155,7 +142,7 @@ sincos #(.SIDE_WIDTH(64)) u_sincos (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(valid_sample),
-    .in_phase(phase),
+    .in_phase(accumulator[31:14]),
     .in_side({time_sample, q_sample, i_sample}),
     .out_valid(out_valid),
     .out_sin(out_sin),
