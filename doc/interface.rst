@@ -190,7 +190,7 @@ While ``fft_valid`` is high and ``fft_ready`` low, every ``fft_*`` output holds.
 A symbol beat b carries body samples 4b to 4b+3, and a window beat b carries rotated window samples 4b to 4b+3, with zero in the lanes past the window's end.
 ``fft_error`` is meaningful on a beat with ``fft_last``, and is low on every other beat.
 
-``fft_restart`` is high from the release of ``rst_n`` until the first beat after it has been transferred, and low otherwise.
+``fft_restart`` is high from reset until the first beat after the reset has been transferred, and low otherwise.
 That beat always has ``fft_first``.
 On it the engine discards every unit of this instance that it still holds open, and it joins later beats by kind and tag as usual.
 
@@ -271,7 +271,7 @@ Counters are 16 bits, stop at 65,535, and clear on any write.
      - ``STATUS``
      - RW1C, RO
      - 0
-     - sticky: bit 0 ``TIME_JUMP``, 1 ``SYM_LATE``, 2 ``SYM_ABANDONED``, 3 ``SYM_OVERRUN``, 4 ``SYM_DROPPED``, 5 ``WIN_LATE``, 6 ``WIN_OVERRUN``; read only: bit 8 ``SYM_ACTIVE``, bit 9 ``NCO_LOCKED``, bits 12:10 descriptor queue level
+     - sticky: bit 0 ``TIME_JUMP``, 1 ``SYM_LATE``, 2 ``SYM_ABANDONED``, 3 ``SYM_OVERRUN``, 4 ``SYM_DROPPED``, 5 ``WIN_LATE``, 6 ``WIN_OVERRUN``; read only: bit 8 ``SYM_ACTIVE`` (writer armed or writing), bit 9 ``NCO_LOCKED``, bits 12:10 descriptor queue level
    * - 0x003
      - ``NCO_FREQ``
      - RW
@@ -373,7 +373,7 @@ Where requests meet
    * - write to a counter in the cycle it counts
      - the counter reads zero afterwards
    * - timestamp jump
-     - ``TIME_JUMP`` set and counted; the open symbol is abandoned (``SYM_ABANDONED``); every window not yet fully sent is sent with ``fft_error``; the NCO relocks; decimated samples within 512 bus samples of the jump are not specified
+     - ``TIME_JUMP`` set and counted; the open symbol is abandoned (``SYM_ABANDONED``); the NCO relocks; decimated samples within 512 bus samples of the jump are not specified; every window queued or being sent at the jump is sent with ``fft_error``, unless it reaches the head of the queue after the jump and is then discarded as late
    * - timestamp wrap from 0xFFFFFFFF to 0
      - not a jump; every comparison is a signed difference
    * - window reaching the head of the queue 1,792 or more decimated samples after its opening

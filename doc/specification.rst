@@ -182,7 +182,7 @@ If that time is already past SYM_START, it sets ``STATUS.SYM_LATE`` and stays id
 The body samples are packed four to a word and written to the symbol ring, 1,536 words on six macros, at consecutive ring words modulo 1,536.
 Word w of the ring is in macro w mod 6, at address w div 6.
 A symbol is queued for draining when its last word is written, with the tag m mod 256.
-A symbol queue holds four symbols, and a symbol that completes with the queue full is dropped and counted.
+A symbol queue holds four symbols besides the one being sent, and a symbol that completes with the queue full is dropped and counted.
 
 A decimated sample whose time is not the previous one's plus eight abandons the symbol being written (it is never queued), sets ``STATUS.SYM_ABANDONED`` and leaves the writer idle until it is enabled again.
 Clearing ``SYM_EN`` also abandons an open symbol, without a flag.
@@ -234,7 +234,7 @@ The head of the queue is the output register, whose D input is a 2:1 mux with ``
 
 Every unit is sent with its full beat count and ``fft_last``.
 If any of its words may have been overwritten before it was read, ``fft_error`` is set on its last beat and the unit is counted as an overrun.
-A window still being drained when a jump arrives is also sent with ``fft_error``.
+A window queued or being drained when a jump arrives is also sent with ``fft_error``, unless the late rule discards it when it reaches the head of the queue.
 When ``fft_error`` is clear, every sample of the unit equals the model's.
 
 The engine may hold ``fft_ready`` low for up to 12,000 consecutive cycles without an overrun, at any fill of the bus.
