@@ -105,6 +105,8 @@ module reg_port (
 
     // served_level has no reset. An access already acknowledged when rst_n arrives must not be
     // performed again after release, and the flop clears itself once the request level is low.
+    // An access whose request fell while it ran (cfg_rst_n) is not acknowledged, so that a new
+    // request raised behind it cannot take its acknowledge.
     always @(posedge clk) begin
         if (!request_sync)
             served_level <= 1'b0;
