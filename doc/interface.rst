@@ -271,7 +271,7 @@ Counters are 16 bits, stop at 65,535, and clear on any write.
      - ``STATUS``
      - RW1C, RO
      - 0
-     - sticky: bit 0 ``TIME_JUMP``, 1 ``SYM_LATE``, 2 ``SYM_ABANDONED``, 3 ``SYM_OVERRUN``, 4 ``SYM_DROPPED``, 5 ``WIN_LATE``, 6 ``WIN_OVERRUN``; read only: bit 8 ``SYM_ACTIVE`` (writer armed or writing), bit 9 ``NCO_LOCKED``, bits 12:10 descriptor queue level
+     - sticky: bit 0 ``TIME_JUMP``, 1 ``SYM_LATE``, 2 ``SYM_ABANDONED``, 3 ``SYM_OVERRUN`` (a symbol sent with ``fft_error``), 4 ``SYM_DROPPED``, 5 ``WIN_LATE``, 6 ``WIN_OVERRUN`` (a window sent with ``fft_error``, for any reason); read only: bit 8 ``SYM_ACTIVE`` (writer armed or writing), bit 9 ``NCO_LOCKED``, bits 12:10 descriptor queue level
    * - 0x003
      - ``NCO_FREQ``
      - RW
@@ -344,7 +344,7 @@ The requester may raise ``cfg_req`` only while ``cfg_ack`` is low, and must hold
 The block raises ``cfg_ack`` once the access is done in ``clk``, with ``cfg_rdata`` for a read held until ``cfg_ack`` falls.
 The requester then drops ``cfg_req``, and the block drops ``cfg_ack``.
 A write has taken effect in ``clk`` before ``cfg_ack`` rises.
-An access takes about three ``cfg_clk`` cycles and four ``clk`` cycles, so the port serves about 40 million accesses a second.
+The acknowledge rises about five ``cfg_clk`` cycles after ``cfg_req``, and a whole four-phase cycle takes about nine, so the port serves about 28 million accesses a second.
 
 Where requests meet
 -------------------
@@ -413,7 +413,7 @@ A reset pulse must cover at least three edges of its clock.
      - ``fft_valid`` is low in every cycle in reset, so no beat is transferred at an edge in reset; the open unit is abandoned without ``fft_last``, and the next beat after release has ``fft_first`` and ``fft_restart``
    * - ``rst_n``
      - register access
-     - no ``cfg_ack`` rises while ``clk`` is in reset; a request pending at the reset is performed after release and acknowledged then
+     - no access is performed while ``clk`` is in reset; a request pending at the reset is performed after release and acknowledged then; an acknowledge that was already crossing back when the reset arrived can still rise, within three ``cfg_clk`` cycles of the reset
    * - ``rst_n``
      - registers and counters
      - return to their reset values; the context table keeps its contents
