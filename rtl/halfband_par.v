@@ -112,16 +112,6 @@ function [WIDTH-1:0] row_offset;
     end
 endfunction
 
-function signed [15:0] round_saturate;
-    input [WIDTH-1:0] total;
-    begin
-        if (total[WIDTH-1:FRAC+15] != {(WIDTH - FRAC - 15){total[WIDTH-1]}})
-            round_saturate = total[WIDTH-1] ? 16'sh8000 : 16'sh7fff;
-        else
-            round_saturate = {total[FRAC+15:FRAC+1], total[FRAC] & (|total[FRAC-1:0])};
-    end
-endfunction
-
 localparam DIGIT_ROWS = rows_before(PAIRS, 0);
 localparam ROWS = DIGIT_ROWS + 2;
 localparam EARLY_LEVELS = levels_to(ROWS, 3);
@@ -311,8 +301,14 @@ generate
             sum <= late[LATE_LEVELS].rows[0 +: WIDTH] + late[LATE_LEVELS].rows[WIDTH +: WIDTH];
 
         // ROUND AND SATURATE
+        // Written out here rather than as a function, because a function called
+        // from each pass of a generate loop shares its variables in some readers.
+        wire overflow = sum[WIDTH-1:FRAC+15] != {(WIDTH - FRAC - 15){sum[WIDTH-1]}};
+        wire [15:0] limit = sum[WIDTH-1] ? 16'h8000 : 16'h7fff;
+        wire [15:0] rounded = {sum[FRAC+15:FRAC+1], sum[FRAC] & (|sum[FRAC-1:0])};
+
         always @(posedge result_clk)
-            result <= round_saturate(sum);
+            result <= overflow ? limit : rounded;
 
         assign results[16*rail +: 16] = result;
     end
