@@ -14,6 +14,10 @@ ifneq ($(HB3_TAPS),)
 export VERILOG_TOP_PARAMS = HB3_TAPS $(HB3_TAPS)
 endif
 
+# The parallel halfband's digit tables take Yosys's own reader minutes to
+# elaborate; read_slang takes seconds.
+export SYNTH_HDL_FRONTEND = slang
+
 export CORNER        = WC
 export ASAP7_USE_VT  = LVT RVT SLVT
 export ADDER_MAP_FILE :=
