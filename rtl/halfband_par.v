@@ -179,144 +179,149 @@ always @(posedge presum_clk) begin
     time_presum <= in_time;
 end
 
-// COEFFICIENT TREES
-// The tree is cut after the level that leaves three rows, and the last level
-// shares a cycle with the carry add.
+// COEFFICIENT TREE
+// Outputs are at least two cycles apart, so one tree serves both rails: I in
+// the cycle after the pre-add and Q in the next, while the pre-add stage
+// holds. The tree is cut after the level that leaves three rows, and the last
+// level shares a cycle with the carry add.
+reg q_pass;
 reg valid_middle;
 reg valid_sum;
 reg valid_result;
+reg rail_middle;
+reg rail_sum;
 reg [31:0] time_middle;
 reg [31:0] time_sum;
 reg [31:0] time_result;
+reg [WIDTH*MIDDLE-1:0] middle;
+reg [WIDTH-1:0] sum;
+reg [15:0] result_i;
+reg [15:0] result_q;
 
 wire middle_clk;
 wire sum_clk;
 wire result_clk;
 
-clock_gate u_gate_middle (.clk(clk), .enable(valid_presum), .test_enable(scan_en), .gated_clk(middle_clk));
+clock_gate u_gate_middle (.clk(clk), .enable(valid_presum | q_pass), .test_enable(scan_en), .gated_clk(middle_clk));
 clock_gate u_gate_sum (.clk(clk), .enable(valid_middle), .test_enable(scan_en), .gated_clk(sum_clk));
 clock_gate u_gate_result (.clk(clk), .enable(valid_sum), .test_enable(scan_en), .gated_clk(result_clk));
 
 always @(posedge clk) begin
     if (!rst_n) begin
+        q_pass <= 1'b0;
         valid_middle <= 1'b0;
         valid_sum <= 1'b0;
         valid_result <= 1'b0;
     end else begin
-        valid_middle <= valid_presum;
+        q_pass <= valid_presum;
+        valid_middle <= valid_presum | q_pass;
         valid_sum <= valid_middle;
-        valid_result <= valid_sum;
+        valid_result <= valid_sum & rail_sum;
     end
 end
 
-always @(posedge middle_clk)
-    time_middle <= time_presum;
+wire [WIDTH*ROWS-1:0] partial;
+wire [15:0] middle_tap = q_pass ? centre[31:16] : centre[15:0];
 
-always @(posedge sum_clk)
-    time_sum <= time_middle - DELAY;
-
-always @(posedge result_clk)
-    time_result <= time_sum;
-
-wire [31:0] results;
-
-genvar rail;
 genvar position;
 genvar level;
 genvar group;
 generate
-    for (rail = 0; rail < 2; rail = rail + 1) begin : filter
-        wire [WIDTH*ROWS-1:0] partial;
-        wire [15:0] middle_tap = centre[16*rail +: 16];
-        reg [WIDTH*MIDDLE-1:0] middle;
-        reg [WIDTH-1:0] sum;
-        reg [15:0] result;
-
-        // DIGIT ROWS
-        for (pair = 0; pair < PAIRS; pair = pair + 1) begin : coefficient_rows
-            wire [16:0] operand = presum[34*pair+17*rail +: 17];
-            for (position = 0; position < SPAN; position = position + 1) begin : digit
-                if (csd_digit(coefficient(pair), position) > 0) begin : plus
-                    assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, ~operand[16], operand[15:0]} << position;
-                end else if (csd_digit(coefficient(pair), position) < 0) begin : minus
-                    assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, operand[16], ~operand[15:0]} << position;
-                end
+    // DIGIT ROWS
+    for (pair = 0; pair < PAIRS; pair = pair + 1) begin : coefficient_rows
+        wire [16:0] operand = q_pass ? presum[34*pair+17 +: 17] : presum[34*pair +: 17];
+        for (position = 0; position < SPAN; position = position + 1) begin : digit
+            if (csd_digit(coefficient(pair), position) > 0) begin : plus
+                assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, ~operand[16], operand[15:0]} << position;
+            end else if (csd_digit(coefficient(pair), position) < 0) begin : minus
+                assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, operand[16], ~operand[15:0]} << position;
             end
         end
-        assign partial[WIDTH*DIGIT_ROWS +: WIDTH] = {{(WIDTH - 16){1'b0}}, ~middle_tap[15], middle_tap[14:0]} << (FRAC - 1);
-        assign partial[WIDTH*(DIGIT_ROWS+1) +: WIDTH] = OFFSET;
+    end
+    assign partial[WIDTH*DIGIT_ROWS +: WIDTH] = {{(WIDTH - 16){1'b0}}, ~middle_tap[15], middle_tap[14:0]} << (FRAC - 1);
+    assign partial[WIDTH*(DIGIT_ROWS+1) +: WIDTH] = OFFSET;
 
-        // EARLY LEVELS
-        for (level = 0; level <= EARLY_LEVELS; level = level + 1) begin : early
-            localparam COUNT = rows_at(ROWS, level);
-            wire [WIDTH*COUNT-1:0] rows;
-            if (level == 0) begin : start
-                assign rows = partial;
-            end else begin : compress
-                localparam ABOVE = rows_at(ROWS, level - 1);
-                localparam GROUPS = ABOVE / 3;
-                wire [WIDTH*ABOVE-1:0] above = early[level-1].rows;
-                for (group = 0; group < GROUPS; group = group + 1) begin : adder
-                    wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
-                    wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
-                    wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
-                    wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
-                    assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
-                    assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
-                end
-                for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
-                    assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
-                end
+    // EARLY LEVELS
+    for (level = 0; level <= EARLY_LEVELS; level = level + 1) begin : early
+        localparam COUNT = rows_at(ROWS, level);
+        wire [WIDTH*COUNT-1:0] rows;
+        if (level == 0) begin : start
+            assign rows = partial;
+        end else begin : compress
+            localparam ABOVE = rows_at(ROWS, level - 1);
+            localparam GROUPS = ABOVE / 3;
+            wire [WIDTH*ABOVE-1:0] above = early[level-1].rows;
+            for (group = 0; group < GROUPS; group = group + 1) begin : adder
+                wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
+                wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
+                wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
+                wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+                assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
+                assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
+            end
+            for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
+                assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
             end
         end
+    end
 
-        always @(posedge middle_clk)
-            middle <= early[EARLY_LEVELS].rows;
-
-        // LATE LEVELS AND CARRY ADD
-        for (level = 0; level <= LATE_LEVELS; level = level + 1) begin : late
-            localparam COUNT = rows_at(MIDDLE, level);
-            wire [WIDTH*COUNT-1:0] rows;
-            if (level == 0) begin : start
-                assign rows = middle;
-            end else begin : compress
-                localparam ABOVE = rows_at(MIDDLE, level - 1);
-                localparam GROUPS = ABOVE / 3;
-                wire [WIDTH*ABOVE-1:0] above = late[level-1].rows;
-                for (group = 0; group < GROUPS; group = group + 1) begin : adder
-                    wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
-                    wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
-                    wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
-                    wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
-                    assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
-                    assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
-                end
-                for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
-                    assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
-                end
+    // LATE LEVELS
+    for (level = 0; level <= LATE_LEVELS; level = level + 1) begin : late
+        localparam COUNT = rows_at(MIDDLE, level);
+        wire [WIDTH*COUNT-1:0] rows;
+        if (level == 0) begin : start
+            assign rows = middle;
+        end else begin : compress
+            localparam ABOVE = rows_at(MIDDLE, level - 1);
+            localparam GROUPS = ABOVE / 3;
+            wire [WIDTH*ABOVE-1:0] above = late[level-1].rows;
+            for (group = 0; group < GROUPS; group = group + 1) begin : adder
+                wire [WIDTH-1:0] first = above[WIDTH*(3*group) +: WIDTH];
+                wire [WIDTH-1:0] second = above[WIDTH*(3*group+1) +: WIDTH];
+                wire [WIDTH-1:0] third = above[WIDTH*(3*group+2) +: WIDTH];
+                wire [WIDTH-2:0] carry = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0]) | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+                assign rows[WIDTH*(2*group) +: WIDTH] = first ^ second ^ third;
+                assign rows[WIDTH*(2*group+1) +: WIDTH] = {carry, 1'b0};
+            end
+            for (group = 3 * GROUPS; group < ABOVE; group = group + 1) begin : pass
+                assign rows[WIDTH*(group-GROUPS) +: WIDTH] = above[WIDTH*group +: WIDTH];
             end
         end
-
-        always @(posedge sum_clk)
-            sum <= late[LATE_LEVELS].rows[0 +: WIDTH] + late[LATE_LEVELS].rows[WIDTH +: WIDTH];
-
-        // ROUND AND SATURATE
-        // Written out here rather than as a function, because a function called
-        // from each pass of a generate loop shares its variables in some readers.
-        wire overflow = sum[WIDTH-1:FRAC+15] != {(WIDTH - FRAC - 15){sum[WIDTH-1]}};
-        wire [15:0] limit = sum[WIDTH-1] ? 16'h8000 : 16'h7fff;
-        wire [15:0] rounded = {sum[FRAC+15:FRAC+1], sum[FRAC] & (|sum[FRAC-1:0])};
-
-        always @(posedge result_clk)
-            result <= overflow ? limit : rounded;
-
-        assign results[16*rail +: 16] = result;
     end
 endgenerate
 
+// PIPELINE
+always @(posedge middle_clk) begin
+    middle <= early[EARLY_LEVELS].rows;
+    rail_middle <= q_pass;
+    if (q_pass)
+        time_middle <= time_presum;
+end
+
+always @(posedge sum_clk) begin
+    sum <= late[LATE_LEVELS].rows[0 +: WIDTH] + late[LATE_LEVELS].rows[WIDTH +: WIDTH];
+    rail_sum <= rail_middle;
+    time_sum <= time_middle - DELAY;
+end
+
+// ROUND AND SATURATE
+wire overflow = sum[WIDTH-1:FRAC+15] != {(WIDTH - FRAC - 15){sum[WIDTH-1]}};
+wire [15:0] limit = sum[WIDTH-1] ? 16'h8000 : 16'h7fff;
+wire [15:0] rounded = {sum[FRAC+15:FRAC+1], sum[FRAC] & (|sum[FRAC-1:0])};
+wire [15:0] result = overflow ? limit : rounded;
+
+always @(posedge result_clk) begin
+    if (rail_sum) begin
+        result_q <= result;
+        time_result <= time_sum;
+    end else begin
+        result_i <= result;
+    end
+end
+
 assign out_valid = valid_result;
-assign out_i = results[15:0];
-assign out_q = results[31:16];
+assign out_i = result_i;
+assign out_q = result_q;
 assign out_time = time_result;
 
 endmodule
