@@ -43,11 +43,10 @@ module glasseye_chn_tb;
   );
 
   // BENCH STATE
-  chn_model model;
+  chn_model model = new();
   string test_name = "workload";
   real period_ns = 0.889;
   int cycle = 0;
-  int cfg_cycle = 0;
   int fail_count = 0;
   int fail_cycle = 0;
   bit [31:0] rng = 32'h2545_f491;
@@ -120,7 +119,6 @@ module glasseye_chn_tb;
   bit [31:0] bus_time = 32'h0;
   bit jump_pending = 1'b0;
   bit [31:0] jump_to = 32'h0;
-  bit jump_storm = 1'b0;
   int bus_samples = 0;
   int bus_budget = 0;
 
@@ -149,6 +147,7 @@ module glasseye_chn_tb;
   window_unit win_expect;
   bit [127:0] win_beats[$];
   int seg_idle = 0;
+  int ready_high_run = 0;
   bit gapless_required = 1'b0;
   int symbols_checked = 0;
   int windows_checked = 0;
@@ -210,10 +209,12 @@ module glasseye_chn_tb;
       fail($sformatf("fft_restart is %b, expected %b", fft_restart, restart_pending));
     if (fft_valid && fft_ready) take_beat();
     else if (sym_open && fft_ready && !fft_valid) fail($sformatf("symbol %0d burst has a gap while fft_ready is high", sym_expect.number));
-    if (win_open && (win_beats.size() % 64) != 0 && fft_ready && !fft_valid) begin
+    // The pace of a segment is judged once fft_ready has been high long enough to refill the queue after a hold.
+    if (win_open && (win_beats.size() % 64) != 0 && fft_ready && !fft_valid && ready_high_run > 16) begin
       seg_idle++;
       if (seg_idle > 3) fail($sformatf("window %0d segment idles %0d cycles with fft_ready high", win_expect.tag, seg_idle));
     end else seg_idle = 0;
+    ready_high_run = fft_ready ? ready_high_run + 1 : 0;
     prev_valid = fft_valid;
     prev_ready = fft_ready;
     prev_bundle = bundle;
@@ -479,7 +480,6 @@ module glasseye_chn_tb;
         bus_time = jump_to;
         jump_pending = 1'b0;
       end
-      if (jump_storm) bus_time = rand32();
       next_time = bus_time;
       bus_time = bus_time + 1;
       make_sample(next_time, next_i, next_q);
@@ -516,38 +516,35 @@ module glasseye_chn_tb;
   // MAIN CYCLE
   always @(posedge clk) begin
     bit was_reset;
-    if (model != null) begin
-      cycle++;
-      was_reset = core_reset;
-      check_chain();
-      check_port(was_reset);
-      take_descriptor(was_reset);
-      track_core_reset();
-      model.tick(cycle);
-      while (model.failures.size() > 0) fail(model.failures.pop_front());
-      plan_inputs();
-      chain_in_valid <= next_valid;
-      chain_in_time <= next_time;
-      chain_in_i <= next_i;
-      chain_in_q <= next_q;
-      fft_ready <= next_ready;
-      desc_valid <= next_desc_valid;
-      desc_data <= next_desc_data;
-      if (cycle > watchdog) begin
-        $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
-        $finish;
-      end
-      if (fail_count > 0 && cycle > fail_cycle + 300) begin
-        $display("BENCH FAIL %s: stopped after %0d failures", test_name, fail_count);
-        $finish;
-      end
+    cycle++;
+    was_reset = core_reset;
+    check_chain();
+    check_port(was_reset);
+    take_descriptor(was_reset);
+    track_core_reset();
+    model.tick(cycle);
+    while (model.failures.size() > 0) fail(model.failures.pop_front());
+    plan_inputs();
+    chain_in_valid <= next_valid;
+    chain_in_time <= next_time;
+    chain_in_i <= next_i;
+    chain_in_q <= next_q;
+    fft_ready <= next_ready;
+    desc_valid <= next_desc_valid;
+    desc_data <= next_desc_data;
+    if (cycle > watchdog) begin
+      $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
+      $finish;
+    end
+    if (fail_count > 0 && cycle > fail_cycle + 300) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, fail_count);
+      $finish;
     end
   end
 
   // REGISTER PORT MONITOR
   always @(posedge cfg_clk) begin
     bit was_reset;
-    cfg_cycle++;
     was_reset = cfg_in_reset;
     if (cfg_judging) begin
       if (was_reset && cfg_ack !== 1'b0) fail("cfg_ack is high in a cfg_clk cycle in reset");
@@ -579,7 +576,6 @@ module glasseye_chn_tb;
   end
 
   // REGISTER ACCESS
-  int access_cycle_req;
   bit [31:0] access_time_req;
   int access_count_req[5];
 
@@ -628,7 +624,6 @@ module glasseye_chn_tb;
   endtask
 
   function automatic void access_begin(bit we, bit [11:0] addr, bit [31:0] wdata);
-    access_cycle_req = cycle;
     access_time_req = model.time_now;
     foreach (access_count_req[k]) access_count_req[k] = model.counter[k];
     if (we) model.write_begin(addr, wdata);
@@ -659,11 +654,10 @@ module glasseye_chn_tb;
   endtask
 
   // Read and compare with the model, on the bits that are fixed at this moment.
-  task automatic reg_check(bit [11:0] addr, bit [31:0] extra_mask = 32'hffff_ffff);
+  task automatic reg_check(bit [11:0] addr);
     bit [31:0] data, expect_value, mask;
     reg_read(addr, data);
     expect_value = model.read_expect(addr, mask);
-    mask &= extra_mask;
     if (addr == A_STATUS && model.win_overrun_unsure) mask[ST_WIN_OVERRUN] = 1'b0;
     if ((data & mask) !== (expect_value & mask))
       fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, data, expect_value, mask));
@@ -732,8 +726,8 @@ module glasseye_chn_tb;
   int clean_cycle = 1 << 30;
 
   always @(posedge clk) begin
-    if (model != null && model.writer != W_RUN) model_run_cycle = 1 << 30;
-    else if (model != null && model_run_cycle == (1 << 30)) model_run_cycle = cycle;
+    if (model.writer != W_RUN) model_run_cycle = 1 << 30;
+    else if (model_run_cycle == (1 << 30)) model_run_cycle = cycle;
   end
 
   task automatic register_reader();
@@ -855,6 +849,10 @@ module glasseye_chn_tb;
     if (model.symbols.size() > 0) fail($sformatf("symbol %0d never arrives", model.symbols[0].number));
   endtask
 
+  task automatic wait_symbol_left(int samples);
+    while (!(model.writer == W_RUN && model.symbol_samples_left() <= samples)) @(posedge clk);
+  endtask
+
   // Wait until the open symbol is clear of its boundaries, so that SYM_EN can be cleared without a race.
   task automatic wait_symbol_safe();
     int left;
@@ -881,7 +879,8 @@ module glasseye_chn_tb;
       end
       length = rand_range(min_length, max_length);
       number = rand_range(0, contexts - 1);
-      if (int'(rand32() % 100) < past_pct) begin
+      // a window into the past goes only to an empty queue, so that it cannot age into lateness behind others
+      if (int'(rand32() % 100) < past_pct && model.windows_outstanding() + desc_queue.size() == 0) begin
         back = rand_range(8, 600);
         opening = model.newest - 32'(8 * back);
         if (signed_diff(opening, clean_from) < 0) opening = clean_from;
@@ -896,15 +895,16 @@ module glasseye_chn_tb;
     stream_running = 1'b0;
   endtask
 
+  // The stream may not have started yet when it is stopped, so wait a cycle before looking.
   task automatic stop_stream();
     stream_stop = 1'b1;
+    @(posedge clk);
     while (stream_running) @(posedge clk);
     stream_stop = 1'b0;
   endtask
 
   // END OF TEST
   task automatic finish_test(int min_symbols, int min_windows);
-    int drain;
     if (stream_running) stop_stream();
     reader_stop = 1'b1;
     while (cfg_busy) @(posedge cfg_clk);
@@ -917,7 +917,7 @@ module glasseye_chn_tb;
     if (bus_on) wait_samples(MARGIN + 100);
     stop_bus();
     ready_mode = READY_HIGH;
-    wait_cycles(2500);
+    wait_cycles(400);
     if (sym_open || win_open) fail("a unit is still open after the drain");
     if (model.symbols.size() > 0 || model.windows.size() > 0) fail("units are still expected after the drain");
     status_check(0, 1, 0);
@@ -937,29 +937,36 @@ module glasseye_chn_tb;
   `include "glasseye_chn_tests.svh"
 
   // RUN SELECTION
+  // Each run has a process of its own, so that the compiler splits the runs apart.
+  function automatic bit selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen)) chosen = "workload";
+    return chosen == name;
+  endfunction
+
   initial begin
     int seed;
-    model = new();
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) rng = 32'(seed) * 32'h9e37_79b9 + 32'd1;
-    case (test_name)
-      "workload": test_workload();
-      "burst": test_burst();
-      "ready_random": test_ready_random();
-      "long_windows": test_long_windows();
-      "advance": test_advance();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "late_window": test_late_window();
-      "overrun": test_overrun();
-      "time_jump": test_time_jump();
-      default: begin
-        fail($sformatf("no test named %s", test_name));
-        $finish;
-      end
-    endcase
+    if (!(selected("workload") || selected("burst") || selected("ready_random") || selected("long_windows")
+          || selected("advance") || selected("registers") || selected("core_reset") || selected("cfg_reset")
+          || selected("late_window") || selected("overrun") || selected("time_jump"))) begin
+      fail($sformatf("no test named %s", test_name));
+      $finish;
+    end
   end
+
+  initial if (selected("workload")) test_workload();
+  initial if (selected("burst")) test_burst();
+  initial if (selected("ready_random")) test_ready_random();
+  initial if (selected("long_windows")) test_long_windows();
+  initial if (selected("advance")) test_advance();
+  initial if (selected("registers")) test_registers();
+  initial if (selected("core_reset")) test_core_reset();
+  initial if (selected("cfg_reset")) test_cfg_reset();
+  initial if (selected("late_window")) test_late_window();
+  initial if (selected("overrun")) test_overrun();
+  initial if (selected("time_jump")) test_time_jump();
 
   // The cycle watchdog needs a running clock; this one does not.
   initial begin

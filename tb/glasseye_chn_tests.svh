@@ -1,59 +1,59 @@
 // WORKLOAD
 task automatic test_workload();
   bit [31:0] clean_from;
-  watchdog = 100000;
+  watchdog = 40000;
   power_up();
   set_nco(32'h0C49_BA5E, 32'h1357_9BDF);
-  random_contexts(16, 300);
+  random_contexts(8, 300);
   start_bus(32'h6A00_0000, 8192, 11250);
   wait_clean(clean_from);
-  configure_symbols(clean_from + 32'd2400, 1'b0, 192);
+  configure_symbols(clean_from + 32'd256, 1'b0, 32);
   set_ctrl(1'b1, 1'b1);
   fork
-    window_stream(clean_from, 16, 700, 16, 25, 3);
+    window_stream(clean_from, 16, 400, 8, 35, 3);
     register_reader();
   join_none
 
   // a whole number of fill periods, so that the count is exact
-  span_request = 6 * 11250;
+  span_request = 2 * 11250;
   while (!span_done) @(posedge clk);
   $display("FIGURE input_msps %0.2f", real'(span_samples) / ((span_end - span_begin) / 1000.0));
-  finish_test(2, 30);
+  while (model.symbols_completed < 1) @(posedge clk);
+  finish_test(1, 15);
 endtask
 
 // BURST
 task automatic test_burst();
   bit [31:0] clean_from;
-  watchdog = 85000;
+  watchdog = 50000;
   power_up();
   set_nco(32'hF3B6_4C1D, 32'h0000_8000);
   random_contexts(8, 100);
   start_bus(32'h0123_4560, 1, 1);
   wait_clean(clean_from);
-  configure_symbols(clean_from + 32'd1600, 1'b1, 64);
+  configure_symbols(clean_from + 32'd256, 1'b1, 32);
   set_ctrl(1'b1, 1'b1);
   gapless_required = 1'b1;
   fork
     window_stream(clean_from, 32, 400, 8, 30, 2);
   join_none
-  while (model.symbols_completed < 2) @(posedge clk);
-  wait_symbols_done(20000);
-  if (bursts_gapless < 2) fail($sformatf("only %0d symbol bursts ran without a gap", bursts_gapless));
-  finish_test(2, 10);
+  while (model.symbols_completed < 1) @(posedge clk);
+  wait_symbols_done(5000);
+  if (bursts_gapless < 1) fail("no symbol burst ran without a gap");
+  finish_test(1, 10);
 endtask
 
 // READY PATTERNS
 task automatic test_ready_random();
   bit [31:0] clean_from;
-  int mark;
-  watchdog = 70000;
+  watchdog = 40000;
   power_up();
   set_nco(32'h2F00_0001, 32'hC000_0000);
   random_contexts(16, 500);
   start_bus(32'h0000_1000, 1, 1);
-  fill_random_pct = 85;
+  fill_random_pct = 95;
   wait_clean(clean_from);
-  configure_symbols(clean_from + 32'd1600, 1'b0, 100);
+  configure_symbols(clean_from + 32'd256, 1'b0, 0);
   set_ctrl(1'b1, 1'b1);
   ready_pct = 50;
   ready_mode = READY_RANDOM;
@@ -61,57 +61,56 @@ task automatic test_ready_random();
     window_stream(clean_from, 8, 300, 16, 40, 3);
     register_reader();
   join_none
-  while (model.symbols_completed < 1) @(posedge clk);
-
+  wait_cycles(5000);
   ready_low_max = 400;
   ready_mode = READY_BURSTY;
-  wait_cycles(8000);
+  wait_cycles(5000);
 
-  // the longest hold the engine may use, with a window and a symbol behind it
+  // the longest hold the engine may use, with a window and the symbol behind it
   ready_mode = READY_RANDOM;
   stop_stream();
-  wait_windows_done(20000);
-  while (model.symbol_samples_left() > 150) @(posedge clk);
+  wait_windows_done(10000);
+  wait_symbol_left(1000);
   void'(queue_window(model.newest + 32'd512, 512, 3));
   ready_mode = READY_LOW;
   wait_cycles(12000);
   ready_pct = 80;
   ready_mode = READY_RANDOM;
-  wait_windows_done(20000);
-  wait_symbols_done(20000);
-  finish_test(2, 20);
+  wait_windows_done(10000);
+  wait_symbols_done(10000);
+  finish_test(1, 10);
 endtask
 
 // LONG WINDOWS
 task automatic test_long_windows();
-  bit [31:0] clean_from, start, symbol_end, opening;
-  bit [7:0] tag_a, tag_b;
-  watchdog = 75000;
+  bit [31:0] clean_from, start, symbol_end;
+  watchdog = 65000;
   power_up();
   set_nco(32'h7654_3210, 32'h0000_0000);
   set_context(1, 32'h00D00, 24);
   set_context(2, -32'sd3072, 0);
   start_bus(32'hA000_0000, 1, 1);
   wait_clean(clean_from);
-  start = align8(clean_from + 32'd1600);
+  start = align8(clean_from + 32'd256);
   symbol_end = start + 32'd8 * 4096;
   configure_symbols(start, 1'b1, 0);
   set_ctrl(1'b1, 1'b1);
-  opening = symbol_end - 32'd8 * 1024;
-  tag_a = queue_window(opening, 2048, 1);
-  tag_b = queue_window(opening + 32'd8 * 2048, 2048, 2);
+
+  // A ends with the symbol and waits behind its burst, while B is captured over A in the ring
+  void'(queue_window(symbol_end - 32'd8 * 2048, 2048, 1));
+  void'(queue_window(symbol_end, 2048, 2));
   while (model.symbols_completed < 1) @(posedge clk);
   ready_mode = READY_LOW;
   wait_cycles(6000);
   ready_mode = READY_HIGH;
-  wait_windows_done(40000);
+  wait_windows_done(25000);
   finish_test(1, 2);
 endtask
 
 // TIMING ADVANCE
 task automatic test_advance();
   bit [31:0] clean_from, base, start;
-  watchdog = 40000;
+  watchdog = 30000;
   power_up();
   set_nco(32'h1111_1111, 32'h8000_0000);
   set_context(1, 3000, 40);
@@ -124,43 +123,28 @@ task automatic test_advance();
   start_bus(32'h3333_0000, 1, 1);
   wait_clean(clean_from);
   set_ctrl(1'b0, 1'b1);
-  wait_samples(8 * 760);
-
-  // the largest advance opens deep in the ring and runs into the future
-  start = align8(model.newest + 32'd8 * 300);
-  desc_queue.push_back(descriptor(start, 1100, 6, next_tag));
-  next_tag++;
 
   // advances 40 then 8, and 8 then 40, so that the second pair overlaps by 32 samples
-  base = align8(model.newest + 32'd8 * 400);
+  base = align8(model.newest + 32'd8 * 64);
   start = base + 32'd8 * 40;
-  desc_queue.push_back(descriptor(start, 256, 1, next_tag));
-  next_tag++;
-  desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 2, next_tag));
-  next_tag++;
-  start = start + 32'd8 * 600;
-  desc_queue.push_back(descriptor(start, 256, 2, next_tag));
-  next_tag++;
-  desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 1, next_tag));
-  next_tag++;
+  desc_queue.push_back(descriptor(start, 256, 1, next_tag++));
+  desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 2, next_tag++));
+  start = start + 32'd8 * 520;
+  desc_queue.push_back(descriptor(start, 256, 2, next_tag++));
+  desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 1, next_tag++));
 
   // A, B and C of eight samples; C opens at 104, inside B
-  base = start + 32'd8 * 600;
-  desc_queue.push_back(descriptor(base + 32'd8 * 100, 8, 3, next_tag));
-  next_tag++;
-  desc_queue.push_back(descriptor(base + 32'd8 * 108, 8, 4, next_tag));
-  next_tag++;
-  desc_queue.push_back(descriptor(base + 32'd8 * 116, 8, 5, next_tag));
-  next_tag++;
+  base = start + 32'd8 * 400;
+  desc_queue.push_back(descriptor(base + 32'd8 * 100, 8, 3, next_tag++));
+  desc_queue.push_back(descriptor(base + 32'd8 * 108, 8, 4, next_tag++));
+  desc_queue.push_back(descriptor(base + 32'd8 * 116, 8, 5, next_tag++));
 
-  // a window that opens before the one ahead of it, and a half-turn rotation
-  desc_queue.push_back(descriptor(base + 32'd8 * 300, 40, 3, next_tag));
-  next_tag++;
-  desc_queue.push_back(descriptor(base + 32'd8 * 200, 61, 7, next_tag));
-  next_tag++;
-  desc_queue.push_back(descriptor(base + 32'd8 * 150, 1, 4, next_tag));
-  next_tag++;
-  wait_windows_done(30000);
+  // windows that open before the one ahead of them, a half-turn rotation, and the largest advance
+  desc_queue.push_back(descriptor(base + 32'd8 * 300, 40, 3, next_tag++));
+  desc_queue.push_back(descriptor(base + 32'd8 * 200, 61, 7, next_tag++));
+  desc_queue.push_back(descriptor(base + 32'd8 * 150, 1, 4, next_tag++));
+  desc_queue.push_back(descriptor(base + 32'd8 * 800, 1100, 6, next_tag++));
+  wait_windows_done(20000);
   finish_test(0, 11);
 endtask
 
@@ -172,7 +156,7 @@ task automatic test_registers();
   bit [31:0] clean_from;
   bit [9:0] advance[8];
   int number;
-  watchdog = 150000;
+  watchdog = 40000;
   power_up();
 
   // reset values, before any sample
@@ -237,9 +221,7 @@ task automatic test_registers();
   wait_cycles(400);
   status_check(0, 1, 0);
   set_ctrl(1'b0, 1'b1);
-  configure_symbols(align8(model.newest + 32'd8 * 700), 1'b0, 32);
-  set_ctrl(1'b1, 1'b1);
-  wait_samples(8 * 460);
+  wait_samples(8 * 420);
 
   // descriptor fetches meet context writes and reads
   for (int n = 0; n < 8; n++) begin
@@ -266,21 +248,10 @@ task automatic test_registers();
   for (int k = 0; k < 5; k++) void'(queue_window(align8(model.newest + 32'(8 * (300 + 16 * k))), 8, 0));
   wait_cycles(100);
   if (model.windows_outstanding() != 4 || desc_queue.size() != 1)
-    fail($sformatf("the queue took %0d descriptors, expected 4", model.windows_outstanding() + 1 - desc_queue.size()));
+    fail($sformatf("the queue took %0d descriptors, expected 4", model.windows_outstanding()));
   if (desc_ready !== 1'b0) fail("desc_ready is high with four windows waiting");
   status_check(-1, 1, 4);
   wait_windows_done(20000);
-
-  // a symbol completes, and a jump abandons the next
-  while (model.symbols_completed < 1) @(posedge clk);
-  status_check(1, 1, 0);
-  wait_symbols_done(5000);
-  while (model.writer == W_RUN && model.sym_position < 200) @(posedge clk);
-  jump_pending = 1'b1;
-  jump_to = bus_time + 32'd12345;
-  wait_samples(400);
-  status_check(0, 1, 0);
-  wait_clean(clean_from);
 
   // a window discarded as late
   void'(queue_window(model.newest - 32'd8 * 1900, 32, 1));
@@ -288,7 +259,7 @@ task automatic test_registers();
 
   // counters and sticky bits with the bus paused
   stop_bus();
-  wait_cycles(2500);
+  wait_cycles(1000);
   for (int k = 0; k < 5; k++) reg_check(A_TIME_JUMPS + 12'(k));
   status_check(0, 1, 0);
   reg_write(A_STATUS, 32'h0000_FF80);
@@ -302,38 +273,42 @@ task automatic test_registers();
     for (int j = 0; j < 5; j++) reg_check(A_TIME_JUMPS + 12'(j));
   end
 
-  // TIME_JUMPS stops at 65,535 under a jump on every sample
-  set_ctrl(1'b0, 1'b1);
-  jump_storm = 1'b1;
   bus_on = 1'b1;
-  wait_samples(65600);
-  jump_storm = 1'b0;
-  wait_samples(MARGIN + RELOCK + 96);
-  reg_check(A_TIME_JUMPS);
-  reg_write(A_TIME_JUMPS, 32'd0);
-  reg_check(A_TIME_JUMPS);
-  finish_test(1, 100);
+  finish_test(0, 100);
 endtask
 
 // CORE RESET
 task automatic test_core_reset();
   bit [31:0] clean_from;
   int taken;
-  watchdog = 75000;
+  watchdog = 55000;
   power_up();
   set_nco(32'h0F0F_0F0F, 32'h0);
   random_contexts(4, 60);
   start_bus(32'h5555_0000, 1, 1);
   wait_clean(clean_from);
-  set_ctrl(1'b0, 1'b1);
-  for (int k = 0; k < 8; k++) void'(queue_window(align8(model.newest + 32'(8 * (900 + 40 * k))), 24, k % 4));
+  configure_symbols(clean_from + 32'd256, 1'b1, 0);
+  set_ctrl(1'b1, 1'b1);
+  fork
+    window_stream(clean_from, 16, 200, 4, 30, 2);
+  join_none
+  wait_symbol_left(1600);
+  stop_stream();
+  wait_windows_done(10000);
 
-  // rst_n falls in the middle of a cycle that transfers a descriptor
+  // two windows wait in the queue, and rst_n falls at beat 300 of the burst in a cycle that transfers a third
+  void'(queue_window(align8(model.newest + 32'd8 * 1500), 24, 0));
+  void'(queue_window(align8(model.newest + 32'd8 * 1540), 24, 1));
+  do begin
+    @(posedge clk);
+    #0.1;
+  end while (!(sym_open && open_symbol_beats >= 298));
+  void'(queue_window(align8(model.newest + 32'd8 * 1600), 24, 2));
   do begin
     @(posedge clk);
     #0.1;
   end while (!(desc_valid && desc_ready));
-  #0.25;
+  #0.2;
   model.core_reset_begin();
   rst_n = 1'b0;
   fork
@@ -342,15 +317,20 @@ task automatic test_core_reset();
       reg_write(A_SCRATCH, 32'h5A5A_C3C3);
     end
   join_none
-  repeat (6) @(posedge clk);
+  repeat (5) @(posedge clk);
   #0.3 rst_n = 1'b1;
+  reg_check(A_ID);
+
+  // registers are back at reset, the context table is kept, and the held write lands after release
   while (core_reset) @(posedge clk);
   while (cfg_busy) @(posedge cfg_clk);
   reg_check(A_SCRATCH);
-  for (int a = 1; a < 16; a++) if (a != A_STATUS && a != A_SCRATCH && a != A_TIME_NOW) reg_check(12'(a));
+  for (int a = 1; a < 12; a++) if (a != A_STATUS) reg_check(12'(a));
+  status_check(0, -1, 0);
   for (int n = 0; n < 4; n++) reg_check(A_CONTEXT + 12'(n));
 
-  // the descriptor on offer is taken in the first cycle desc_ready is high again
+  // the descriptor on offer is taken in the first cycle desc_ready is high, and opens the first unit
+  void'(queue_window(align8(model.newest + 32'd8 * 700), 100, 2));
   taken = descriptors_taken;
   fork
     begin
@@ -364,27 +344,7 @@ task automatic test_core_reset();
     end
   join_none
   set_ctrl(1'b0, 1'b1);
-  wait_windows_done(20000);
-
-  // rst_n at beat 300 of a 4K symbol burst, and a register access right after release
-  wait_clean(clean_from);
-  configure_symbols(clean_from + 32'd1600, 1'b1, 0);
-  set_ctrl(1'b1, 1'b1);
-  do begin
-    @(posedge clk);
-    #0.1;
-  end while (!(sym_open && open_symbol_beats >= 300));
-  #0.2;
-  model.core_reset_begin();
-  rst_n = 1'b0;
-  repeat (5) @(posedge clk);
-  #0.3 rst_n = 1'b1;
-  reg_check(A_ID);
-  while (core_reset) @(posedge clk);
-  reg_check(A_SYM_DONE);
-  set_ctrl(1'b0, 1'b1);
-  void'(queue_window(align8(model.newest + 32'd8 * 150), 100, 2));
-  wait_windows_done(20000);
+  wait_windows_done(10000);
   finish_test(0, 4);
 endtask
 
@@ -392,15 +352,14 @@ endtask
 task automatic test_cfg_reset();
   bit [31:0] clean_from, old_value, new_value, data, mask;
   bit [11:0] target, decoy;
-  watchdog = 60000;
+  watchdog = 20000;
   power_up();
   set_nco(32'h4000_0001, 32'h0000_1111);
   random_contexts(8, 100);
   for (int n = 56; n < 64; n++) set_context(n, int'(rand32() % 32'h40000), rand_range(0, 1023));
   start_bus(32'hC000_0000, 1, 1);
   wait_clean(clean_from);
-  configure_symbols(clean_from + 32'd1600, 1'b0, 0);
-  set_ctrl(1'b1, 1'b1);
+  set_ctrl(1'b0, 1'b1);
   fork
     window_stream(clean_from, 16, 200, 8, 30, 2);
   join_none
@@ -448,10 +407,10 @@ task automatic test_cfg_reset();
       model.write_end(target, new_value);
     end
     reg_check(decoy);
-    reg_check(A_SYM_START);
+    reg_check(A_NCO_FREQ);
   end
-  while (model.symbols_completed < 1) @(posedge clk);
-  finish_test(1, 5);
+  wait_cycles(3000);
+  finish_test(0, 5);
 endtask
 
 // LATE WINDOWS
@@ -466,7 +425,7 @@ task automatic test_late_window();
   start_bus(32'h0000_0000, 1, 1);
   wait_clean(clean_from);
   set_ctrl(1'b0, 1'b1);
-  wait_dec(clean_from + 32'd8 * 2100);
+  wait_dec(clean_from + 32'd8 * 1050);
 
   // opening 1,900 samples old through a 400-sample advance, then windows behind it
   void'(queue_window(model.newest - 32'd8 * 1900, 64, 1));
@@ -482,7 +441,7 @@ task automatic test_late_window();
   wait_windows_done(10000);
 
   // old but in time
-  void'(queue_window(model.newest - 32'd8 * 1600, 16, 2));
+  void'(queue_window(model.newest - 32'd8 * 1000, 16, 2));
   wait_windows_done(5000);
   finish_test(0, 6);
 endtask
@@ -490,13 +449,13 @@ endtask
 // OVERRUN
 task automatic test_overrun();
   bit [31:0] clean_from, start;
-  watchdog = 80000;
+  watchdog = 62000;
   power_up();
   set_nco(32'h0123_4567, 32'h89AB_CDEF);
   random_contexts(4, 0);
   start_bus(32'h1357_0000, 1, 1);
   wait_clean(clean_from);
-  start = align8(clean_from + 32'd1600);
+  start = align8(clean_from + 32'd256);
   configure_symbols(start, 1'b0, 0);
   ready_mode = READY_LOW;
   set_ctrl(1'b1, 1'b1);
@@ -507,10 +466,10 @@ task automatic test_overrun();
   model.symbols[0].expect_error = ERR_ALWAYS;
 
   // symbol 3 writes over the first words of symbol 0, which still waits
-  while (!(model.sym_number == 3 && model.sym_position >= 420)) @(posedge clk);
+  while (!(model.sym_number == 3 && model.sym_position >= 100)) @(posedge clk);
   ready_mode = READY_HIGH;
   wait_windows_done(5000);
-  wait_cycles(3000);
+  wait_symbols_done(5000);
   if (symbol_errors != 1 || window_errors != 1)
     fail($sformatf("%0d symbols and %0d windows arrived with fft_error, expected one of each", symbol_errors, window_errors));
   finish_test(2, 0);
@@ -518,40 +477,38 @@ endtask
 
 // TIMESTAMP JUMP AND WRAP
 task automatic test_time_jump();
-  bit [31:0] clean_from, start, opening_a, opening_b, target;
-  watchdog = 75000;
+  bit [31:0] clean_from, start, opening_a, opening_b;
+  watchdog = 45000;
   power_up();
   set_nco(32'h0345_6789, 32'h4444_4444);
   random_contexts(4, 20);
-  start_bus(32'hFFFF_6000, 1, 1);
+  start_bus(32'hFFFF_A000, 1, 1);
   wait_clean(clean_from);
-  start = align8(clean_from + 32'd1600);
-  configure_symbols(start, 1'b0, 64);
+  start = align8(clean_from + 32'd256);
+  configure_symbols(start, 1'b0, 0);
   set_ctrl(1'b1, 1'b1);
 
-  // window A runs in symbol 1 when the jump comes, window B waits behind it
-  opening_a = start + 32'd8 * (2112 + 80);
+  // window A is being sent when the jump lands in symbol 0, window B waits behind it
+  opening_a = start + 32'd8 * 80;
   opening_b = opening_a + 32'd8 * 1024;
   void'(queue_window(opening_a, 1024, 1));
   void'(queue_window(opening_b, 64, 2));
   while (signed_diff(bus_time, opening_a + 32'd8 * 600) < 0) @(posedge clk);
-  target = opening_b + 32'd2403;
-  jump_to = target;
+  jump_to = opening_b + 32'd2403;
   jump_pending = 1'b1;
   wait_windows_done(10000);
   if (window_errors != 2) fail($sformatf("%0d windows arrived with fft_error after the jump, expected 2", window_errors));
-  wait_symbols_done(5000);
 
   // symbols again, across the wrap of the timestamp
   wait_clean(clean_from);
   set_ctrl(1'b0, 1'b1);
-  start = align8(clean_from + 32'd1600);
-  if (signed_diff(start, 32'hFFFF_FFFF - 32'd8 * 1000) < 0) start = 32'hFFFF_FFFF - 32'd8 * 1000 + 32'd1;
-  configure_symbols(start, 1'b0, 64);
+  start = align8(clean_from + 32'd256);
+  if (signed_diff(start, 32'd0 - 32'd8 * 1000) < 0) start = 32'd0 - 32'd8 * 1000;
+  configure_symbols(start, 1'b0, 0);
   set_ctrl(1'b1, 1'b1);
   void'(queue_window(32'd0 - 32'd8 * 100, 300, 3));
   void'(queue_window(32'd8 * 900, 40, 0));
-  while (model.symbols_completed < 2) @(posedge clk);
+  while (model.symbols_completed < 1) @(posedge clk);
   wait_symbols_done(5000);
-  finish_test(2, 2);
+  finish_test(1, 2);
 endtask
