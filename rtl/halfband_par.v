@@ -145,14 +145,22 @@ always @(posedge line_clk)
     line <= taps[32*(TAPS-1)-1:0];
 
 // PRE-ADD STAGE
+// The I pairs go straight to the tree's operand register and the Q pairs wait
+// a cycle in a holding register, so the tree reads its operands with no mux.
 reg valid_presum;
-reg [34*PAIRS-1:0] presum;              // I then Q for each pair
-reg [31:0] centre;
+reg [17*PAIRS-1:0] operand;
+reg [17*PAIRS-1:0] held;
+reg [15:0] centre;
+reg [15:0] centre_held;
 reg [31:0] time_presum;
 
-wire presum_clk;
+wire operand_clk;
+wire held_clk;
+wire [17*PAIRS-1:0] presum_i;
+wire [17*PAIRS-1:0] presum_q;
 
-clock_gate u_gate_presum (.clk(clk), .enable(fire), .test_enable(scan_en), .gated_clk(presum_clk));
+clock_gate u_gate_operand (.clk(clk), .enable(fire | valid_presum), .test_enable(scan_en), .gated_clk(operand_clk));
+clock_gate u_gate_held (.clk(clk), .enable(fire), .test_enable(scan_en), .gated_clk(held_clk));
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -167,22 +175,25 @@ generate
         wire [31:0] near = taps[32*(CENTRE-2*pair-1) +: 32];
         wire [31:0] far = taps[32*(CENTRE+2*pair+1) +: 32];
 
-        always @(posedge presum_clk) begin
-            presum[34*pair +: 17] <= {near[15], near[15:0]} + {far[15], far[15:0]};
-            presum[34*pair+17 +: 17] <= {near[31], near[31:16]} + {far[31], far[31:16]};
-        end
+        assign presum_i[17*pair +: 17] = {near[15], near[15:0]} + {far[15], far[15:0]};
+        assign presum_q[17*pair +: 17] = {near[31], near[31:16]} + {far[31], far[31:16]};
     end
 endgenerate
 
-always @(posedge presum_clk) begin
-    centre <= taps[32*CENTRE +: 32];
+always @(posedge operand_clk) begin
+    operand <= fire ? presum_i : held;
+    centre <= fire ? taps[32*CENTRE +: 16] : centre_held;
+end
+
+always @(posedge held_clk) begin
+    held <= presum_q;
+    centre_held <= taps[32*CENTRE+16 +: 16];
     time_presum <= in_time;
 end
 
 // COEFFICIENT TREE
 // Outputs are at least two cycles apart, so one tree serves both rails: I in
-// the cycle after the pre-add and Q in the next, while the pre-add stage
-// holds. The tree is cut after the level that leaves three rows, and the last
+// the cycle after the pre-add and Q in the next. The tree is cut after the level that leaves three rows, and the last
 // level shares a cycle with the carry add.
 reg q_pass;
 reg valid_middle;
@@ -221,7 +232,6 @@ always @(posedge clk) begin
 end
 
 wire [WIDTH*ROWS-1:0] partial;
-wire [15:0] middle_tap = q_pass ? centre[31:16] : centre[15:0];
 
 genvar position;
 genvar level;
@@ -229,16 +239,16 @@ genvar group;
 generate
     // DIGIT ROWS
     for (pair = 0; pair < PAIRS; pair = pair + 1) begin : coefficient_rows
-        wire [16:0] operand = q_pass ? presum[34*pair+17 +: 17] : presum[34*pair +: 17];
+        wire [16:0] value = operand[17*pair +: 17];
         for (position = 0; position < SPAN; position = position + 1) begin : digit
             if (csd_digit(coefficient(pair), position) > 0) begin : plus
-                assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, ~operand[16], operand[15:0]} << position;
+                assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, ~value[16], value[15:0]} << position;
             end else if (csd_digit(coefficient(pair), position) < 0) begin : minus
-                assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, operand[16], ~operand[15:0]} << position;
+                assign partial[WIDTH*rows_before(pair, position) +: WIDTH] = {{(WIDTH - 17){1'b0}}, value[16], ~value[15:0]} << position;
             end
         end
     end
-    assign partial[WIDTH*DIGIT_ROWS +: WIDTH] = {{(WIDTH - 16){1'b0}}, ~middle_tap[15], middle_tap[14:0]} << (FRAC - 1);
+    assign partial[WIDTH*DIGIT_ROWS +: WIDTH] = {{(WIDTH - 16){1'b0}}, ~centre[15], centre[14:0]} << (FRAC - 1);
     assign partial[WIDTH*(DIGIT_ROWS+1) +: WIDTH] = OFFSET;
 
     // EARLY LEVELS
