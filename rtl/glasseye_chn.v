@@ -1,6 +1,6 @@
 // Upstream OFDMA channelizer macro: chain tap, decimation, symbol and ranging capture, FFT port.
 module glasseye_chn #(
-    parameter HB3_TAPS = 55
+    parameter HB3_TAPS = 43
 ) (
     input          clk,
     input          rst_n,

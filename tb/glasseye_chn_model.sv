@@ -3,7 +3,7 @@ package glasseye_chn_model_pkg;
   `include "glasseye_tables.svh"
 
   // DESIGN CONSTANTS
-  localparam int HB3_TAPS = 55;
+  localparam int HB3_TAPS = 43;
   localparam int HB3_DELAY = 4 * (HB3_TAPS - 1) / 2;
   localparam int SETTLE = HB3_DELAY + 22 + 5;      // bus samples from T until T is complete
   localparam int MARGIN = 512;                     // bus samples either side of a specified sample
