@@ -82,31 +82,6 @@ function [3*DIGITS-1:0] booth_encode;
     end
 endfunction
 
-function [WIDTH-1:0] booth_row;
-    input [15:0] multiplicand;
-    input [2:0] code;
-    input invert;
-    input integer digit;
-    reg [16:0] chosen;
-    reg [16:0] row;
-    begin
-        chosen = code[0] ? {multiplicand[15], multiplicand} : (code[1] ? {multiplicand, 1'b0} : 17'd0);
-        row = chosen ^ {17{code[2] ^ invert}};
-        booth_row = {{(WIDTH - 17){1'b0}}, ~row[16], row[15:0]} << (2 * digit);
-    end
-endfunction
-
-function [WIDTH-1:0] booth_negatives;
-    input [3*DIGITS-1:0] codes;
-    input invert;
-    integer digit;
-    begin
-        booth_negatives = {WIDTH{1'b0}};
-        for (digit = 0; digit < DIGITS; digit = digit + 1)
-            booth_negatives[2 * digit] = codes[3 * digit + 2] ^ invert;
-    end
-endfunction
-
 localparam EARLY_LEVELS = levels_to(ROWS, 3);
 localparam MIDDLE = rows_at(ROWS, EARLY_LEVELS);
 localparam LATE_LEVELS = levels_to(MIDDLE, 2);
@@ -197,12 +172,27 @@ generate
         reg [WIDTH-1:0] sum;
         reg [15:0] result;
 
+        wire [WIDTH-1:0] cos_negatives;
+        wire [WIDTH-1:0] sin_negatives;
+
+        // BOOTH ROWS
+        // The ones that complete the negative digits go in a row per product.
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
-            assign partial[WIDTH*digit +: WIDTH] = booth_row(cos_operand, cos_code[3*digit +: 3], 1'b0, digit);
-            assign partial[WIDTH*(DIGITS+digit) +: WIDTH] = booth_row(sin_operand, sin_code[3*digit +: 3], sin_invert, digit);
+            wire [2:0] cos_digit = cos_code[3*digit +: 3];
+            wire [2:0] sin_digit = sin_code[3*digit +: 3];
+            wire [16:0] cos_chosen = cos_digit[0] ? {cos_operand[15], cos_operand} : (cos_digit[1] ? {cos_operand, 1'b0} : 17'd0);
+            wire [16:0] sin_chosen = sin_digit[0] ? {sin_operand[15], sin_operand} : (sin_digit[1] ? {sin_operand, 1'b0} : 17'd0);
+            wire [16:0] cos_row = cos_chosen ^ {17{cos_digit[2]}};
+            wire [16:0] sin_row = sin_chosen ^ {17{sin_digit[2] ^ sin_invert}};
+            assign partial[WIDTH*digit +: WIDTH] = {{(WIDTH - 17){1'b0}}, ~cos_row[16], cos_row[15:0]} << (2 * digit);
+            assign partial[WIDTH*(DIGITS+digit) +: WIDTH] = {{(WIDTH - 17){1'b0}}, ~sin_row[16], sin_row[15:0]} << (2 * digit);
+            assign cos_negatives[2*digit +: 2] = {1'b0, cos_digit[2]};
+            assign sin_negatives[2*digit +: 2] = {1'b0, sin_digit[2] ^ sin_invert};
         end
-        assign partial[WIDTH*(2*DIGITS) +: WIDTH] = booth_negatives(cos_code, 1'b0);
-        assign partial[WIDTH*(2*DIGITS+1) +: WIDTH] = booth_negatives(sin_code, sin_invert);
+        assign cos_negatives[WIDTH-1:2*DIGITS] = {(WIDTH - 2 * DIGITS){1'b0}};
+        assign sin_negatives[WIDTH-1:2*DIGITS] = {(WIDTH - 2 * DIGITS){1'b0}};
+        assign partial[WIDTH*(2*DIGITS) +: WIDTH] = cos_negatives;
+        assign partial[WIDTH*(2*DIGITS+1) +: WIDTH] = sin_negatives;
         assign partial[WIDTH*(2*DIGITS+2) +: WIDTH] = OFFSET;
 
         // EARLY LEVELS
