@@ -151,9 +151,10 @@ always @(posedge clk) begin
 end
 
 // DELAY LINES
-// The inputs that decimate fill the pair line and the others the centre line.
-// With outputs on every second input this equals the full delay line, and the
-// pair line then holds still for a whole slot of at least eight cycles.
+// The inputs that decimate fill the pair line and the others the centre line,
+// so the pair line holds still for a whole slot of at least eight cycles. This
+// equals the full delay line only while outputs fall on every second input,
+// which holds wherever the output is specified.
 reg [64*PAIRS-1:0] pair_line;
 reg [32*PAIRS-1:0] centre_line;
 reg [WIDTH-1:0] preset_i;
@@ -178,8 +179,8 @@ always @(posedge centre_clk)
     centre_line <= {centre_line[32*PAIRS-33:0], in_q, in_i};
 
 // OPERAND SELECTION
-// Unit 0 takes pairs 0 to STEPS-1 and unit 1 the rest; a step past the last
-// pair reads a zero coefficient.
+// Unit 0 takes pairs 0 to STEPS-1 and unit 1 the rest. A step past the last
+// pair has a zero coefficient.
 wire [32*8-1:0] near_0;
 wire [32*8-1:0] far_0;
 wire [32*8-1:0] near_1;

@@ -192,9 +192,10 @@ always @(posedge held_clk) begin
 end
 
 // COEFFICIENT TREE
-// Outputs are at least two cycles apart, so one tree serves both rails: I in
-// the cycle after the pre-add and Q in the next. The tree is cut after the level that leaves three rows, and the last
-// level shares a cycle with the carry add.
+// Outputs are at least two cycles apart, so one tree serves both rails, I in
+// the cycle after the pre-add and Q in the next. The tree is cut after the
+// level that leaves three rows, and the last level shares a cycle with the
+// carry add.
 reg q_pass;
 reg valid_middle;
 reg valid_sum;

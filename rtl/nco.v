@@ -32,11 +32,9 @@ wire trigger = (sample_valid & ~seen) | jump | (reload & (seen | sample_valid));
 
 // SEEDING
 // An event disarms the seed at once and restarts seeding a cycle later, when
-// next_time already holds the latest valid time plus one whether or not the
-// event came with a sample. The seed is phase_offset + freq * t_ref, taken
-// from the low bit of t_ref up, one bit a cycle, with each addend registered a
-// cycle ahead. t_ref rotates right once for each of its 32 bits, which puts it
-// back in place for the compare when the seed is armed.
+// next_time holds the latest valid time plus one with or without a sample.
+// t_ref rotates right once per product bit, so it is back in place for the
+// compare when the seed is armed.
 reg restart;
 reg seeding;
 reg armed;

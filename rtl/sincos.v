@@ -78,14 +78,11 @@ localparam [128*54-1:0] TABLE = segment_table(0);
 localparam [WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS, 12);
 
 // TABLE STAGE
-// Each output is sin_q or cos_q of the segment, possibly negated, and each is
-// formed as one floor division by 1024. Where the wanted value is minus a floor
-// (cos_q and -sin_q), 1023 is added to the negated sum before the division.
-// The table is read through an explicit mux tree. Read as a case statement
-// it becomes a 128-entry ROM, which synthesis refuses above 4,096 bits.
 wire [1:0] quadrant = in_phase[17:16];
 wire [53:0] segment;
 
+// Read the table through an explicit mux tree. As a case statement it becomes
+// a 128-entry ROM, which ORFS synthesis refuses above 4,096 bits.
 genvar stage;
 genvar node;
 generate
@@ -109,6 +106,8 @@ wire [10:0] slope_cos = segment[10:0];    // CF
 wire [9:0] offset = {{2{~in_phase[8]}}, in_phase[7:0]};
 wire [9:0] offset_negated = ~offset + 10'd1;
 
+// Each output is sin_q or cos_q, possibly negated, as one floor division by
+// 1024. cos_q and -sin_q subtract a floor, so 1023 is added before dividing.
 wire sin_negate = quadrant[1];
 wire cos_negate = quadrant[1] ^ quadrant[0];
 wire sin_adjust = quadrant[1] ^ quadrant[0];
