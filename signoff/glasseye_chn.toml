@@ -66,6 +66,12 @@ scheme = "qualified"
 from = ["u_reg_port.held_rdata"]
 reason = "read data held in clk under the acknowledge level, read in cfg_clk only after the synchronised acknowledge"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the descriptor's start time ignores its bits 2:0, and bits 63:57 are reserved"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
