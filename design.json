@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/func.sdc"
+      "flow/constraints/flow.sdc"
     ]
   },
   "goal": {
