@@ -169,7 +169,10 @@ generate
         wire sin_invert = (rail == 1);
         wire [WIDTH*ROWS-1:0] partial;
         reg [WIDTH*MIDDLE-1:0] middle;
-        reg [WIDTH-1:0] sum;
+        reg [WIDTH-FRAC-1:0] high_sum;
+        reg [WIDTH-FRAC-1:0] high_carry;
+        reg low_carry;
+        reg low_zero;
         reg [15:0] result;
 
         wire [WIDTH-1:0] cos_negatives;
@@ -246,15 +249,28 @@ generate
             end
         end
 
-        always @(posedge sum_clk)
-            sum <= late[LATE_LEVELS].rows[0 +: WIDTH] + late[LATE_LEVELS].rows[WIDTH +: WIDTH];
+        // CARRY ADD
+        // The add is split at the rounding point. The low bits leave only their
+        // carry and a zero flag, and the high bits are added with that carry in
+        // the rounding cycle.
+        wire [WIDTH-1:0] sum_row = late[LATE_LEVELS].rows[0 +: WIDTH];
+        wire [WIDTH-1:0] carry_row = late[LATE_LEVELS].rows[WIDTH +: WIDTH];
+        wire [FRAC:0] low = {1'b0, sum_row[FRAC-1:0]} + {1'b0, carry_row[FRAC-1:0]};
+
+        always @(posedge sum_clk) begin
+            high_sum <= sum_row[WIDTH-1:FRAC];
+            high_carry <= carry_row[WIDTH-1:FRAC];
+            low_carry <= low[FRAC];
+            low_zero <= (low[FRAC-1:0] == {FRAC{1'b0}});
+        end
 
         // ROUND AND SATURATE
         // Written out here rather than as a function, because a function called
         // from each pass of a generate loop shares its variables in some readers.
-        wire overflow = sum[WIDTH-1:FRAC+15] != {(WIDTH - FRAC - 15){sum[WIDTH-1]}};
-        wire [15:0] limit = sum[WIDTH-1] ? 16'h8000 : 16'h7fff;
-        wire [15:0] rounded = {sum[FRAC+15:FRAC+1], sum[FRAC] & (|sum[FRAC-1:0])};
+        wire [WIDTH-FRAC-1:0] high = high_sum + high_carry + {{(WIDTH - FRAC - 1){1'b0}}, low_carry};
+        wire overflow = high[WIDTH-FRAC-1:15] != {(WIDTH - FRAC - 15){high[WIDTH-FRAC-1]}};
+        wire [15:0] limit = high[WIDTH-FRAC-1] ? 16'h8000 : 16'h7fff;
+        wire [15:0] rounded = {high[15:1], high[0] & ~low_zero};
 
         always @(posedge result_clk)
             result <= overflow ? limit : rounded;
