@@ -255,7 +255,6 @@ package glasseye_chn_model_pkg;
 
     // ranging
     window_unit windows[$];
-    bit win_overrun_unsure;
 
     function new();
       hb1 = new(11, HB1_FRAC, 2, 1, 5);
@@ -302,7 +301,6 @@ package glasseye_chn_model_pkg;
       writer = W_IDLE;
       open_symbol = null;
       pending_context = 0;
-      win_overrun_unsure = 0;
     endfunction
 
     function void count(int which);
@@ -482,6 +480,10 @@ package glasseye_chn_model_pkg;
       open_symbol = null;
     endfunction
 
+    function bit armed_or_writing();
+      return writer == W_WAIT || writer == W_RUN;
+    endfunction
+
     function int symbol_samples_left();
       if (writer != W_RUN) return -1;
       return cap_size + cap_cp - sym_position;
@@ -510,10 +512,7 @@ package glasseye_chn_model_pkg;
           if (!old[0] && data[0]) writer_enable();
           if (old[0] && !data[0]) writer_disable();
         end
-        A_STATUS: begin
-          sticky &= ~data[6:0];
-          if (data[ST_WIN_OVERRUN]) win_overrun_unsure = 0;
-        end
+        A_STATUS: sticky &= ~data[6:0];
         A_NCO_FREQ, A_NCO_PHASE: begin
           if (addr == A_NCO_FREQ) nco_freq = data;
           else nco_phase = data;
@@ -624,7 +623,7 @@ package glasseye_chn_model_pkg;
       return windows[0];
     endfunction
 
-    function void window_done(window_unit w, bit error, bit jump_error);
+    function void window_done(window_unit w, bit error);
       void'(windows.pop_front());
       if (windows.size() > 0) begin
         windows[0].front_cycle = -1;
@@ -635,8 +634,7 @@ package glasseye_chn_model_pkg;
       end
       if (error) begin
         count(C_WIN_ERRORS);
-        if (jump_error) win_overrun_unsure = 1;
-        else sticky[ST_WIN_OVERRUN] = 1;
+        sticky[ST_WIN_OVERRUN] = 1;
       end else count(C_WIN_DONE);
     endfunction
 

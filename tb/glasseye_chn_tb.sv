@@ -104,6 +104,7 @@ module glasseye_chn_tb;
   int core_low_run = 0;
   int core_high_run = 0;
   int core_release_cycle = -1000;
+  int core_reset_cycle = 0;
   real core_reset_since = 0.0;
   bit cfg_in_reset = 1'b0;
   bit cfg_judging = 1'b0;
@@ -166,6 +167,10 @@ module glasseye_chn_tb;
   bit cfg_busy = 1'b0;
   bit cfg_prev_ack = 1'b0;
   bit cfg_prev_req = 1'b0;
+  bit [31:0] cfg_prev_rdata = '0;
+  int access_begin_cycle = 0;
+  int active_change_cycle = 0;
+  bit active_last = 1'b0;
   int accesses = 0;
 
   // MEASUREMENT
@@ -199,6 +204,8 @@ module glasseye_chn_tb;
     if (was_reset) begin
       if (fft_valid !== 1'b0) fail("fft_valid is high in a cycle in reset");
       if (desc_ready !== 1'b0) fail("desc_ready is high in a cycle in reset");
+      // the flop takes the reset at the end of the first cycle in reset
+      if (cycle > core_reset_cycle + 1 && fft_restart !== 1'b1) fail("fft_restart is low in reset");
       prev_valid = 1'b0;
       prev_ready = fft_ready;
       return;
@@ -207,6 +214,7 @@ module glasseye_chn_tb;
       fail($sformatf("fft outputs changed while fft_valid was high and fft_ready low (%h to %h)", prev_bundle, bundle));
     if (cycle > core_release_cycle && fft_restart !== restart_pending)
       fail($sformatf("fft_restart is %b, expected %b", fft_restart, restart_pending));
+    if (fft_error && fft_valid && !fft_last) fail($sformatf("fft_error is high on a beat without fft_last (kind %b, tag %0d)", fft_kind, fft_tag));
     if (fft_valid && fft_ready) take_beat();
     else if (sym_open && fft_ready && !fft_valid) fail($sformatf("symbol %0d burst has a gap while fft_ready is high", sym_expect.number));
     // The pace of a segment is judged once fft_ready has been high long enough to refill the queue after a hold.
@@ -230,7 +238,6 @@ module glasseye_chn_tb;
       if (!fft_first) fail("the first beat after reset lacks fft_first");
       restart_pending = 1'b0;
     end
-    if (fft_error && !fft_last) fail("fft_error on a beat without fft_last");
     if (fft_kind == 1'b0) symbol_beat();
     else window_beat();
   endfunction
@@ -336,7 +343,7 @@ module glasseye_chn_tb;
     if (fft_error) begin
       window_errors++;
       if (w.expect_error == ERR_NEVER) fail($sformatf("window %0d arrives with fft_error", w.tag));
-      model.window_done(w, 1'b1, w.expect_error == ERR_ALWAYS && w.jump_error);
+      model.window_done(w, 1'b1);
       return;
     end
     if (w.expect_error == ERR_ALWAYS) fail($sformatf("window %0d arrives without the expected fft_error", w.tag));
@@ -370,7 +377,7 @@ module glasseye_chn_tb;
     if (!matched) fail(why);
     for (int n = 0; n < w.length; n++) model.note_checked(model.window_centre(w, n));
     windows_checked++;
-    model.window_done(w, 1'b0, 1'b0);
+    model.window_done(w, 1'b0);
   endfunction
 
   // DESCRIPTORS
@@ -406,6 +413,8 @@ module glasseye_chn_tb;
       core_reset = 1'b1;
       core_judging = 1'b1;
       core_reset_since = $realtime;
+      core_reset_cycle = cycle;
+      restart_pending = 1'b1;
       model.core_reset_enter();
       sym_open = 1'b0;
       win_open = 1'b0;
@@ -417,7 +426,6 @@ module glasseye_chn_tb;
       core_reset = 1'b0;
       core_release_cycle = cycle;
       rng_off_cycle = cycle;
-      restart_pending = 1'b1;
       model.core_reset_end();
     end
   endfunction
@@ -524,6 +532,10 @@ module glasseye_chn_tb;
     track_core_reset();
     model.tick(cycle);
     while (model.failures.size() > 0) fail(model.failures.pop_front());
+    if (model.armed_or_writing() != active_last) begin
+      active_last = model.armed_or_writing();
+      active_change_cycle = cycle;
+    end
     plan_inputs();
     chain_in_valid <= next_valid;
     chain_in_time <= next_time;
@@ -555,10 +567,12 @@ module glasseye_chn_tb;
         if (!cfg_ack && cfg_prev_ack && cfg_prev_req) fail("cfg_ack falls while cfg_req is high");
         if (cfg_ack && !cfg_prev_ack && core_reset && $realtime - core_reset_since > 3.5 * CFG_PERIOD)
           fail("cfg_ack rises while clk is in reset");
+        if (cfg_ack && cfg_prev_ack && cfg_rdata !== cfg_prev_rdata) fail("cfg_rdata changes while cfg_ack is high");
       end
     end
     cfg_prev_ack = cfg_ack;
     cfg_prev_req = cfg_req;
+    cfg_prev_rdata = cfg_rdata;
     if (cfg_rst_n === 1'b0) begin
       cfg_low_run++;
       cfg_high_run = 0;
@@ -624,6 +638,7 @@ module glasseye_chn_tb;
   endtask
 
   function automatic void access_begin(bit we, bit [11:0] addr, bit [31:0] wdata);
+    access_begin_cycle = cycle;
     access_time_req = model.time_now;
     foreach (access_count_req[k]) access_count_req[k] = model.counter[k];
     if (we) model.write_begin(addr, wdata);
@@ -658,21 +673,21 @@ module glasseye_chn_tb;
     bit [31:0] data, expect_value, mask;
     reg_read(addr, data);
     expect_value = model.read_expect(addr, mask);
-    if (addr == A_STATUS && model.win_overrun_unsure) mask[ST_WIN_OVERRUN] = 1'b0;
     if ((data & mask) !== (expect_value & mask))
       fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, data, expect_value, mask));
   endtask
 
-  // active and locked are 0, 1, or -1 for not judged; level is -1 for not judged.
-  task automatic status_check(int active, int locked, int level);
+  // SYM_ACTIVE is judged only once the writer has kept its state for a while, since the design follows it late.
+  function automatic void judge_active(bit [31:0] data);
+    if (active_change_cycle < access_begin_cycle - 400 && data[ST_SYM_ACTIVE] !== active_last)
+      fail($sformatf("STATUS.SYM_ACTIVE is %b with the writer %s", data[ST_SYM_ACTIVE], model.writer.name()));
+  endfunction
+
+  // locked is 0, 1, or -1 for not judged; level is -1 for not judged.
+  task automatic status_check(int locked, int level);
     bit [31:0] data, expect_value, mask;
     reg_read(A_STATUS, data);
     expect_value = model.read_expect(A_STATUS, mask);
-    if (model.win_overrun_unsure) mask[ST_WIN_OVERRUN] = 1'b0;
-    if (active >= 0) begin
-      mask[ST_SYM_ACTIVE] = 1'b1;
-      expect_value[ST_SYM_ACTIVE] = 1'(active);
-    end
     if (locked >= 0) begin
       mask[ST_NCO_LOCKED] = 1'b1;
       expect_value[ST_NCO_LOCKED] = 1'(locked);
@@ -683,6 +698,7 @@ module glasseye_chn_tb;
     end
     if ((data & mask) !== (expect_value & mask))
       fail($sformatf("STATUS reads %08h, expected %08h (mask %08h)", data, expect_value, mask));
+    judge_active(data);
   endtask
 
   // A read while traffic flows: volatile registers are checked against what the model saw around the access.
@@ -707,12 +723,10 @@ module glasseye_chn_tb;
         if (int'(data) < lo || int'(data) > hi) fail($sformatf("WIN_DONE reads %0d, outside %0d to %0d", data, lo, hi));
       end
       A_STATUS: begin
-        if (model.win_overrun_unsure) mask[ST_WIN_OVERRUN] = 1'b0;
         if (data[12:10] > 3'd4) fail($sformatf("STATUS shows a descriptor queue level of %0d", data[12:10]));
         if ((data & mask) !== (expect_value & mask))
           fail($sformatf("STATUS reads %08h, expected %08h (mask %08h)", data, expect_value, mask));
-        if (model.writer == W_RUN && cycle > model_run_cycle + 400 && data[ST_SYM_ACTIVE] !== 1'b1)
-          fail("STATUS.SYM_ACTIVE is clear while symbols are written");
+        judge_active(data);
         if (cycle > clean_cycle && data[ST_NCO_LOCKED] !== 1'b1) fail("STATUS.NCO_LOCKED is clear in a steady stream");
       end
       default:
@@ -722,13 +736,8 @@ module glasseye_chn_tb;
   endtask
 
   bit reader_stop = 1'b0;
-  int model_run_cycle = 1 << 30;
   int clean_cycle = 1 << 30;
 
-  always @(posedge clk) begin
-    if (model.writer != W_RUN) model_run_cycle = 1 << 30;
-    else if (model_run_cycle == (1 << 30)) model_run_cycle = cycle;
-  end
 
   task automatic register_reader();
     bit [11:0] list[] = '{A_ID, A_CTRL, A_STATUS, A_NCO_FREQ, A_NCO_PHASE, A_SYM_START, A_SYM_CONFIG, A_TIME_JUMPS,
@@ -920,7 +929,7 @@ module glasseye_chn_tb;
     wait_cycles(400);
     if (sym_open || win_open) fail("a unit is still open after the drain");
     if (model.symbols.size() > 0 || model.windows.size() > 0) fail("units are still expected after the drain");
-    status_check(0, 1, 0);
+    status_check(1, 0);
     for (int k = 0; k < 5; k++) reg_check(A_TIME_JUMPS + 12'(k));
     reg_check(A_TIME_NOW);
     reg_check(A_CTRL);

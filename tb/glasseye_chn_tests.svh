@@ -161,7 +161,7 @@ task automatic test_registers();
 
   // reset values, before any sample
   for (int a = 0; a < 16; a++) if (a != A_STATUS) reg_check(12'(a));
-  status_check(0, 0, 0);
+  status_check(0, 0);
   foreach (unmapped[k]) reg_check(unmapped[k]);
 
   // access types
@@ -169,7 +169,7 @@ task automatic test_registers();
     for (int a = 0; a < 16; a++) reg_write(12'(a), patterns[p] ^ 32'(a));
     foreach (unmapped[k]) reg_write(unmapped[k], patterns[p]);
     for (int a = 0; a < 16; a++) if (a != A_STATUS) reg_check(12'(a));
-    status_check(-1, 0, 0);
+    status_check(0, 0);
     foreach (unmapped[k]) reg_check(unmapped[k]);
   end
   reg_write(A_CTRL, 32'd0);
@@ -189,16 +189,16 @@ task automatic test_registers();
   set_nco(32'h0ABC_DEF1, 32'h1234_5678);
   start_bus(32'h7FFF_0000, 1, 1);
   wait_samples(400);
-  status_check(-1, 1, 0);
+  status_check(1, 0);
   reg_check_live(A_TIME_NOW);
   stop_bus();
   wait_cycles(300);
   reg_check(A_TIME_NOW);
   reg_write(A_NCO_FREQ, 32'h0ABC_DEF3);
-  status_check(-1, 0, 0);
+  status_check(0, 0);
   bus_on = 1'b1;
   wait_samples(300);
-  status_check(-1, 1, 0);
+  status_check(1, 0);
 
   // a jump, then the bus pauses before the NCO can relock
   stop_bus();
@@ -208,7 +208,7 @@ task automatic test_registers();
   bus_on = 1'b1;
   while (bus_on) @(posedge clk);
   wait_cycles(300);
-  status_check(-1, 0, 0);
+  status_check(0, 0);
   reg_check(A_TIME_JUMPS);
   reg_check(A_TIME_NOW);
   bus_on = 1'b1;
@@ -218,8 +218,8 @@ task automatic test_registers();
   configure_symbols(model.newest - 32'd800, 1'b0, 32);
   reg_check(A_SYM_START);
   set_ctrl(1'b1, 1'b1);
-  wait_cycles(400);
-  status_check(0, 1, 0);
+  wait_cycles(500);
+  status_check(1, 0);
   set_ctrl(1'b0, 1'b1);
   wait_samples(8 * 420);
 
@@ -250,7 +250,7 @@ task automatic test_registers();
   if (model.windows_outstanding() != 4 || desc_queue.size() != 1)
     fail($sformatf("the queue took %0d descriptors, expected 4", model.windows_outstanding()));
   if (desc_ready !== 1'b0) fail("desc_ready is high with four windows waiting");
-  status_check(-1, 1, 4);
+  status_check(1, 4);
   wait_windows_done(20000);
 
   // a window discarded as late
@@ -261,13 +261,13 @@ task automatic test_registers();
   stop_bus();
   wait_cycles(1000);
   for (int k = 0; k < 5; k++) reg_check(A_TIME_JUMPS + 12'(k));
-  status_check(0, 1, 0);
+  status_check(1, 0);
   reg_write(A_STATUS, 32'h0000_FF80);
-  status_check(0, 1, 0);
+  status_check(1, 0);
   reg_write(A_STATUS, 32'd1 << ST_SYM_LATE);
-  status_check(0, 1, 0);
+  status_check(1, 0);
   reg_write(A_STATUS, 32'hFFFF_FFFF);
-  status_check(0, 1, 0);
+  status_check(1, 0);
   for (int k = 0; k < 5; k++) begin
     reg_write(A_TIME_JUMPS + 12'(k), rand32());
     for (int j = 0; j < 5; j++) reg_check(A_TIME_JUMPS + 12'(j));
@@ -326,7 +326,7 @@ task automatic test_core_reset();
   while (cfg_busy) @(posedge cfg_clk);
   reg_check(A_SCRATCH);
   for (int a = 1; a < 12; a++) if (a != A_STATUS) reg_check(12'(a));
-  status_check(0, -1, 0);
+  status_check(-1, 0);
   for (int n = 0; n < 4; n++) reg_check(A_CONTEXT + 12'(n));
 
   // the descriptor on offer is taken in the first cycle desc_ready is high, and opens the first unit
