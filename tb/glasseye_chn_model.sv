@@ -12,50 +12,49 @@ package glasseye_chn_model_pkg;
   localparam int HISTORY = 65536;                  // decimated samples kept by the model
 
   // REGISTER MAP
-  localparam bit [11:0] A_ID = 12'h000;
-  localparam bit [11:0] A_CTRL = 12'h001;
-  localparam bit [11:0] A_STATUS = 12'h002;
-  localparam bit [11:0] A_NCO_FREQ = 12'h003;
-  localparam bit [11:0] A_NCO_PHASE = 12'h004;
-  localparam bit [11:0] A_SYM_START = 12'h005;
-  localparam bit [11:0] A_SYM_CONFIG = 12'h006;
-  localparam bit [11:0] A_TIME_JUMPS = 12'h007;
-  localparam bit [11:0] A_SYM_DONE = 12'h008;
-  localparam bit [11:0] A_SYM_ERRORS = 12'h009;
-  localparam bit [11:0] A_WIN_DONE = 12'h00A;
-  localparam bit [11:0] A_WIN_ERRORS = 12'h00B;
-  localparam bit [11:0] A_TIME_NOW = 12'h00C;
-  localparam bit [11:0] A_SCRATCH = 12'h00F;
-  localparam bit [11:0] A_CONTEXT = 12'h100;
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CTRL = 12'h001;
+  localparam bit [11:0] ADDR_STATUS = 12'h002;
+  localparam bit [11:0] ADDR_NCO_FREQ = 12'h003;
+  localparam bit [11:0] ADDR_NCO_PHASE = 12'h004;
+  localparam bit [11:0] ADDR_SYM_START = 12'h005;
+  localparam bit [11:0] ADDR_SYM_CONFIG = 12'h006;
+  localparam bit [11:0] ADDR_TIME_JUMPS = 12'h007;
+  localparam bit [11:0] ADDR_SYM_DONE = 12'h008;
+  localparam bit [11:0] ADDR_SYM_ERRORS = 12'h009;
+  localparam bit [11:0] ADDR_WIN_DONE = 12'h00A;
+  localparam bit [11:0] ADDR_WIN_ERRORS = 12'h00B;
+  localparam bit [11:0] ADDR_TIME_NOW = 12'h00C;
+  localparam bit [11:0] ADDR_SCRATCH = 12'h00F;
+  localparam bit [11:0] ADDR_CONTEXT = 12'h100;
 
   localparam bit [31:0] ID_VALUE = 32'h4745_4301;
   localparam bit [31:0] SYM_CONFIG_MASK = 32'h07FF_0001;
 
   // STATUS bits
-  localparam int ST_TIME_JUMP = 0;
-  localparam int ST_SYM_LATE = 1;
-  localparam int ST_SYM_ABANDONED = 2;
-  localparam int ST_SYM_OVERRUN = 3;
-  localparam int ST_SYM_DROPPED = 4;
-  localparam int ST_WIN_LATE = 5;
-  localparam int ST_WIN_OVERRUN = 6;
-  localparam int ST_SYM_ACTIVE = 8;
-  localparam int ST_NCO_LOCKED = 9;
+  localparam int STATUS_TIME_JUMP = 0;
+  localparam int STATUS_SYM_LATE = 1;
+  localparam int STATUS_SYM_ABANDONED = 2;
+  localparam int STATUS_SYM_OVERRUN = 3;
+  localparam int STATUS_SYM_DROPPED = 4;
+  localparam int STATUS_WIN_LATE = 5;
+  localparam int STATUS_WIN_OVERRUN = 6;
+  localparam int STATUS_SYM_ACTIVE = 8;
+  localparam int STATUS_NCO_LOCKED = 9;
 
-  // counter indices, in address order from TIME_JUMPS
-  localparam int C_TIME_JUMPS = 0;
-  localparam int C_SYM_DONE = 1;
-  localparam int C_SYM_ERRORS = 2;
-  localparam int C_WIN_DONE = 3;
-  localparam int C_WIN_ERRORS = 4;
+  // counter indices
+  localparam int COUNT_TIME_JUMPS = 0;
+  localparam int COUNT_SYM_DONE = 1;
+  localparam int COUNT_SYM_ERRORS = 2;
+  localparam int COUNT_WIN_DONE = 3;
+  localparam int COUNT_WIN_ERRORS = 4;
 
   // error expectations of a unit
-  localparam int ERR_NEVER = 0;
-  localparam int ERR_ALWAYS = 1;
-  localparam int ERR_EITHER = 2;
+  localparam int ERROR_NEVER = 0;
+  localparam int ERROR_ALWAYS = 1;
 
-  typedef enum int {W_IDLE, W_WAIT, W_RUN, W_STOPPED} writer_state_t;
-  typedef enum int {WIN_PENDING, WIN_SERVED, WIN_LATE} window_state_t;
+  typedef enum int {WRITER_IDLE, WRITER_WAIT, WRITER_RUN, WRITER_STOPPED} writer_state_t;
+  typedef enum int {WINDOW_PENDING, WINDOW_SERVED, WINDOW_LATE} window_state_t;
 
   // ARITHMETIC
 
@@ -180,7 +179,7 @@ package glasseye_chn_model_pkg;
     bit [31:0] body[$];
     int first_centre, last_centre;
     bit [31:0] body_time;
-    int expect_error = ERR_NEVER;
+    int expect_error = ERROR_NEVER;
   endclass
 
   class window_unit;
@@ -194,8 +193,8 @@ package glasseye_chn_model_pkg;
     int front_cycle = -1;
     int accept_age;                // bus time units past the opening at acceptance
     bit late_certain;
-    window_state_t state = WIN_PENDING;
-    int expect_error = ERR_NEVER;
+    window_state_t state = WINDOW_PENDING;
+    int expect_error = ERROR_NEVER;
     bit jump_error;
     int beats_seen;
   endclass
@@ -233,20 +232,19 @@ package glasseye_chn_model_pkg;
 
     // datapath
     halfband hb1, hb2, hb3;
-    bit [31:0] hist_time[HISTORY];
-    bit [31:0] hist_iq[HISTORY];
-    int hist_centre[HISTORY];
-    bit hist_valid[HISTORY];
-    bit have_dec;
+    bit [31:0] history_time[HISTORY];
+    bit [31:0] history_iq[HISTORY];
+    int history_centre[HISTORY];
+    bit history_valid[HISTORY];
+    bit have_decimated;
     bit [31:0] newest;
-    int dec_count;
 
     // symbol writer
     writer_state_t writer;
-    bit [31:0] cap_start;
-    int cap_size, cap_cp;
-    bit have_prev_dec;
-    bit [31:0] prev_dec;
+    bit [31:0] armed_start;
+    int armed_size, armed_cp;
+    bit have_prev_decimated;
+    bit [31:0] prev_decimated;
     int sym_number, sym_position;
     symbol_unit open_symbol;
     int last_completion_index;
@@ -264,10 +262,10 @@ package glasseye_chn_model_pkg;
       foreach (HB2_PAIRS[j]) hb2.pair.push_back(HB2_PAIRS[j]);
       for (int j = 0; j < (HB3_TAPS + 1) / 4; j++) hb3.pair.push_back(hb3_pair(j));
       for (int k = 0; k < HISTORY; k++) begin
-        hist_valid[k] = 0;
-        hist_time[k] = 0;
-        hist_iq[k] = 0;
-        hist_centre[k] = 0;
+        history_valid[k] = 0;
+        history_time[k] = 0;
+        history_iq[k] = 0;
+        history_centre[k] = 0;
       end
       for (int n = 0; n < 64; n++) begin
         context_table[n] = 0;
@@ -296,9 +294,9 @@ package glasseye_chn_model_pkg;
       foreach (counter[k]) counter[k] = 0;
       time_now = 0;
       have_prev = 0;
-      have_dec = 0;
-      have_prev_dec = 0;
-      writer = W_IDLE;
+      have_decimated = 0;
+      have_prev_decimated = 0;
+      writer = WRITER_IDLE;
       open_symbol = null;
       pending_context = 0;
     endfunction
@@ -350,7 +348,7 @@ package glasseye_chn_model_pkg;
       reset_range = add_dirty(bus_index, 32'h7fff_ffff);
     endfunction
 
-    // The domain has entered reset: everything in clk returns to its reset value.
+    // Everything in clk returns to its reset value once the domain is in reset.
     function void core_reset_enter();
       reset_registers();
       symbols.delete();
@@ -381,15 +379,15 @@ package glasseye_chn_model_pkg;
     endfunction
 
     function void jump();
-      count(C_TIME_JUMPS);
-      sticky[ST_TIME_JUMP] = 1;
+      count(COUNT_TIME_JUMPS);
+      sticky[STATUS_TIME_JUMP] = 1;
       void'(add_dirty(bus_index, bus_index + RELOCK));
       foreach (windows[k]) begin
-        if (windows[k].state == WIN_LATE) continue;
+        if (windows[k].state == WINDOW_LATE) continue;
         if (windows[k].beats - windows[k].beats_seen <= 8
             && signed_diff(newest, windows[k].opening + 32'(8 * (windows[k].length - 1))) >= 0)
           fail($sformatf("plan: window %0d is within eight beats of its end at a jump", windows[k].tag));
-        windows[k].expect_error = ERR_ALWAYS;
+        windows[k].expect_error = ERROR_ALWAYS;
         windows[k].jump_error = 1;
       end
     endfunction
@@ -397,13 +395,12 @@ package glasseye_chn_model_pkg;
     function void decimated(bit [31:0] t, bit [31:0] iq, int centre, bit in_reset);
       int slot;
       slot = int'(t[18:3]);
-      hist_time[slot] = t;
-      hist_iq[slot] = iq;
-      hist_centre[slot] = centre;
-      hist_valid[slot] = 1;
+      history_time[slot] = t;
+      history_iq[slot] = iq;
+      history_centre[slot] = centre;
+      history_valid[slot] = 1;
       newest = t;
-      have_dec = 1;
-      dec_count++;
+      have_decimated = 1;
       if (!in_reset) writer_sample(t, iq, centre);
     endfunction
 
@@ -412,33 +409,33 @@ package glasseye_chn_model_pkg;
     function void writer_sample(bit [31:0] t, bit [31:0] iq, int centre);
       bit continuous;
       int diff;
-      continuous = have_prev_dec && t == prev_dec + 8;
-      have_prev_dec = 1;
-      prev_dec = t;
-      if (writer == W_WAIT) begin
-        diff = signed_diff(t, cap_start);
+      continuous = have_prev_decimated && t == prev_decimated + 8;
+      have_prev_decimated = 1;
+      prev_decimated = t;
+      if (writer == WRITER_WAIT) begin
+        diff = signed_diff(t, armed_start);
         if (diff == 0) begin
-          writer = W_RUN;
+          writer = WRITER_RUN;
           sym_number = 0;
           sym_position = 0;
           open_symbol = null;
         end else if (diff > 0) begin
-          writer = W_STOPPED;
-          sticky[ST_SYM_LATE] = 1;
+          writer = WRITER_STOPPED;
+          sticky[STATUS_SYM_LATE] = 1;
         end
-      end else if (writer == W_RUN && !continuous) begin
-        writer = W_STOPPED;
-        sticky[ST_SYM_ABANDONED] = 1;
+      end else if (writer == WRITER_RUN && !continuous) begin
+        writer = WRITER_STOPPED;
+        sticky[STATUS_SYM_ABANDONED] = 1;
         open_symbol = null;
       end
-      if (writer != W_RUN) return;
+      if (writer != WRITER_RUN) return;
       if (open_symbol == null) begin
         open_symbol = new();
         open_symbol.number = sym_number;
         open_symbol.tag = 8'(sym_number);
-        open_symbol.size = cap_size;
+        open_symbol.size = armed_size;
       end
-      if (sym_position >= cap_cp) begin
+      if (sym_position >= armed_cp) begin
         if (open_symbol.body.size() == 0) begin
           open_symbol.first_centre = centre;
           open_symbol.body_time = t;
@@ -447,8 +444,8 @@ package glasseye_chn_model_pkg;
         open_symbol.last_centre = centre;
       end
       sym_position++;
-      if (sym_position == cap_size + cap_cp) begin
-        count(C_SYM_DONE);
+      if (sym_position == armed_size + armed_cp) begin
+        count(COUNT_SYM_DONE);
         last_completion_index = bus_index;
         if (symbols.size() >= 4)
           fail($sformatf("plan: symbol %0d completes with %0d symbols outstanding and may be dropped",
@@ -463,30 +460,30 @@ package glasseye_chn_model_pkg;
 
     function void writer_enable();
       int ahead;
-      cap_start = sym_start & ~32'd7;
-      cap_size = sym_config[0] ? 4096 : 2048;
-      cap_cp = int'(sym_config[26:16]);
-      writer = W_WAIT;
+      armed_start = sym_start & ~32'd7;
+      armed_size = sym_config[0] ? 4096 : 2048;
+      armed_cp = int'(sym_config[26:16]);
+      writer = WRITER_WAIT;
       // The writer arms somewhere between the request and the acknowledge.
-      ahead = signed_diff(cap_start, write_begin_newest);
-      if (have_dec && ahead > -16 * 8 && signed_diff(cap_start, newest) <= 0)
-        fail($sformatf("plan: SYM_START %08h is too close to the stream (newest %08h) when SYM_EN rises", cap_start, newest));
+      ahead = signed_diff(armed_start, write_begin_newest);
+      if (have_decimated && ahead > -16 * 8 && signed_diff(armed_start, newest) <= 0)
+        fail($sformatf("plan: SYM_START %08h is too close to the stream (newest %08h) when SYM_EN rises", armed_start, newest));
     endfunction
 
     function void writer_disable();
-      if (writer == W_RUN && last_completion_index >= write_begin_index - 256)
+      if (writer == WRITER_RUN && last_completion_index >= write_begin_index - 256)
         fail("plan: a symbol completes while SYM_EN is being cleared");
-      writer = W_IDLE;
+      writer = WRITER_IDLE;
       open_symbol = null;
     endfunction
 
     function bit armed_or_writing();
-      return writer == W_WAIT || writer == W_RUN;
+      return writer == WRITER_WAIT || writer == WRITER_RUN;
     endfunction
 
     function int symbol_samples_left();
-      if (writer != W_RUN) return -1;
-      return cap_size + cap_cp - sym_position;
+      if (writer != WRITER_RUN) return -1;
+      return armed_size + armed_cp - sym_position;
     endfunction
 
     // REGISTERS
@@ -494,10 +491,10 @@ package glasseye_chn_model_pkg;
     function void write_begin(bit [11:0] addr, bit [31:0] data);
       write_begin_index = bus_index;
       write_begin_newest = newest;
-      if (addr == A_NCO_FREQ || addr == A_NCO_PHASE) nco_range = add_dirty(bus_index, 32'h7fff_ffff);
-      if (addr >= A_CONTEXT && addr < A_CONTEXT + 64) begin
+      if (addr == ADDR_NCO_FREQ || addr == ADDR_NCO_PHASE) nco_range = add_dirty(bus_index, 32'h7fff_ffff);
+      if (addr >= ADDR_CONTEXT && addr < ADDR_CONTEXT + 64) begin
         pending_context = 1;
-        pending_context_number = int'(addr - A_CONTEXT);
+        pending_context_number = int'(addr - ADDR_CONTEXT);
         pending_context_value = data[27:0];
       end
     endfunction
@@ -506,27 +503,27 @@ package glasseye_chn_model_pkg;
       bit [1:0] old;
       pending_context = 0;
       case (addr)
-        A_CTRL: begin
+        ADDR_CTRL: begin
           old = ctrl;
           ctrl = data[1:0];
           if (!old[0] && data[0]) writer_enable();
           if (old[0] && !data[0]) writer_disable();
         end
-        A_STATUS: sticky &= ~data[6:0];
-        A_NCO_FREQ, A_NCO_PHASE: begin
-          if (addr == A_NCO_FREQ) nco_freq = data;
+        ADDR_STATUS: sticky &= ~data[6:0];
+        ADDR_NCO_FREQ, ADDR_NCO_PHASE: begin
+          if (addr == ADDR_NCO_FREQ) nco_freq = data;
           else nco_phase = data;
           if (nco_range >= 0) close_dirty(nco_range);
           nco_range = -1;
         end
-        A_SYM_START: sym_start = data;
-        A_SYM_CONFIG: sym_config = data & SYM_CONFIG_MASK;
-        A_TIME_JUMPS, A_SYM_DONE, A_SYM_ERRORS, A_WIN_DONE, A_WIN_ERRORS: counter[addr - A_TIME_JUMPS] = 0;
-        A_SCRATCH: scratch = data;
+        ADDR_SYM_START: sym_start = data;
+        ADDR_SYM_CONFIG: sym_config = data & SYM_CONFIG_MASK;
+        ADDR_TIME_JUMPS, ADDR_SYM_DONE, ADDR_SYM_ERRORS, ADDR_WIN_DONE, ADDR_WIN_ERRORS: counter[addr - ADDR_TIME_JUMPS] = 0;
+        ADDR_SCRATCH: scratch = data;
         default:
-          if (addr >= A_CONTEXT && addr < A_CONTEXT + 64) begin
-            context_table[addr - A_CONTEXT] = data[27:0];
-            context_known[addr - A_CONTEXT] = 1;
+          if (addr >= ADDR_CONTEXT && addr < ADDR_CONTEXT + 64) begin
+            context_table[addr - ADDR_CONTEXT] = data[27:0];
+            context_known[addr - ADDR_CONTEXT] = 1;
           end
       endcase
     endfunction
@@ -535,23 +532,23 @@ package glasseye_chn_model_pkg;
     function bit [31:0] read_expect(bit [11:0] addr, output bit [31:0] mask);
       mask = 32'hffff_ffff;
       case (addr)
-        A_ID: return ID_VALUE;
-        A_CTRL: return {30'd0, ctrl};
-        A_STATUS: begin
+        ADDR_ID: return ID_VALUE;
+        ADDR_CTRL: return {30'd0, ctrl};
+        ADDR_STATUS: begin
           mask = 32'hffff_e0ff;
           return {25'd0, sticky};
         end
-        A_NCO_FREQ: return nco_freq;
-        A_NCO_PHASE: return nco_phase;
-        A_SYM_START: return sym_start;
-        A_SYM_CONFIG: return sym_config;
-        A_TIME_JUMPS, A_SYM_DONE, A_SYM_ERRORS, A_WIN_DONE, A_WIN_ERRORS: return 32'(counter[addr - A_TIME_JUMPS]);
-        A_TIME_NOW: return time_now;
-        A_SCRATCH: return scratch;
+        ADDR_NCO_FREQ: return nco_freq;
+        ADDR_NCO_PHASE: return nco_phase;
+        ADDR_SYM_START: return sym_start;
+        ADDR_SYM_CONFIG: return sym_config;
+        ADDR_TIME_JUMPS, ADDR_SYM_DONE, ADDR_SYM_ERRORS, ADDR_WIN_DONE, ADDR_WIN_ERRORS: return 32'(counter[addr - ADDR_TIME_JUMPS]);
+        ADDR_TIME_NOW: return time_now;
+        ADDR_SCRATCH: return scratch;
         default: begin
-          if (addr >= A_CONTEXT && addr < A_CONTEXT + 64) begin
-            if (!context_known[addr - A_CONTEXT]) mask = 32'hf000_0000;
-            return {4'd0, context_table[addr - A_CONTEXT]};
+          if (addr >= ADDR_CONTEXT && addr < ADDR_CONTEXT + 64) begin
+            if (!context_known[addr - ADDR_CONTEXT]) mask = 32'hf000_0000;
+            return {4'd0, context_table[addr - ADDR_CONTEXT]};
           end
           return 0;
         end
@@ -580,10 +577,10 @@ package glasseye_chn_model_pkg;
       if (w.entry.size() > 1 && w.entry[1][27:18] != advance)
         fail("plan: a context write that meets a fetch changes the advance");
       w.accept_cycle = cycle;
-      w.accept_age = have_dec ? signed_diff(newest, w.opening) : -(1 << 30);
+      w.accept_age = have_decimated ? signed_diff(newest, w.opening) : -(1 << 30);
       w.late_certain = w.accept_age >= LATE_AGE * 8 + MARGIN;
       foreach (windows[k])
-        if (windows[k].tag == w.tag && windows[k].state != WIN_LATE)
+        if (windows[k].tag == w.tag && windows[k].state != WINDOW_LATE)
           fail($sformatf("plan: tag %0d is already open", w.tag));
       windows.push_back(w);
     endfunction
@@ -594,32 +591,32 @@ package glasseye_chn_model_pkg;
       int age;
       if (windows.size() == 0) return;
       w = windows[0];
-      if (w.state != WIN_PENDING) return;
+      if (w.state != WINDOW_PENDING) return;
       if (w.front_cycle < 0) w.front_cycle = cycle;
       if (w.late_certain) begin
         if (cycle >= w.front_cycle + 64 && cycle >= w.accept_cycle + 64) discard_late();
         return;
       end
       if (cycle < w.front_cycle + 1100 || cycle < w.accept_cycle + 1100) return;
-      age = have_dec ? signed_diff(newest, w.opening) : 0;
-      if (age < LATE_AGE * 8) w.state = WIN_SERVED;
+      age = have_decimated ? signed_diff(newest, w.opening) : 0;
+      if (age < LATE_AGE * 8) w.state = WINDOW_SERVED;
       else fail($sformatf("plan: window %0d is neither clearly late nor clearly in time (age %0d)", w.tag, age / 8));
     endfunction
 
     function void discard_late();
       window_unit w;
       w = windows.pop_front();
-      w.state = WIN_LATE;
-      sticky[ST_WIN_LATE] = 1;
-      count(C_WIN_ERRORS);
+      w.state = WINDOW_LATE;
+      sticky[STATUS_WIN_LATE] = 1;
+      count(COUNT_WIN_ERRORS);
       if (windows.size() > 0) windows[0].front_cycle = -1;
     endfunction
 
     // The window that the next fft_first of kind 1 must open, after dropping late ones.
     function window_unit front_window();
-      while (windows.size() > 0 && windows[0].late_certain && windows[0].state == WIN_PENDING) discard_late();
+      while (windows.size() > 0 && windows[0].late_certain && windows[0].state == WINDOW_PENDING) discard_late();
       if (windows.size() == 0) return null;
-      windows[0].state = WIN_SERVED;
+      windows[0].state = WINDOW_SERVED;
       return windows[0];
     endfunction
 
@@ -633,16 +630,16 @@ package glasseye_chn_model_pkg;
           windows[0].late_certain = 1;
       end
       if (error) begin
-        count(C_WIN_ERRORS);
-        sticky[ST_WIN_OVERRUN] = 1;
-      end else count(C_WIN_DONE);
+        count(COUNT_WIN_ERRORS);
+        sticky[STATUS_WIN_OVERRUN] = 1;
+      end else count(COUNT_WIN_DONE);
     endfunction
 
     function void symbol_done(bit error);
       void'(symbols.pop_front());
       if (error) begin
-        count(C_SYM_ERRORS);
-        sticky[ST_SYM_OVERRUN] = 1;
+        count(COUNT_SYM_ERRORS);
+        sticky[STATUS_SYM_OVERRUN] = 1;
       end
     endfunction
 
@@ -654,15 +651,15 @@ package glasseye_chn_model_pkg;
       t = w.opening + 32'(8 * n);
       slot = int'(t[18:3]);
       value = 0;
-      if (!hist_valid[slot] || hist_time[slot] != t) return 0;
-      value = rotate(hist_iq[slot], window_phase(n, w.entry[candidate][17:0]));
-      return specified(hist_centre[slot]);
+      if (!history_valid[slot] || history_time[slot] != t) return 0;
+      value = rotate(history_iq[slot], window_phase(n, w.entry[candidate][17:0]));
+      return specified(history_centre[slot]);
     endfunction
 
     function int window_centre(window_unit w, int n);
       bit [31:0] t;
       t = w.opening + 32'(8 * n);
-      return hist_centre[int'(t[18:3])];
+      return history_centre[int'(t[18:3])];
     endfunction
 
     function bit symbol_specified(symbol_unit s);

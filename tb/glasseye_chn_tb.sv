@@ -113,8 +113,8 @@ module glasseye_chn_tb;
 
   // BUS DRIVER
   bit bus_on = 1'b0;
-  int fill_num = 1;
-  int fill_den = 1;
+  int fill_step = 1;
+  int fill_period = 1;
   int fill_acc = 0;
   int fill_random_pct = 0;
   bit [31:0] bus_time = 32'h0;
@@ -147,7 +147,7 @@ module glasseye_chn_tb;
   bit win_open = 1'b0;
   window_unit win_expect;
   bit [127:0] win_beats[$];
-  int seg_idle = 0;
+  int segment_idle = 0;
   int ready_high_run = 0;
   bit gapless_required = 1'b0;
   int symbols_checked = 0;
@@ -158,7 +158,7 @@ module glasseye_chn_tb;
   int open_symbol_beats = 0;
   int bursts_gapless = 0;
 
-  // register side
+  // register port state
   int rng_on_cycle = -1;
   int rng_off_cycle = 0;
   bit ctrl_pending = 1'b0;
@@ -172,6 +172,8 @@ module glasseye_chn_tb;
   int active_change_cycle = 0;
   bit active_last = 1'b0;
   int accesses = 0;
+  bit reader_stop = 1'b0;
+  int clean_cycle = 1 << 30;
 
   // MEASUREMENT
   int span_request = 0;
@@ -219,9 +221,9 @@ module glasseye_chn_tb;
     else if (sym_open && fft_ready && !fft_valid) fail($sformatf("symbol %0d burst has a gap while fft_ready is high", sym_expect.number));
     // The pace of a segment is judged once fft_ready has been high long enough to refill the queue after a hold.
     if (win_open && (win_beats.size() % 64) != 0 && fft_ready && !fft_valid && ready_high_run > 16) begin
-      seg_idle++;
-      if (seg_idle > 3) fail($sformatf("window %0d segment idles %0d cycles with fft_ready high", win_expect.tag, seg_idle));
-    end else seg_idle = 0;
+      segment_idle++;
+      if (segment_idle > 3) fail($sformatf("window %0d segment idles %0d cycles with fft_ready high", win_expect.tag, segment_idle));
+    end else segment_idle = 0;
     ready_high_run = fft_ready ? ready_high_run + 1 : 0;
     prev_valid = fft_valid;
     prev_ready = fft_ready;
@@ -283,11 +285,11 @@ module glasseye_chn_tb;
     if (model.symbols.size() == 0 || model.symbols[0] != s) return;
     if (fft_error) begin
       symbol_errors++;
-      if (s.expect_error == ERR_NEVER) fail($sformatf("symbol %0d arrives with fft_error", s.number));
+      if (s.expect_error == ERROR_NEVER) fail($sformatf("symbol %0d arrives with fft_error", s.number));
       model.symbol_done(1'b1);
       return;
     end
-    if (s.expect_error == ERR_ALWAYS) fail($sformatf("symbol %0d arrives without the expected fft_error", s.number));
+    if (s.expect_error == ERROR_ALWAYS) fail($sformatf("symbol %0d arrives without the expected fft_error", s.number));
     if (!model.symbol_specified(s)) fail($sformatf("plan: symbol %0d contains samples that are not specified", s.number));
     for (int b = 0; b < beats && b < sym_beats.size(); b++)
       for (int k = 0; k < 4; k++)
@@ -342,11 +344,11 @@ module glasseye_chn_tb;
     if (model.windows.size() == 0 || model.windows[0] != w) return;
     if (fft_error) begin
       window_errors++;
-      if (w.expect_error == ERR_NEVER) fail($sformatf("window %0d arrives with fft_error", w.tag));
+      if (w.expect_error == ERROR_NEVER) fail($sformatf("window %0d arrives with fft_error", w.tag));
       model.window_done(w, 1'b1);
       return;
     end
-    if (w.expect_error == ERR_ALWAYS) fail($sformatf("window %0d arrives without the expected fft_error", w.tag));
+    if (w.expect_error == ERROR_ALWAYS) fail($sformatf("window %0d arrives without the expected fft_error", w.tag));
     matched = 1'b0;
     why = "";
     for (int c = 0; c < w.entry.size() && !matched; c++) begin
@@ -475,9 +477,9 @@ module glasseye_chn_tb;
     if (bus_on) begin
       if (fill_random_pct > 0) take = int'(rand32() % 100) < fill_random_pct;
       else begin
-        fill_acc += fill_num;
-        if (fill_acc >= fill_den) begin
-          fill_acc -= fill_den;
+        fill_acc += fill_step;
+        if (fill_acc >= fill_period) begin
+          fill_acc -= fill_period;
           take = 1'b1;
         end
       end
@@ -642,14 +644,14 @@ module glasseye_chn_tb;
     access_time_req = model.time_now;
     foreach (access_count_req[k]) access_count_req[k] = model.counter[k];
     if (we) model.write_begin(addr, wdata);
-    if (we && addr == A_CTRL) ctrl_pending = 1'b1;
+    if (we && addr == ADDR_CTRL) ctrl_pending = 1'b1;
   endfunction
 
   function automatic void access_end_write(bit [11:0] addr, bit [31:0] wdata);
     bit old_rng;
     old_rng = model.ctrl[1];
     model.write_end(addr, wdata);
-    if (addr == A_CTRL) begin
+    if (addr == ADDR_CTRL) begin
       ctrl_pending = 1'b0;
       if (wdata[1] && !old_rng) rng_on_cycle = cycle;
       if (!wdata[1]) begin
@@ -668,7 +670,7 @@ module glasseye_chn_tb;
     cfg_access(1'b0, addr, 32'(rand32()), data);
   endtask
 
-  // Read and compare with the model, on the bits that are fixed at this moment.
+  // fixed bits against the model
   task automatic reg_check(bit [11:0] addr);
     bit [31:0] data, expect_value, mask;
     reg_read(addr, data);
@@ -679,18 +681,18 @@ module glasseye_chn_tb;
 
   // SYM_ACTIVE is judged only once the writer has kept its state for a while, since the design follows it late.
   function automatic void judge_active(bit [31:0] data);
-    if (active_change_cycle < access_begin_cycle - 400 && data[ST_SYM_ACTIVE] !== active_last)
-      fail($sformatf("STATUS.SYM_ACTIVE is %b with the writer %s", data[ST_SYM_ACTIVE], model.writer.name()));
+    if (active_change_cycle < access_begin_cycle - 400 && data[STATUS_SYM_ACTIVE] !== active_last)
+      fail($sformatf("STATUS.SYM_ACTIVE is %b with the writer %s", data[STATUS_SYM_ACTIVE], model.writer.name()));
   endfunction
 
   // locked is 0, 1, or -1 for not judged; level is -1 for not judged.
   task automatic status_check(int locked, int level);
     bit [31:0] data, expect_value, mask;
-    reg_read(A_STATUS, data);
-    expect_value = model.read_expect(A_STATUS, mask);
+    reg_read(ADDR_STATUS, data);
+    expect_value = model.read_expect(ADDR_STATUS, mask);
     if (locked >= 0) begin
-      mask[ST_NCO_LOCKED] = 1'b1;
-      expect_value[ST_NCO_LOCKED] = 1'(locked);
+      mask[STATUS_NCO_LOCKED] = 1'b1;
+      expect_value[STATUS_NCO_LOCKED] = 1'(locked);
     end
     if (level >= 0) begin
       mask[12:10] = 3'b111;
@@ -701,33 +703,33 @@ module glasseye_chn_tb;
     judge_active(data);
   endtask
 
-  // A read while traffic flows: volatile registers are checked against what the model saw around the access.
+  // Volatile registers are checked against what the model held around the access.
   task automatic reg_check_live(bit [11:0] addr);
     bit [31:0] data, expect_value, mask;
     int lo, hi;
     reg_read(addr, data);
     expect_value = model.read_expect(addr, mask);
     case (addr)
-      A_TIME_NOW: begin
+      ADDR_TIME_NOW: begin
         if (signed_diff(data, access_time_req) < -2 || signed_diff(model.time_now, data) < 0)
           fail($sformatf("TIME_NOW reads %08h, outside %08h to %08h", data, access_time_req, model.time_now));
       end
-      A_SYM_DONE: begin
-        lo = access_count_req[C_SYM_DONE] - 1;
-        hi = model.counter[C_SYM_DONE];
+      ADDR_SYM_DONE: begin
+        lo = access_count_req[COUNT_SYM_DONE] - 1;
+        hi = model.counter[COUNT_SYM_DONE];
         if (int'(data) < lo || int'(data) > hi) fail($sformatf("SYM_DONE reads %0d, outside %0d to %0d", data, lo, hi));
       end
-      A_WIN_DONE: begin
-        lo = access_count_req[C_WIN_DONE];
-        hi = model.counter[C_WIN_DONE] + 4;
+      ADDR_WIN_DONE: begin
+        lo = access_count_req[COUNT_WIN_DONE];
+        hi = model.counter[COUNT_WIN_DONE] + 4;
         if (int'(data) < lo || int'(data) > hi) fail($sformatf("WIN_DONE reads %0d, outside %0d to %0d", data, lo, hi));
       end
-      A_STATUS: begin
+      ADDR_STATUS: begin
         if (data[12:10] > 3'd4) fail($sformatf("STATUS shows a descriptor queue level of %0d", data[12:10]));
         if ((data & mask) !== (expect_value & mask))
           fail($sformatf("STATUS reads %08h, expected %08h (mask %08h)", data, expect_value, mask));
         judge_active(data);
-        if (cycle > clean_cycle && data[ST_NCO_LOCKED] !== 1'b1) fail("STATUS.NCO_LOCKED is clear in a steady stream");
+        if (cycle > clean_cycle && data[STATUS_NCO_LOCKED] !== 1'b1) fail("STATUS.NCO_LOCKED is clear in a steady stream");
       end
       default:
         if ((data & mask) !== (expect_value & mask))
@@ -735,19 +737,15 @@ module glasseye_chn_tb;
     endcase
   endtask
 
-  bit reader_stop = 1'b0;
-  int clean_cycle = 1 << 30;
-
-
   task automatic register_reader();
-    bit [11:0] list[] = '{A_ID, A_CTRL, A_STATUS, A_NCO_FREQ, A_NCO_PHASE, A_SYM_START, A_SYM_CONFIG, A_TIME_JUMPS,
-                          A_SYM_DONE, A_SYM_ERRORS, A_WIN_DONE, A_WIN_ERRORS, A_TIME_NOW, A_SCRATCH, 12'h00D, 12'h1C0};
+    bit [11:0] list[] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_NCO_FREQ, ADDR_NCO_PHASE, ADDR_SYM_START, ADDR_SYM_CONFIG, ADDR_TIME_JUMPS,
+                          ADDR_SYM_DONE, ADDR_SYM_ERRORS, ADDR_WIN_DONE, ADDR_WIN_ERRORS, ADDR_TIME_NOW, ADDR_SCRATCH, 12'h00D, 12'h1C0};
     int k;
     k = 0;
     while (!reader_stop) begin
-      if (k % 4 == 3) reg_check_live(A_CONTEXT + 12'(rand_range(0, 15)));
+      if (k % 4 == 3) reg_check_live(ADDR_CONTEXT + 12'(rand_range(0, 15)));
       else reg_check_live(list[rand_range(0, list.size() - 1)]);
-      if (k % 16 == 5) reg_write(A_SCRATCH, rand32());
+      if (k % 16 == 5) reg_write(ADDR_SCRATCH, rand32());
       k++;
     end
   endtask
@@ -764,8 +762,8 @@ module glasseye_chn_tb;
   endtask
 
   // Wait until the model holds decimated sample t.
-  task automatic wait_dec(bit [31:0] t);
-    while (!model.have_dec || signed_diff(model.newest, t) < 0) @(posedge clk);
+  task automatic wait_decimated(bit [31:0] t);
+    while (!model.have_decimated || signed_diff(model.newest, t) < 0) @(posedge clk);
   endtask
 
   function automatic bit [31:0] align8(bit [31:0] t);
@@ -785,8 +783,8 @@ module glasseye_chn_tb;
 
   task automatic start_bus(bit [31:0] first_time, int num, int den);
     bus_time = first_time;
-    fill_num = num;
-    fill_den = den;
+    fill_step = num;
+    fill_period = den;
     fill_acc = 0;
     bus_on = 1'b1;
   endtask
@@ -797,12 +795,12 @@ module glasseye_chn_tb;
   endtask
 
   task automatic set_nco(bit [31:0] freq, bit [31:0] phase);
-    reg_write(A_NCO_FREQ, freq);
-    reg_write(A_NCO_PHASE, phase);
+    reg_write(ADDR_NCO_FREQ, freq);
+    reg_write(ADDR_NCO_PHASE, phase);
   endtask
 
   task automatic set_context(int n, int offset, int advance);
-    reg_write(A_CONTEXT + 12'(n), {4'(rand32()), 10'(advance), 18'(offset)});
+    reg_write(ADDR_CONTEXT + 12'(n), {4'(rand32()), 10'(advance), 18'(offset)});
   endtask
 
   task automatic random_contexts(int count, int max_advance);
@@ -817,12 +815,12 @@ module glasseye_chn_tb;
   endtask
 
   task automatic set_ctrl(bit sym_en, bit rng_en);
-    reg_write(A_CTRL, {30'(rand32()) << 2, rng_en, sym_en});
+    reg_write(ADDR_CTRL, {30'(rand32()) << 2, rng_en, sym_en});
   endtask
 
   task automatic configure_symbols(bit [31:0] start, bit size4k, int cp);
-    reg_write(A_SYM_START, start | (rand32() & 32'd7));
-    reg_write(A_SYM_CONFIG, {5'(rand32()), 11'(cp), 15'(rand32()), size4k});
+    reg_write(ADDR_SYM_START, start | (rand32() & 32'd7));
+    reg_write(ADDR_SYM_CONFIG, {5'(rand32()), 11'(cp), 15'(rand32()), size4k});
   endtask
 
   function automatic int context_advance(int n);
@@ -859,7 +857,7 @@ module glasseye_chn_tb;
   endtask
 
   task automatic wait_symbol_left(int samples);
-    while (!(model.writer == W_RUN && model.symbol_samples_left() <= samples)) @(posedge clk);
+    while (!(model.writer == WRITER_RUN && model.symbol_samples_left() <= samples)) @(posedge clk);
   endtask
 
   // Wait until the open symbol is clear of its boundaries, so that SYM_EN can be cleared without a race.
@@ -867,7 +865,7 @@ module glasseye_chn_tb;
     int left;
     forever begin
       left = model.symbol_samples_left();
-      if (left < 0 || (left > 48 && left < model.cap_size + model.cap_cp - 48)) break;
+      if (left < 0 || (left > 48 && left < model.armed_size + model.armed_cp - 48)) break;
       @(posedge clk);
     end
   endtask
@@ -930,9 +928,9 @@ module glasseye_chn_tb;
     if (sym_open || win_open) fail("a unit is still open after the drain");
     if (model.symbols.size() > 0 || model.windows.size() > 0) fail("units are still expected after the drain");
     status_check(1, 0);
-    for (int k = 0; k < 5; k++) reg_check(A_TIME_JUMPS + 12'(k));
-    reg_check(A_TIME_NOW);
-    reg_check(A_CTRL);
+    for (int k = 0; k < 5; k++) reg_check(ADDR_TIME_JUMPS + 12'(k));
+    reg_check(ADDR_TIME_NOW);
+    reg_check(ADDR_CTRL);
     if (symbols_checked < min_symbols) fail($sformatf("only %0d symbols were checked, the test needs %0d", symbols_checked, min_symbols));
     if (windows_checked < min_windows) fail($sformatf("only %0d windows were checked, the test needs %0d", windows_checked, min_windows));
     $display("%s: %0d symbols and %0d windows checked, %0d symbols and %0d windows with fft_error, %0d beats, %0d bus samples, %0d register accesses",

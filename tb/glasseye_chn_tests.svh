@@ -14,7 +14,7 @@ task automatic test_workload();
     register_reader();
   join_none
 
-  // a whole number of fill periods, so that the count is exact
+  // Measure over whole fill periods, so that the sample count is exact.
   span_request = 2 * 11250;
   while (!span_done) @(posedge clk);
   $display("FIGURE input_msps %0.2f", real'(span_samples) / ((span_end - span_begin) / 1000.0));
@@ -66,7 +66,7 @@ task automatic test_ready_random();
   ready_mode = READY_BURSTY;
   wait_cycles(5000);
 
-  // the longest hold the engine may use, with a window and the symbol behind it
+  // 12,000-cycle hold
   ready_mode = READY_RANDOM;
   stop_stream();
   wait_windows_done(10000);
@@ -96,7 +96,7 @@ task automatic test_long_windows();
   configure_symbols(start, 1'b1, 0);
   set_ctrl(1'b1, 1'b1);
 
-  // A ends with the symbol and waits behind its burst, while B is captured over A in the ring
+  // A ends with the symbol, B follows
   void'(queue_window(symbol_end - 32'd8 * 2048, 2048, 1));
   void'(queue_window(symbol_end, 2048, 2));
   while (model.symbols_completed < 1) @(posedge clk);
@@ -124,7 +124,7 @@ task automatic test_advance();
   wait_clean(clean_from);
   set_ctrl(1'b0, 1'b1);
 
-  // advances 40 then 8, and 8 then 40, so that the second pair overlaps by 32 samples
+  // advances 40 then 8, 8 then 40
   base = align8(model.newest + 32'd8 * 64);
   start = base + 32'd8 * 40;
   desc_queue.push_back(descriptor(start, 256, 1, next_tag++));
@@ -133,13 +133,13 @@ task automatic test_advance();
   desc_queue.push_back(descriptor(start, 256, 2, next_tag++));
   desc_queue.push_back(descriptor(start + 32'd8 * 256, 256, 1, next_tag++));
 
-  // A, B and C of eight samples; C opens at 104, inside B
+  // A, B and C, with C inside B
   base = start + 32'd8 * 400;
   desc_queue.push_back(descriptor(base + 32'd8 * 100, 8, 3, next_tag++));
   desc_queue.push_back(descriptor(base + 32'd8 * 108, 8, 4, next_tag++));
   desc_queue.push_back(descriptor(base + 32'd8 * 116, 8, 5, next_tag++));
 
-  // windows that open before the one ahead of them, a half-turn rotation, and the largest advance
+  // reversed openings, half turn, largest advance
   desc_queue.push_back(descriptor(base + 32'd8 * 300, 40, 3, next_tag++));
   desc_queue.push_back(descriptor(base + 32'd8 * 200, 61, 7, next_tag++));
   desc_queue.push_back(descriptor(base + 32'd8 * 150, 1, 4, next_tag++));
@@ -159,8 +159,8 @@ task automatic test_registers();
   watchdog = 40000;
   power_up();
 
-  // reset values, before any sample
-  for (int a = 0; a < 16; a++) if (a != A_STATUS) reg_check(12'(a));
+  // reset values
+  for (int a = 0; a < 16; a++) if (a != ADDR_STATUS) reg_check(12'(a));
   status_check(0, 0);
   foreach (unmapped[k]) reg_check(unmapped[k]);
 
@@ -168,39 +168,39 @@ task automatic test_registers();
   foreach (patterns[p]) begin
     for (int a = 0; a < 16; a++) reg_write(12'(a), patterns[p] ^ 32'(a));
     foreach (unmapped[k]) reg_write(unmapped[k], patterns[p]);
-    for (int a = 0; a < 16; a++) if (a != A_STATUS) reg_check(12'(a));
+    for (int a = 0; a < 16; a++) if (a != ADDR_STATUS) reg_check(12'(a));
     status_check(0, 0);
     foreach (unmapped[k]) reg_check(unmapped[k]);
   end
-  reg_write(A_CTRL, 32'd0);
+  reg_write(ADDR_CTRL, 32'd0);
 
-  // context table, with the unused top bits set
-  for (int n = 0; n < 64; n++) reg_write(A_CONTEXT + 12'(n), rand32());
-  for (int n = 0; n < 64; n++) reg_check(A_CONTEXT + 12'(n));
-  reg_write(A_SCRATCH, 32'h1357_2468);
+  // context table
+  for (int n = 0; n < 64; n++) reg_write(ADDR_CONTEXT + 12'(n), rand32());
+  for (int n = 0; n < 64; n++) reg_check(ADDR_CONTEXT + 12'(n));
+  reg_write(ADDR_SCRATCH, 32'h1357_2468);
   foreach (unmapped[k]) reg_write(unmapped[k], ~32'(unmapped[k]));
-  reg_check(A_SCRATCH);
-  reg_check(A_CTRL);
-  reg_check(A_CONTEXT);
-  reg_check(A_CONTEXT + 12'd63);
+  reg_check(ADDR_SCRATCH);
+  reg_check(ADDR_CTRL);
+  reg_check(ADDR_CONTEXT);
+  reg_check(ADDR_CONTEXT + 12'd63);
   foreach (unmapped[k]) reg_check(unmapped[k]);
 
-  // NCO lock follows the samples
+  // NCO lock
   set_nco(32'h0ABC_DEF1, 32'h1234_5678);
   start_bus(32'h7FFF_0000, 1, 1);
   wait_samples(400);
   status_check(1, 0);
-  reg_check_live(A_TIME_NOW);
+  reg_check_live(ADDR_TIME_NOW);
   stop_bus();
   wait_cycles(300);
-  reg_check(A_TIME_NOW);
-  reg_write(A_NCO_FREQ, 32'h0ABC_DEF3);
+  reg_check(ADDR_TIME_NOW);
+  reg_write(ADDR_NCO_FREQ, 32'h0ABC_DEF3);
   status_check(0, 0);
   bus_on = 1'b1;
   wait_samples(300);
   status_check(1, 0);
 
-  // a jump, then the bus pauses before the NCO can relock
+  // jump with the bus paused
   stop_bus();
   jump_pending = 1'b1;
   jump_to = bus_time + 32'd5003;
@@ -209,21 +209,21 @@ task automatic test_registers();
   while (bus_on) @(posedge clk);
   wait_cycles(300);
   status_check(0, 0);
-  reg_check(A_TIME_JUMPS);
-  reg_check(A_TIME_NOW);
+  reg_check(ADDR_TIME_JUMPS);
+  reg_check(ADDR_TIME_NOW);
   bus_on = 1'b1;
   wait_clean(clean_from);
 
-  // SYM_LATE, and SYM_START low bits read as written
+  // SYM_LATE
   configure_symbols(model.newest - 32'd800, 1'b0, 32);
-  reg_check(A_SYM_START);
+  reg_check(ADDR_SYM_START);
   set_ctrl(1'b1, 1'b1);
   wait_cycles(500);
   status_check(1, 0);
   set_ctrl(1'b0, 1'b1);
   wait_samples(8 * 420);
 
-  // descriptor fetches meet context writes and reads
+  // fetches meet context accesses
   for (int n = 0; n < 8; n++) begin
     advance[n] = 10'(rand_range(0, 30));
     set_context(n, int'(rand32() % 32'h40000), advance[n]);
@@ -238,13 +238,13 @@ task automatic test_registers();
   join_none
   for (int k = 0; k < 40; k++) begin
     number = rand_range(0, 7);
-    reg_write(A_CONTEXT + 12'(number), {4'(rand32()), advance[number], 18'(rand32())});
-    reg_check(A_CONTEXT + 12'(rand_range(0, 7)));
+    reg_write(ADDR_CONTEXT + 12'(number), {4'(rand32()), advance[number], 18'(rand32())});
+    reg_check(ADDR_CONTEXT + 12'(rand_range(0, 7)));
   end
   while (desc_queue.size() > 0) @(posedge clk);
   wait_windows_done(20000);
 
-  // four windows waiting fill the queue
+  // full queue
   for (int k = 0; k < 5; k++) void'(queue_window(align8(model.newest + 32'(8 * (300 + 16 * k))), 8, 0));
   wait_cycles(100);
   if (model.windows_outstanding() != 4 || desc_queue.size() != 1)
@@ -253,24 +253,24 @@ task automatic test_registers();
   status_check(1, 4);
   wait_windows_done(20000);
 
-  // a window discarded as late
+  // late window
   void'(queue_window(model.newest - 32'd8 * 1900, 32, 1));
   wait_windows_done(3000);
 
-  // counters and sticky bits with the bus paused
+  // counters and sticky bits
   stop_bus();
   wait_cycles(1000);
-  for (int k = 0; k < 5; k++) reg_check(A_TIME_JUMPS + 12'(k));
+  for (int k = 0; k < 5; k++) reg_check(ADDR_TIME_JUMPS + 12'(k));
   status_check(1, 0);
-  reg_write(A_STATUS, 32'h0000_FF80);
+  reg_write(ADDR_STATUS, 32'h0000_FF80);
   status_check(1, 0);
-  reg_write(A_STATUS, 32'd1 << ST_SYM_LATE);
+  reg_write(ADDR_STATUS, 32'd1 << STATUS_SYM_LATE);
   status_check(1, 0);
-  reg_write(A_STATUS, 32'hFFFF_FFFF);
+  reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
   status_check(1, 0);
   for (int k = 0; k < 5; k++) begin
-    reg_write(A_TIME_JUMPS + 12'(k), rand32());
-    for (int j = 0; j < 5; j++) reg_check(A_TIME_JUMPS + 12'(j));
+    reg_write(ADDR_TIME_JUMPS + 12'(k), rand32());
+    for (int j = 0; j < 5; j++) reg_check(ADDR_TIME_JUMPS + 12'(j));
   end
 
   bus_on = 1'b1;
@@ -296,7 +296,7 @@ task automatic test_core_reset();
   stop_stream();
   wait_windows_done(10000);
 
-  // two windows wait in the queue, and rst_n falls at beat 300 of the burst in a cycle that transfers a third
+  // reset at beat 300, during a transfer
   void'(queue_window(align8(model.newest + 32'd8 * 1500), 24, 0));
   void'(queue_window(align8(model.newest + 32'd8 * 1540), 24, 1));
   do begin
@@ -314,22 +314,22 @@ task automatic test_core_reset();
   fork
     begin
       while (!core_reset) @(posedge clk);
-      reg_write(A_SCRATCH, 32'h5A5A_C3C3);
+      reg_write(ADDR_SCRATCH, 32'h5A5A_C3C3);
     end
   join_none
   repeat (5) @(posedge clk);
   #0.3 rst_n = 1'b1;
-  reg_check(A_ID);
+  reg_check(ADDR_ID);
 
-  // registers are back at reset, the context table is kept, and the held write lands after release
+  // state after release
   while (core_reset) @(posedge clk);
   while (cfg_busy) @(posedge cfg_clk);
-  reg_check(A_SCRATCH);
-  for (int a = 1; a < 12; a++) if (a != A_STATUS) reg_check(12'(a));
+  reg_check(ADDR_SCRATCH);
+  for (int a = 1; a < 12; a++) if (a != ADDR_STATUS) reg_check(12'(a));
   status_check(-1, 0);
-  for (int n = 0; n < 4; n++) reg_check(A_CONTEXT + 12'(n));
+  for (int n = 0; n < 4; n++) reg_check(ADDR_CONTEXT + 12'(n));
 
-  // the descriptor on offer is taken in the first cycle desc_ready is high, and opens the first unit
+  // first descriptor and first unit
   void'(queue_window(align8(model.newest + 32'd8 * 700), 100, 2));
   taken = descriptors_taken;
   fork
@@ -365,10 +365,10 @@ task automatic test_cfg_reset();
   join_none
 
   for (int k = 0; k < 14; k++) begin
-    target = k % 2 == 0 ? A_SCRATCH : A_CONTEXT + 12'(60 + k % 4);
-    decoy = k % 2 == 0 ? A_CONTEXT + 12'd59 : A_SCRATCH;
+    target = k % 2 == 0 ? ADDR_SCRATCH : ADDR_CONTEXT + 12'(60 + k % 4);
+    decoy = k % 2 == 0 ? ADDR_CONTEXT + 12'd59 : ADDR_SCRATCH;
     old_value = model.read_expect(target, mask);
-    new_value = ~old_value & (target == A_SCRATCH ? 32'hFFFF_FFFF : 32'h0FFF_FFFF);
+    new_value = ~old_value & (target == ADDR_SCRATCH ? 32'hFFFF_FFFF : 32'h0FFF_FFFF);
     while (cfg_busy) @(posedge cfg_clk);
     cfg_busy = 1'b1;
     cfg_edge();
@@ -377,7 +377,7 @@ task automatic test_cfg_reset();
     cfg_wdata = new_value;
     cfg_req = 1'b1;
 
-    // cfg_rst_n falls at a different point of the access each time, and the requester loses its request
+    // reset later in each access
     #(0.45 + 3.1 * k);
     cfg_rst_n = 1'b0;
     cfg_req = 1'b0;
@@ -386,7 +386,7 @@ task automatic test_cfg_reset();
     repeat (4) @(posedge cfg_clk);
     #1.1 cfg_rst_n = 1'b1;
 
-    // a read in the first cycle out of reset
+    // read in the first cycle
     @(posedge cfg_clk);
     cfg_edge();
     cfg_we = 1'b0;
@@ -399,7 +399,7 @@ task automatic test_cfg_reset();
     cfg_edge();
     cfg_wait_ack(1'b0, "cfg_ack does not fall");
     cfg_busy = 1'b0;
-    if (target != A_SCRATCH) data &= 32'h0FFF_FFFF;
+    if (target != ADDR_SCRATCH) data &= 32'h0FFF_FFFF;
     if (data !== old_value && data !== new_value)
       fail($sformatf("register %03h holds %08h after cfg_rst_n, neither the old %08h nor the new %08h", target, data, old_value, new_value));
     if (data === new_value) begin
@@ -407,7 +407,7 @@ task automatic test_cfg_reset();
       model.write_end(target, new_value);
     end
     reg_check(decoy);
-    reg_check(A_NCO_FREQ);
+    reg_check(ADDR_NCO_FREQ);
   end
   wait_cycles(3000);
   finish_test(0, 5);
@@ -425,16 +425,16 @@ task automatic test_late_window();
   start_bus(32'h0000_0000, 1, 1);
   wait_clean(clean_from);
   set_ctrl(1'b0, 1'b1);
-  wait_dec(clean_from + 32'd8 * 1050);
+  wait_decimated(clean_from + 32'd8 * 1050);
 
-  // opening 1,900 samples old through a 400-sample advance, then windows behind it
+  // late by 1,900 samples
   void'(queue_window(model.newest - 32'd8 * 1900, 64, 1));
   void'(queue_window(model.newest - 32'd8 * 100, 64, 0));
   void'(queue_window(model.newest - 32'd8 * 300, 512, 2));
   void'(queue_window(model.newest - 32'd8 * 600, 100, 0));
   wait_windows_done(10000);
 
-  // a window that turns late while it waits behind one still being captured
+  // late on reaching the head
   void'(queue_window(model.newest + 32'd8 * 50, 256, 2));
   void'(queue_window(model.newest - 32'd8 * 1700, 64, 0));
   void'(queue_window(model.newest + 32'd8 * 400, 32, 1));
@@ -461,11 +461,11 @@ task automatic test_overrun();
   set_ctrl(1'b1, 1'b1);
   void'(queue_window(clean_from + 32'd128, 128, 1));
   while (model.windows_outstanding() == 0) @(posedge clk);
-  model.windows[0].expect_error = ERR_ALWAYS;
+  model.windows[0].expect_error = ERROR_ALWAYS;
   while (model.symbols_completed < 1) @(posedge clk);
-  model.symbols[0].expect_error = ERR_ALWAYS;
+  model.symbols[0].expect_error = ERROR_ALWAYS;
 
-  // symbol 3 writes over the first words of symbol 0, which still waits
+  // symbol 3 overwrites symbol 0
   while (!(model.sym_number == 3 && model.sym_position >= 100)) @(posedge clk);
   ready_mode = READY_HIGH;
   wait_windows_done(5000);
@@ -488,7 +488,7 @@ task automatic test_time_jump();
   configure_symbols(start, 1'b0, 0);
   set_ctrl(1'b1, 1'b1);
 
-  // window A is being sent when the jump lands in symbol 0, window B waits behind it
+  // jump inside window A and symbol 0
   opening_a = start + 32'd8 * 80;
   opening_b = opening_a + 32'd8 * 1024;
   void'(queue_window(opening_a, 1024, 1));
@@ -499,7 +499,7 @@ task automatic test_time_jump();
   wait_windows_done(10000);
   if (window_errors != 2) fail($sformatf("%0d windows arrived with fft_error after the jump, expected 2", window_errors));
 
-  // symbols again, across the wrap of the timestamp
+  // symbols across the wrap
   wait_clean(clean_from);
   set_ctrl(1'b0, 1'b1);
   start = align8(clean_from + 32'd256);
