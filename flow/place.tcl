@@ -18,7 +18,9 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_dont_use $::env(DONT_USE_CELLS)
+# The platform bars scan flops only to keep synthesis off them, and the repairs
+# below must be free to size them.
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
 # TIES AND PORT BUFFERS
 set tie_cells [lsort -unique [lmap inst [$block getInsts] {
@@ -45,14 +47,15 @@ repair_design
 write_db $build/place_repair.odb
 
 # DETAILED PLACEMENT
-# Setup is repaired on the legal placement, and the new and resized cells are
-# legalized again around the fixed datapath registers.
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+# The wire-length improver moves cells after legalization and can lengthen a
+# critical net, so setup is repaired on its result and the new and resized
+# cells are legalized again around the fixed datapath registers.
 detailed_placement
 improve_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
 estimate_parasitics -placement
 global_connect
 
