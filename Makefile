@@ -27,9 +27,9 @@ ORFS = $(ORFS_MAKE) WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) SDC_FILE=$(ab
 
 ORFS_VARIABLES = LIB_FILES TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR
 TIME = env time -f 'Elapsed %e s, peak memory %M kB'
-RUN  = source $(BUILD)/orfs.env && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) \
-       TAP_CELL=$$TAP_CELL_NAME DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-       $(TIME) openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+RUN  = source $(BUILD)/orfs.env && QT_QPA_PLATFORM=offscreen \
+       BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) TAP_CELL=$$TAP_CELL_NAME \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)' $(TIME) openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 # A stage runs again when the content of its inputs changes. Each stamp holds
 # their hashes and is rewritten only when they differ.
