@@ -1,0 +1,73 @@
+Verification
+============
+
+The testbench ``glasseye_chn_tb`` drives the block at its ports and checks every unit on the FFT port against a bit-exact reference model.
+The model (``tb/glasseye_chn_model.sv``) was written from :doc:`specification` and :doc:`interface` alone.
+It works on sample sequences rather than cycles, because the pipeline latencies are not part of the specification.
+It computes the NCO phase from the timestamp, the mixer, the three halfbands with the decimation rule, the symbol grid and the rotated ranging windows, and it marks the decimated samples that the specification leaves open.
+A checked unit that holds an unspecified sample fails its run, so every test is planned clear of resets, jumps and NCO writes.
+
+Runs
+----
+
+Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
+``signoff run signoff/glasseye_chn.toml --only bench`` runs all of them with the clock at 889 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=workload``
+     - 819.2 Msps at a fill of 8,192/11,250, 2K symbols with CP and ranging windows, register reads; prints ``FIGURE input_msps`` and gives the activity for power
+   * - ``test=burst``
+     - valid held high, 4K symbols, 1,024 consecutive beats per symbol while capture writes go on (R1, R8)
+   * - ``test=ready_random``
+     - random ``fft_ready``; nothing lost or repeated (R1)
+   * - ``test=long_windows``
+     - two back-to-back 2,048-sample windows from different contexts behind a 4K symbol, ``fft_ready`` low for 6,000 cycles (R2)
+   * - ``test=advance``
+     - advances of 40 and 8 samples, and windows of eight samples with advances 0, 0 and 12 (R4, R11)
+   * - ``test=registers``
+     - every register's reset value and access, counters, sticky bits, context writes meeting descriptor fetches, unmapped addresses
+   * - ``test=core_reset``
+     - ``rst_n`` alone at beat 300 of a 4K burst and during a descriptor transfer, then a descriptor and a register access in the first cycle after (R6, R7, R12, R13)
+   * - ``test=cfg_reset``
+     - ``cfg_rst_n`` alone in mid-traffic and in mid-write; old or new value, never a mix (R13, R16)
+   * - ``test=late_window``
+     - a window 1,900 samples late is discarded and counted; one a few hundred samples late is sent in full (R14)
+   * - ``test=overrun``
+     - ``fft_ready`` held low until a queued symbol is overwritten; full beat count with ``fft_error`` on the last beat (R15)
+   * - ``test=time_jump``
+     - a jump abandons the open symbol and flags windows in flight; the wrap from 0xFFFFFFFF to 0 is not a jump
+
+Results
+-------
+
+These figures come from commit 11e56d2 (``signoff run --only lock,design,bench,mutants`` and ``--only coverage``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 11 runs pass, 28 s in total; ``bench_input_msps`` = 819.1 against the goal of 819.0
+   * - mutants
+     - 27 of 30 caught over all modules, 19 of 20 in control logic; both bars met
+   * - coverage
+     - 99.7% of lines and 94.6% of branches (not yet in CI; it joins at RTL freeze)
+
+Open weaknesses
+---------------
+
+The mutant survivors and the cases that no run reaches yet are listed here until a test covers them.
+
+* Survivor in ``drain`` (a constant bit of the symbol ring's macro borrow compare). No run wraps the symbol ring at an offset that exposes it.
+* Survivors in ``nco`` (``restart`` not set by reset) and ``sincos`` (a valid bit not cleared by reset). The reset run rewrites the NCO registers after release, which seeds the NCO anyway; a run that leaves ``NCO_FREQ`` as reset and checks the phase after a reset would catch the first.
+* Survivor in ``halfband_mac`` (the flag that keeps outputs two inputs apart stuck clear). It only matters after a jump, where the specification leaves the decimated samples open, so no run can observe it.
+* Counters stopping at 65,535, ``SYM_DROPPED`` (five queued 2K symbols), and the races where a register write meets a counter increment or a sticky bit being set are not run.
+* The 12,000-cycle ``fft_ready`` hold is run with 2K symbols at 95% fill, not in the binding case of a 4K symbol at 100% fill.
+* ``fft_error`` stays high for one cycle after a last beat with ``fft_valid`` low (``test=overrun``). The interface gives ``fft_error`` a meaning only on a beat, so the bench checks beats only.
+* Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those samples open.
+* Gate-level simulation, the scan shift simulation and the four-state reset simulation have not been run.
