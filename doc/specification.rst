@@ -162,7 +162,7 @@ Each filter shifts every input into its delay line.
 It produces an output on an input whose time satisfies its rule, unless it produced one on the input just before.
 In a continuous stream the rule picks every second input; the extra condition keeps outputs at least two inputs apart after a jump.
 The output carries the time of the input that made it, less the filter's group delay, so a decimated sample's time is a multiple of eight and is the time of the bus sample at its centre.
-At the planned 55 taps the decimated sample with time T is complete when the bus sample T + 135 arrives.
+With ``HB3_TAPS`` = 43, as set after the trial synthesis, the decimated sample with time T is complete when the bus sample T + 111 arrives (T + 135 at 55 taps).
 
 The delay lines have no reset.
 A decimated sample is specified when the bus carried the times T - 512 to T + 512 without a jump, with the NCO locked and the block out of reset over that span.
@@ -413,4 +413,6 @@ Size
    * - total
      - about 50,000
 
-The first synthesis replaces these figures, and ``HB3_TAPS`` is then set within its range to land nearest 50,000 placed cells.
+The first synthesis replaced these figures.
+The whole design came to 53,683 cells at 55 taps and 52,498 at 43, both above the plan before any tree, repair or hold buffers, so ``HB3_TAPS`` is set to 43, the nearest the accepted range comes to 50,000.
+Halfband 3 then has 10,060 cells and its stopband is 56.8 dB, and the drain with its window rotator and output queue is the largest unit at 6,323 cells plus the rotator's sine generator and mixer.
