@@ -415,4 +415,4 @@ Size
 
 The first synthesis replaced these figures.
 The whole design came to 53,683 cells at 55 taps and 52,498 at 43, both above the plan before any tree, repair or hold buffers, so ``HB3_TAPS`` is set to 43, the nearest the accepted range comes to 50,000.
-Halfband 3 then has 10,060 cells and its stopband is 56.8 dB, and the drain with its window rotator and output queue is the largest unit at 6,323 cells plus the rotator's sine generator and mixer.
+Halfband 3 then has 10,060 cells and its stopband is 56.8 dB, and the drain is the largest unit, with 6,323 cells of its own plus its output queue and the window rotator's sine generator and mixer.

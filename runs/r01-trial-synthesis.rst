@@ -24,7 +24,7 @@ The figures are Yosys's cell counts from ``synth_stat.txt``, macros counted as o
      -
      - 5,438
      - 5,438
-   * - drain, with its rotator and output queue
+   * - drain, its own logic (the rotator and output queue come on top)
      - 3,500
      - 6,323
      - 6,323
