@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and it was reviewed again after the ranging and reset changes listed under R11 to R16.
-Each row gives the failing case as found, the fix now in :doc:`specification`, and the test or run that covers it.
+Rows R1 to R10 are the faults found in the plan before design work, and R11 to R16 those found in a second reading of it, which changed the ranging capture and the resets.
+Each row gives the failing case, the fix now in :doc:`specification`, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
