@@ -44,7 +44,7 @@ Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
 Results
 -------
 
-These figures come from commit 11e56d2 (``signoff run --only lock,design,bench,mutants`` and ``--only coverage``).
+The bench and mutant figures come from ``.ci/run`` on a fresh clone of commit 8433199, and the coverage figures from ``signoff run --only coverage`` on commit 11e56d2.
 
 .. list-table::
    :header-rows: 1
