@@ -64,7 +64,7 @@ Open weaknesses
 The mutant survivors and the cases that no run reaches yet are listed here until a test covers them.
 
 * Survivor in ``drain`` (a constant bit of the symbol ring's macro borrow compare). No run wraps the symbol ring at an offset that exposes it.
-* Survivors in ``nco`` (``restart`` not cleared by reset) and ``sincos`` (a valid bit not cleared by reset). ``restart`` is a one-cycle pulse, so the first matters only when a reset meets a seeding trigger in the same cycle, which no run arranges. The NCO does not read the valid output of its own sine generator, so the second shows only as a one-cycle valid pulse inside the NCO after a reset.
+* Survivors in ``nco`` (``restart`` not cleared by reset) and ``sincos`` (a valid bit not cleared by reset). ``restart`` is a one-cycle pulse, so the first matters only when a reset meets a seeding trigger in the same cycle, which no run arranges. The second lets one stale sample into the mixer and halfband 1 just after a reset, where the specification leaves the decimated samples open.
 * Survivor in ``halfband_mac`` (the flag that keeps outputs two inputs apart stuck clear). It only matters after a jump, where the specification leaves the decimated samples open, so no run can observe it.
 * Counters stopping at 65,535, ``SYM_DROPPED`` (five queued 2K symbols), and the races where a register write meets a counter increment or a sticky bit being set are not run.
 * The 12,000-cycle ``fft_ready`` hold is run with 2K symbols at 95% fill, not in the binding case of a 4K symbol at 100% fill.
