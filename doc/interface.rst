@@ -189,6 +189,7 @@ While ``fft_valid`` is high and ``fft_ready`` low, every ``fft_*`` output holds.
 ``fft_data`` lane k (bits 32k+31 to 32k) holds a sample with I in its low half.
 A symbol beat b carries body samples 4b to 4b+3, and a window beat b carries rotated window samples 4b to 4b+3, with zero in the lanes past the window's end.
 ``fft_error`` is meaningful on a beat with ``fft_last``, and is low on every other beat.
+While ``fft_valid`` is low, the other ``fft_*`` outputs except ``fft_restart`` have no meaning.
 
 ``fft_restart`` is high from reset until the first beat after the reset has been transferred, and low otherwise.
 That beat always has ``fft_first``.
