@@ -68,6 +68,5 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * Survivor in ``halfband_mac`` (the flag that keeps outputs two inputs apart stuck clear). It only matters after a jump, where the specification leaves the decimated samples open, so no run can observe it.
 * Counters stopping at 65,535, ``SYM_DROPPED`` (five queued 2K symbols), and the races where a register write meets a counter increment or a sticky bit being set are not run.
 * The 12,000-cycle ``fft_ready`` hold is run with 2K symbols at 95% fill, not in the binding case of a 4K symbol at 100% fill.
-* ``fft_error`` stays high for one cycle after a last beat with ``fft_valid`` low (``test=overrun``). The interface gives ``fft_error`` a meaning only on a beat, so the bench checks beats only.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those samples open.
 * Gate-level simulation, the scan shift simulation and the four-state reset simulation have not been run.
