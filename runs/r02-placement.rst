@@ -60,6 +60,8 @@ The place stage now lets the repairs size scan flops and repairs setup once more
      - 24.0%
      - 24.0%
 
+.ci/run on a fresh clone of commit 8433199, with the same RTL and flow, placed the design again with the same figures (+10.3 ps, TNS 0, 51,378 cells, SLVT 24.0%), so the run repeats with its thread count pinned.
+
 The worst pairs of units in run 3 are drain to drain (+10.3 ps), the reset bypass from ``rst_n`` to ``fft_valid`` (+18.4 ps) and ports into the drain (+29.8 ps).
 The reset flop that gates both ``fft_valid`` and ``desc_ready`` keeps only 50 ps before the clock tree exists, and a copy of it beside each output would relieve it.
 
