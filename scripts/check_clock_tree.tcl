@@ -1,0 +1,198 @@
+set insertion_limit 350.0
+set skew_limit 80.0
+set clocks {clk cfg_clk}
+set sram_masters {fakeram_256x128 fakeram7_64x28}
+
+proc give_up {message} {
+    puts "ERROR: $message"
+    exit 2
+}
+
+set failed 0
+set passed 0
+proc rule {name problems {summary ""}} {
+    if {[llength $problems] == 0} {
+        puts [string trimright "PASS $name $summary"]
+        incr ::passed
+        return
+    }
+    foreach problem $problems {
+        puts "FAIL $name: $problem"
+    }
+    incr ::failed
+}
+
+# INPUTS
+set repository [file dirname [file dirname [file normalize [info script]]]]
+if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
+    give_up "DATABASE must name an existing file"
+}
+set spef ""
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set spef $::env(SPEF)
+    if {![file exists $spef]} {
+        give_up "SPEF names $spef, which does not exist"
+    }
+}
+if {![info exists ::env(FLOW_HOME)]} {
+    give_up "FLOW_HOME is not set"
+}
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set sdc $repository/flow/constraints/flow.sdc
+
+# Without the flow's orfs.env in the environment, the flow's own makefile names the libraries.
+if {[info exists ::env(LIB_FILES)] && [string trim $::env(LIB_FILES)] ne ""} {
+    set libraries $::env(LIB_FILES)
+} elseif {[catch {exec make -s -C $repository -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk print-LIB_FILES 2>@1} listing]
+          || ![regexp -line {^LIB_FILES: (.+)$} $listing -> libraries]} {
+    give_up "LIB_FILES is not set and the flow did not list it: $listing"
+}
+foreach library $libraries {
+    if {![file exists $library]} {
+        give_up "library $library does not exist"
+    }
+    if {[string match asap7sc7p5t_* [file tail $library]] && ![string match *_SS_* [file tail $library]]} {
+        give_up "[file tail $library] is not an SS library"
+    }
+}
+
+# DESIGN
+if {[catch {read_db $::env(DATABASE)} message]} {
+    give_up "cannot read $::env(DATABASE): $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    give_up "$::env(DATABASE) holds no block"
+}
+source $platform/liberty_suppressions.tcl
+foreach library $libraries {
+    if {[catch {read_liberty $library} message]} {
+        give_up "cannot read $library: $message"
+    }
+}
+
+# CLOCKS
+# The clocks and the BUFx4 driver on each clock port come from the flow's own
+# constraints. The OCV derates are taken off again, so that the figures are the
+# tree's own delays at SS and the limits are not met with 5% of margin spent.
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+    give_up "cannot read $sdc: $message"
+}
+foreach clock $clocks {
+    if {[llength [get_clocks -quiet $clock]] != 1} {
+        give_up "$sdc defines no clock $clock"
+    }
+}
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+# PARASITICS
+if {$spef ne ""} {
+    if {[catch {read_spef $spef} message]} {
+        give_up "cannot read $spef: $message"
+    }
+    set parasitics "from [file tail $spef]"
+} else {
+    source $platform/setRC.tcl
+    # The platform estimates clock wires at 51 ohm/um, and the tree is routed on M5 at 19.
+    set_wire_rc -clock -layer M5
+    if {[catch {estimate_parasitics -placement} message]} {
+        give_up "cannot estimate parasitics: $message"
+    }
+    set parasitics "estimated from placement"
+}
+
+# ARRIVALS
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        lappend srams "[$inst getName]/clk"
+    }
+}
+if {![llength $srams]} {
+    give_up "no $sram_masters instance found"
+}
+
+set clocked {}
+set results {}
+foreach clock $clocks {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            give_up "$name has no clock arrival ($arrival)"
+        }
+        lappend arrivals [list $name $arrival]
+        dict lappend clocked $name $clock
+    }
+    if {![llength $arrivals]} {
+        give_up "no register or SRAM clock pin found in $clock"
+    }
+    dict set results $clock [lsort -real -index 1 $arrivals]
+}
+
+puts "clock arrival at SS without derates, parasitics $parasitics"
+foreach clock $clocks {
+    set arrivals [dict get $results $clock]
+    lassign [lindex $arrivals 0] earliest_pin earliest
+    lassign [lindex $arrivals end] latest_pin latest
+    set skew [expr {$latest - $earliest}]
+    set sram_arrivals {}
+    set register_arrivals {}
+    foreach item $arrivals {
+        if {[lindex $item 0] in $srams} {
+            lappend sram_arrivals $item
+        } else {
+            lappend register_arrivals $item
+        }
+    }
+    puts [format "%s: %d pins (%d registers, %d SRAMs), %.1f to %.1f ps, skew %.1f ps" $clock [llength $arrivals] \
+        [llength $register_arrivals] [llength $sram_arrivals] $earliest $latest $skew]
+    puts [format "  earliest %-60s %7.1f ps" $earliest_pin $earliest]
+    puts [format "  latest   %-60s %7.1f ps" $latest_pin $latest]
+    if {[llength $register_arrivals]} {
+        lassign [lindex $register_arrivals 0] first_register first_arrival
+        foreach item [lsort -index 0 $sram_arrivals] {
+            lassign $item name arrival
+            puts [format "  SRAM %-45s %7.1f ps, %+6.1f ps from the earliest register" $name $arrival [expr {$arrival - $first_arrival}]]
+        }
+    }
+
+    set problems {}
+    if {$latest > $insertion_limit} {
+        lappend problems [format "%s arrives at %.1f ps, over %.0f ps" $latest_pin $latest $insertion_limit]
+    }
+    rule ${clock}_insertion $problems [format "(%.1f ps, at most %.0f)" $latest $insertion_limit]
+    set problems {}
+    if {$skew > $skew_limit} {
+        lappend problems [format "%.1f ps from %s to %s, over %.0f ps" $skew $earliest_pin $latest_pin $skew_limit]
+    }
+    rule ${clock}_skew $problems [format "(%.1f ps, at most %.0f)" $skew $skew_limit]
+}
+
+# CLOCK PINS REACHED
+# Every SRAM and every register takes exactly one of the two clocks.
+set problems {}
+foreach pin $srams {
+    if {![dict exists $clocked $pin]} {
+        lappend problems "$pin is reached by no clock"
+    }
+}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $clocked $name]} {
+        lappend problems "$name is reached by no clock"
+    } elseif {[llength [dict get $clocked $name]] > 1} {
+        lappend problems "$name is reached by [join [dict get $clocked $name] { and }]"
+    }
+}
+if {[llength $problems] > 20} {
+    set problems [concat [lrange $problems 0 19] [list "and [expr {[llength $problems] - 20}] more"]]
+}
+rule clock_pins $problems "([dict size $clocked] pins, [llength $srams] of them SRAMs)"
+
+# RESULT
+puts "clock tree check: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
