@@ -188,7 +188,20 @@ It runs in ``openroad`` with the database and settings file named by ``DATABASE`
      - ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` within M1 to M7, the platform's defaults counting where the settings are silent
    * - ``scan_flops``
      - no plain ``DFF*`` flop left
+   * - ``slvt_share``
+     - at most 35% of the standard cells in SLVT (``*_SL``), with taps, fill, decaps and end caps left out
+   * - ``scan_chains``
+     - each ``scan_in[k]`` reaches a flop's ``SI``, each chain ends on ``scan_out[k]`` through buffers only, and every scan flop is on a chain
+   * - ``scan_chain_clocks``
+     - chains 0 to 7 clocked from ``clk`` and chain 8 from ``cfg_clk``
+   * - ``scan_chain_lengths``
+     - chains 0 to 7 within 3 flops of each other
+   * - ``scan_chain_ends``
+     - no chain ending on a synchroniser's first stage (``*/first_stage*``)
 
 ``tests/cases`` holds inputs that the check must reject.
 Each case has a DEF, a settings file and an ``.expect`` file that names the rules which must fail on it, and CI passes the case only if the check exits 1 with each of those rules failed.
 ``swapped_pair`` has its third SRAM pair turned the wrong way, no blockage over the fourth channel, a ``chain_out_i[0]`` pin 1 um above its partner, a plain flop and ``MAX_ROUTING_LAYER`` at M9.
+``slvt_wide`` is wider than it is tall and has 4 of its 10 logic cells in SLVT, with decaps, fill and taps that would hide the excess if they were counted.
+``broken_chains`` has an open ``scan_out[5]``, a stray flop, a ``clk`` flop on chain 8, a chain 7 four flops longer than the rest, and chain 4 ending on a first stage.
+Until the chains are stitched during placement, one ``SKIP scan_chains`` line stands in for the four scan chain rules, and the summary counts it as skipped.

@@ -10,6 +10,7 @@ proc give_up {message} {
 
 set failed 0
 set passed 0
+set skipped 0
 proc rule {name problems {summary ""}} {
     if {[llength $problems] == 0} {
         puts [string trimright "PASS $name $summary"]
@@ -160,8 +161,9 @@ dict for {name position} $positions {
             $name $layer [expr {double($y - [$die yMin]) / $dbu}] $partner $partner_layer [expr {double($partner_y - [$die yMin]) / $dbu}]]
     }
 }
-if {$pairs != 65} {
-    lappend problems "found $pairs chain_in pins, expected 65"
+set partners [llength [lsearch -all [dict keys $positions] chain_out_*]]
+if {$pairs != 65 || $partners != 65} {
+    lappend problems "found $pairs chain_in and $partners chain_out pins, expected 65 of each"
 }
 rule chain_partners $problems
 
@@ -289,6 +291,205 @@ dict for {name count} $plain {
 }
 rule scan_flops $problems "($scan scan flops)"
 
+# THRESHOLD VOLTAGES
+# Taps, fill, decaps and end caps carry no logic, so the share is taken over the other standard cells.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    switch -glob -- [$master getType] {
+        BLOCK* - CORE_WELLTAP - CORE_SPACER - CORE_ANTENNACELL - ENDCAP* continue
+    }
+    if {[regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set problems {}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+if {!$cells} {
+    lappend problems "no standard cell found"
+} elseif {$slvt_share > 35.0} {
+    lappend problems [format "%d of %d standard cells are SLVT (%.1f%%), above 35%%" $slvt $cells $slvt_share]
+}
+rule slvt_share $problems [format "(%.1f%% of %d cells)" $slvt_share $cells]
+
+# SCAN CHAINS
+# Chains are traced through buffers only, which covers the port buffers and the hold buffers of shift.
+proc is_buffer {inst} {
+    regexp {^(BUF|HB)[0-9x]} [[$inst getMaster] getName]
+}
+
+# Scan inputs and output ports fed by a net, directly or through buffers.
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            } elseif {$pin eq "A" && [is_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
+# The port that clocks a pin, through clock buffers, inverters and gates.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+        if {[dict exists $::clock_sources [$net getName]]} {
+            return [dict get $::clock_sources [$net getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            dict set ::clock_sources [$net getName] [$bterm getName]
+            return [$bterm getName]
+        }
+        set input NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set input [[$other getInst] findITerm CLK]
+                if {$input eq "NULL"} {
+                    set input [[$other getInst] findITerm A]
+                }
+            }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return none
+}
+set clock_sources {}
+
+set scan_flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+        if {[[$inst findITerm SI] getNet] ne "NULL"} {
+            incr stitched
+        }
+    }
+}
+
+if {!$stitched} {
+    puts "SKIP scan_chains: no scan flop has its SI connected, so the chains are not stitched yet"
+    incr skipped
+} else {
+    # Walk each chain from scan_in to scan_out, one flop at a time.
+    set chains {}
+    set on_chain {}
+    set problems {}
+    for {set index 0} {$index < 9} {incr index} {
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+            lappend problems "scan_in\[$index\] is missing or unconnected"
+            continue
+        }
+        set net [$scan_in getNet]
+        set chain {}
+        while 1 {
+            lassign [scan_loads $net] flops ports
+            set where [expr {[llength $chain] ? "after [[lindex $chain end] getName]" : "at scan_in\[$index\]"}]
+            if {[llength $flops] > 1} {
+                lappend problems "chain $index splits $where into [llength $flops] scan inputs"
+                break
+            }
+            if {[llength $flops] == 1 && [llength $ports]} {
+                lappend problems "chain $index feeds both [join $ports {, }] and a scan input $where"
+                break
+            }
+            if {[llength $flops] == 0} {
+                if {![llength $chain]} {
+                    lappend problems "scan_in\[$index\] reaches no scan input"
+                } elseif {[llength $ports] != 1 || [lindex $ports 0] ne "scan_out\[$index\]"} {
+                    lappend problems "chain $index ends $where on [expr {[llength $ports] ? [join $ports {, }] : {no port}}], not scan_out\[$index\]"
+                } else {
+                    dict set chains $index $chain
+                }
+                break
+            }
+            set flop [lindex $flops 0]
+            if {[dict exists $on_chain [$flop getName]]} {
+                lappend problems "chain $index reaches [$flop getName] again, which is on chain [dict get $on_chain [$flop getName]]"
+                break
+            }
+            dict set on_chain [$flop getName] $index
+            lappend chain $flop
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                lappend problems "chain $index stops at [$flop getName], whose QN is open"
+                break
+            }
+        }
+    }
+    set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
+    if {$missing > 0} {
+        lappend problems "scan flops on no chain: $missing of [llength $scan_flops]"
+    }
+    rule scan_chains $problems "([join [lmap {index chain} $chains {llength $chain}] {, }] flops)"
+
+    # Chains 0 to 7 shift in clk, chain 8 in cfg_clk.
+    set problems {}
+    dict for {index chain} $chains {
+        set wanted [expr {$index < 8 ? "clk" : "cfg_clk"}]
+        set strangers {}
+        foreach flop $chain {
+            set source [clock_source [$flop findITerm CLK]]
+            if {$source ne $wanted} {
+                lappend strangers "[$flop getName] ($source)"
+            }
+        }
+        if {[llength $strangers]} {
+            set more [expr {[llength $strangers] > 5 ? " and [expr {[llength $strangers] - 5}] more" : ""}]
+            lappend problems "chain $index is in $wanted, but not [join [lrange $strangers 0 4] {, }]$more"
+        }
+    }
+    rule scan_chain_clocks $problems
+
+    # The clk chains set the shift time, so they must be balanced to within a few flops.
+    set problems {}
+    set lengths {}
+    dict for {index chain} $chains {
+        if {$index < 8} {
+            dict set lengths $index [llength $chain]
+        }
+    }
+    if {[dict size $lengths] > 1} {
+        set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+        set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+        if {$longest - $shortest > 3} {
+            lappend problems "the clk chains hold $shortest to $longest flops, more than 3 apart"
+        }
+    }
+    rule scan_chain_lengths $problems
+
+    # A synchronizer's first stage may be metastable, so it must never be the flop that drives scan_out.
+    set problems {}
+    dict for {index chain} $chains {
+        set last [[lindex $chain end] getName]
+        if {[string match */first_stage* $last]} {
+            lappend problems "chain $index ends on $last"
+        }
+    }
+    rule scan_chain_ends $problems
+}
+
 # RESULT
-puts "floorplan check: $passed passed, $failed failed"
+puts "floorplan check: $passed passed, $failed failed[expr {$skipped ? ", $skipped skipped" : ""}]"
 exit [expr {$failed ? 1 : 0}]
