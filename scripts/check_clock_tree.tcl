@@ -70,6 +70,18 @@ foreach library $libraries {
         give_up "cannot read $library: $message"
     }
 }
+set masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE BLOCK} || [string match CORE_TIE* [$master getType]]} {
+        dict set masters [$master getName] 1
+    }
+}
+foreach master [dict keys $masters] {
+    if {![llength [get_lib_cells -quiet */$master]]} {
+        give_up "no library describes $master"
+    }
+}
 
 # CLOCKS
 # The clocks and the BUFx4 driver on each clock port come from the flow's own
