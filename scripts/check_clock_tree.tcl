@@ -98,6 +98,9 @@ foreach clock $clocks {
 }
 set_propagated_clock [all_clocks]
 unset_timing_derate
+if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
+    give_up "the time unit is [sta::unit_scale time] s, and the limits are in ps"
+}
 
 # PARASITICS
 if {$spef ne ""} {
@@ -145,6 +148,25 @@ foreach clock $clocks {
     dict set results $clock [lsort -real -index 1 $arrivals]
 }
 
+# A SPEF from another database leaves nets without parasitics, and a clock net among them would look fast.
+if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set bare {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {![string match " *" $line] || $name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {$name in $clocks || ([llength $pin] && [sta::is_clock [lindex $pin 0]])} {
+            lappend bare $name
+        }
+    }
+    if {[llength $bare]} {
+        give_up "$spef has no parasitics for the clock nets driven by [join [lrange $bare 0 9] {, }]"
+    }
+}
+
 puts "clock arrival at SS without derates, parasitics $parasitics"
 foreach clock $clocks {
     set arrivals [dict get $results $clock]
@@ -165,7 +187,7 @@ foreach clock $clocks {
     puts [format "  earliest %-60s %7.1f ps" $earliest_pin $earliest]
     puts [format "  latest   %-60s %7.1f ps" $latest_pin $latest]
     if {[llength $register_arrivals]} {
-        lassign [lindex $register_arrivals 0] first_register first_arrival
+        set first_arrival [lindex $register_arrivals 0 1]
         foreach item [lsort -index 0 $sram_arrivals] {
             lassign $item name arrival
             puts [format "  SRAM %-45s %7.1f ps, %+6.1f ps from the earliest register" $name $arrival [expr {$arrival - $first_arrival}]]
