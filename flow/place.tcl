@@ -42,6 +42,11 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_global_slack.rpt
 write_db $build/place_global.odb
 
+# SCAN CHAINS
+source [file dirname [info script]]/scan.tcl
+stitch_scan_chains $block $build/scan_chains.txt
+estimate_parasitics -placement
+
 # REPAIR
 repair_design
 write_db $build/place_repair.odb
