@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Usage: scripts/reset_states.sh [--rtl DIR]
-# Exit status 0 on a full pass, 1 when an output fails, 2 when the check cannot run.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +6,7 @@ RTL=rtl
 WORK=${WORK:-build/reset_states}
 while [ $# -gt 0 ]; do
     case $1 in
-        --rtl) RTL=${2:-}; shift 2 ;;
+        --rtl) [ $# -ge 2 ] || { echo "--rtl needs a directory"; exit 2; }; RTL=$2; shift 2 ;;
         *) echo "unknown argument $1"; exit 2 ;;
     esac
 done

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tests/reset_unreset_flops/run.sh [SCRATCH_DIR]
-# Copies of the RTL with one control flop's reset taken out, which scripts/reset_states.sh must reject.
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
