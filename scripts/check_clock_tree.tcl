@@ -84,9 +84,10 @@ foreach master [dict keys $masters] {
 }
 
 # CLOCKS
-# The clocks and the BUFx4 driver on each clock port come from the flow's own
-# constraints. The OCV derates are taken off again, so that the figures are the
-# tree's own delays at SS and the limits are not met with 5% of margin spent.
+# The flow's own constraints are read rather than clocks made here, so that the
+# periods and the BUFx4 driver on each clock port cannot drift from what the
+# flow and sign-off use. The 5% OCV derates are then taken off, because they are
+# a margin of the timing checks and not part of the tree's delay at SS.
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
     give_up "cannot read $sdc: $message"
@@ -184,6 +185,14 @@ foreach clock $clocks {
     }
     puts [format "%s: %d pins (%d registers, %d SRAMs), %.1f to %.1f ps, skew %.1f ps" $clock [llength $arrivals] \
         [llength $register_arrivals] [llength $sram_arrivals] $earliest $latest $skew]
+    # The port's driver from the constraints counts, as it does in the flow's reports, and its share is shown.
+    set entry 0.0
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set entry [expr {max($entry, [get_property [get_pins [$iterm getName]] arrival_max_rise])}]
+        }
+    }
+    puts [format "  entry    %-60s %7.1f ps" "loads of the $clock port, after its driver" $entry]
     puts [format "  earliest %-60s %7.1f ps" $earliest_pin $earliest]
     puts [format "  latest   %-60s %7.1f ps" $latest_pin $latest]
     if {[llength $register_arrivals]} {
