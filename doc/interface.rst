@@ -396,6 +396,8 @@ Resets
 Each reset is sampled by two flops in its own domain, for assertion and release.
 The domain is in reset from the second rising edge of its clock at which its reset pin is sampled low, to the second edge at which it is sampled high.
 A reset pulse must cover at least three edges of its clock.
+At power-up both resets must be asserted, and ``cfg_rst_n`` must be released no later than ``rst_n``.
+The register request level in ``cfg_clk`` has no defined value before its first reset, so a ``clk`` domain released first can see a request that was never made.
 
 .. list-table::
    :header-rows: 1
