@@ -1,6 +1,6 @@
 DESIGN    := glasseye_chn
 BUILD     ?= build/$(DESIGN)
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 CONFIG    := flow/config.mk
 SDC       ?= flow/constraints/flow.sdc
 PYTHON    := $(or $(PYTHON_EXE),python3)
@@ -8,7 +8,7 @@ PYTHON    := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-place clean FORCE
+.PHONY: synth floorplan place cts groute route final gds ci-place clean FORCE
 
 design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RTL         = $(call design_json," ".join(d["files"]))
@@ -25,7 +25,10 @@ DONT_USE_CELLS = $(shell $(ORFS_MAKE) -s print-DONT_USE_CELLS | sed -n 's/^DONT_
 ORFS = $(ORFS_MAKE) WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC)) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(HB3_TAPS),HB3_TAPS=$(HB3_TAPS))
 
-ORFS_VARIABLES = LIB_FILES TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR
+ORFS_VARIABLES = LIB_FILES TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR \
+                 WC_NLDM_LIB_FILES WC_NLDM_DFF_LIB_FILE BC_NLDM_LIB_FILES BC_NLDM_DFF_LIB_FILE \
+                 ADDITIONAL_LIBS FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE TECH_LEF SC_LEF \
+                 ADDITIONAL_LEFS RCX_RULES UTILS_DIR
 TIME = env time -f 'Elapsed %e s, peak memory %M kB'
 RUN  = source $(BUILD)/orfs.env && QT_QPA_PLATFORM=offscreen \
        BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) TAP_CELL=$$TAP_CELL_NAME \
@@ -42,6 +45,11 @@ endef
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log
@@ -83,8 +91,48 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp | $(BUILD)/synth.odb $(BUILD)/o
 
 # PLACEMENT
 $(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
-	$(call stamp,$(BUILD)/floorplan.stamp flow/place.tcl flow/read_constraints.tcl flow/checks.tcl $(CONSTRAINTS))
+	$(call stamp,$(BUILD)/floorplan.stamp flow/place.tcl flow/scan.tcl flow/read_constraints.tcl flow/checks.tcl $(CONSTRAINTS))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp | $(BUILD)/floorplan.odb $(BUILD)/orfs.env
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+# CLOCK TREE
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
+	$(call stamp,$(BUILD)/place.stamp flow/cts.tcl flow/load.tcl flow/scan.tcl flow/clock_gates.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp | $(BUILD)/place.odb $(BUILD)/orfs.env
+	$(RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+# ROUTING
+$(BUILD)/groute.stamp: $(BUILD)/cts.stamp FORCE
+	$(call stamp,$(BUILD)/cts.stamp flow/groute.tcl)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.stamp | $(BUILD)/cts.odb $(BUILD)/orfs.env
+	$(RUN) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
+
+$(BUILD)/route.stamp: $(BUILD)/groute.stamp FORCE
+	$(call stamp,$(BUILD)/groute.stamp flow/route.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp | $(BUILD)/groute.odb $(BUILD)/orfs.env
+	$(RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+# FINAL DATABASE, NETLIST, PARASITICS
+$(BUILD)/final.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$(BUILD)/route.stamp flow/final.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/route.odb $(BUILD)/orfs.env
+	$(RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+
+# GDS
+# The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
+# KLayout finds the LEFs from the DEF's folder.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	source $(BUILD)/orfs.env && $(PYTHON) $$UTILS_DIR/generate_klayout_tech.py \
+	  --template $$KLAYOUT_TECH_FILE --output $(BUILD)/klayout.lyt \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(BUILD)
+	source $(BUILD)/orfs.env && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(TIME) \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$$GDS_FILES" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $$UTILS_DIR/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log

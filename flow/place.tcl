@@ -44,7 +44,7 @@ write_db $build/place_global.odb
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan.tcl
-stitch_scan_chains $block $build/scan_chains.txt
+stitch_scan_chains $block $build/scan_chains_place.txt
 estimate_parasitics -placement
 
 # REPAIR

@@ -173,3 +173,104 @@ proc stitch_scan_chains {block report_file} {
   close $report
   utl::info FLW 43 "Stitched [llength $chains] scan chains: [join [lmap chain $chains {llength $chain}] {, }] flops."
 }
+
+# Reads the chain list that stitch_scan_chains wrote: a list of {clock flops}.
+proc read_scan_chains {block chain_file} {
+  set chains {}
+  set handle [open $chain_file]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[string match "chain *" $line]} {
+      lappend chains [list [lindex $line 4] {}]
+      continue
+    }
+    set flop [$block findInst $line]
+    if {$flop eq "NULL"} {
+      utl::error FLW 44 "Scan flop $line is not in the design."
+    }
+    lset chains end 1 [concat [lindex $chains end 1] [list $flop]]
+  }
+  close $handle
+  return $chains
+}
+
+# The load on a chain's last net that leads to scan_out: the port itself or
+# the first buffer towards it.
+proc scan_out_load {net port} {
+  if {[$port getNet] eq $net} {
+    return $port
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [scan_out_load $output $port] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# Once the tree is built, each chain is ordered again so that the flops on one
+# clock leaf follow each other. Only the hops between leaves then see the skew
+# of the tree, which keeps the shift paths' hold buffers down. Leaves follow
+# the mean of their flops' places in the location order.
+proc restitch_by_clock_leaf {block placed_chain_file chain_file} {
+  set chains [read_scan_chains $block $placed_chain_file]
+  set index 0
+  set report [open $chain_file w]
+  puts $report "# chain scan_in scan_out clock flops, then one flop a line from scan_in to scan_out"
+  foreach chain $chains {
+    lassign $chain clock flops
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+    set last_net [[[lindex $flops end] findITerm QN] getNet]
+    set out_load [scan_out_load $last_net $scan_out]
+    if {$out_load eq ""} {
+      utl::error FLW 45 "Chain $index does not reach scan_out\[$index\]."
+    }
+
+    set leaves [dict create]
+    set position 0
+    foreach flop $flops {
+      dict lappend leaves [[$flop findITerm CLK] getNet] [list $position $flop]
+      incr position
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set ordered {}
+    foreach leaf [lsort -real -index 0 $ranked] {
+      foreach member [lindex $leaf 1] {
+        lappend ordered [lindex $member 1]
+      }
+    }
+    set ordered [keep_synchronizers_inside $ordered]
+
+    set net $first_net
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    $out_load disconnect
+    $out_load connect $net
+
+    puts $report "chain $index scan_in\[$index\] scan_out\[$index\] $clock [llength $ordered]"
+    foreach flop $ordered {
+      puts $report [$flop getName]
+    }
+    incr index
+  }
+  close $report
+  utl::info FLW 46 "Ordered [llength $chains] scan chains again by clock leaf."
+}

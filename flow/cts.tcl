@@ -1,0 +1,132 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/scan.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set block [load_stage $build/place.odb 0]
+
+# SRAM CLOCK PINS
+# The SRAMs leave the register tree while it is built. They get a branch of
+# their own afterwards, timed to arrive before the flops that drive their
+# inputs, so that their 50 ps of hold needs no buffer chains.
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set clock_net [[$block findBTerm clk] getNet]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    utl::error FLW 50 "[$sram getName]/clk is not on the clk net."
+  }
+  $pin disconnect
+}
+
+# CLOCK GATES
+# The SLVT cell of twice the drive saves about 25 ps on the wrapper's RVT x1.
+source [file dirname [info script]]/clock_gates.tcl
+clone_clock_gates $block [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL] 32 40
+global_connect
+detailed_placement
+
+# REGISTER TREE
+# BUFx12 in SLVT keeps insertion delay near the 350 ps that the chip can
+# balance. Sinks are clustered by 30 within 60 um. Without repeaters every
+# 80 um, one branch ran 107 um from the centre to the south edge unbuffered
+# (93 ps), and the registers there arrived last (runs/r03).
+set clock_buffer BUFx12_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -balance_levels -distance_between_buffers 80 -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+# From here clocks are propagated and the port budgets follow the tree. The
+# constraints are checked once the SRAMs are clocked again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Clock arrival of a pin at the slow corner.
+proc clock_arrival {iterm} {
+  get_property [get_pins [$iterm getName]] arrival_max_rise
+}
+
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]
+      && [clock_root $clock_pin] eq "clk"} {
+    lappend flop_arrivals [clock_arrival $clock_pin]
+  }
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set earliest [lindex $flop_arrivals 0]
+
+# SRAM BRANCH
+# Each SRAM clock pin gets a buffer beside it, fed from the tree buffer whose
+# arrival plus that buffer's delay lands 25 ps before the earliest flop, the
+# nearer buffer winning where arrivals are alike (0.3 ps a micron).
+set branch_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set branch_delay 18.0
+set target [expr {$earliest - 25.0}]
+set tree_buffers [lmap inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  expr {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [clock_root [$inst findITerm A]] eq "clk" ? $inst : [continue]}
+}]
+set dbu [$block getDbUnitsPerMicron]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_score 1e9
+  foreach buffer $tree_buffers {
+    set output [$buffer findITerm Y]
+    lassign [$output getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set score [expr {abs([clock_arrival $output] + $branch_delay - $target) + 0.3 * $distance}]
+    if {$score < $best_score} {
+      set best $buffer
+      set best_score $score
+    }
+  }
+  set name sram_clkbuf_[string map {/ _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $branch_buffer $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # West of the pin, outside the SRAM; detailed placement then makes it legal.
+  $buffer setLocation [expr {$pin_x - 4 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+source [file dirname [info script]]/read_constraints.tcl
+estimate_parasitics -placement
+
+set report [open $reports/cts_clock.rpt w]
+puts $report [format "clk flops: %d, arrival at SS %.1f to %.1f ps" [llength $flop_arrivals] $earliest [lindex $flop_arrivals end]]
+foreach sram $srams {
+  puts $report [format "%-40s clk arrival %.1f ps" [$sram getName] [clock_arrival [$sram findITerm clk]]]
+}
+close $report
+
+# SCAN CHAINS BY CLOCK LEAF
+restitch_by_clock_leaf $block $build/scan_chains_place.txt $build/scan_chains.txt
+estimate_parasitics -placement
+
+# REPAIR
+# Setup at the slow corner first, then hold at both, with 10 ps of hold kept
+# for extraction and for timing across two abutted copies. The platform bars
+# the HB delay cells with every xp cell, and hold repair may use them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+report_stage_slack $reports/cts_slack_before_repair.rpt
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage_slack $reports/cts_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cts_hold_paths.rpt
+report_cell_usage -verbose -file $reports/cts_cells.rpt
+
+write_db $build/cts.odb

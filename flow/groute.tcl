@@ -1,0 +1,29 @@
+source [file dirname [info script]]/load.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set block [load_stage $build/cts.odb]
+
+# GLOBAL ROUTING
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+report_stage_slack $reports/groute_slack_before_repair.rpt
+
+# Repairs against global-route parasitics, then the routes of changed nets again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage_slack $reports/groute_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/groute_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/groute_hold_paths.rpt
+
+# Antennas are repaired against the global routes, before detailed routing.
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement
+write_db $build/groute.odb
