@@ -185,7 +185,9 @@ foreach clock $clocks {
     }
     puts [format "%s: %d pins (%d registers, %d SRAMs), %.1f to %.1f ps, skew %.1f ps" $clock [llength $arrivals] \
         [llength $register_arrivals] [llength $sram_arrivals] $earliest $latest $skew]
-    # The port's driver from the constraints counts, as it does in the flow's reports, and its share is shown.
+    # Insertion delay counts from the clock port's loads. The BUFx4 that the
+    # constraints put on the port stands for the chip's driver, which the
+    # chip's own tree balances, so it is not part of the block's insertion.
     set entry 0.0
     foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -203,11 +205,12 @@ foreach clock $clocks {
         }
     }
 
+    set insertion [expr {$latest - $entry}]
     set problems {}
-    if {$latest > $insertion_limit} {
-        lappend problems [format "%s arrives at %.1f ps, over %.0f ps" $latest_pin $latest $insertion_limit]
+    if {$insertion > $insertion_limit} {
+        lappend problems [format "%s arrives %.1f ps after the port's loads, over %.0f ps" $latest_pin $insertion $insertion_limit]
     }
-    rule ${clock}_insertion $problems [format "(%.1f ps, at most %.0f)" $latest $insertion_limit]
+    rule ${clock}_insertion $problems [format "(%.1f ps from the port's loads, at most %.0f)" $insertion $insertion_limit]
     set problems {}
     if {$skew > $skew_limit} {
         lappend problems [format "%.1f ps from %s to %s, over %.0f ps" $skew $earliest_pin $latest_pin $skew_limit]
