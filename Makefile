@@ -8,7 +8,7 @@ PYTHON    := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route final gds ci-place clean FORCE
+.PHONY: synth floorplan place cts groute route final gds checks signoff ci-place clean FORCE
 
 design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RTL         = $(call design_json," ".join(d["files"]))
@@ -50,6 +50,16 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
+
+# SIGN-OFF
+# The sign-off command judges the final database and GDS; the project's own
+# checks follow even when it fails, and either failing fails the target.
+checks: $(BUILD)/final.odb
+	scripts/checks.sh $(BUILD)
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)); \
+	  verdict=$$?; scripts/checks.sh $(BUILD); checks=$$?; exit $$((verdict || checks))
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log

@@ -1,10 +1,13 @@
 include = "signoff/glasseye_chn.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/glasseye_chn"
+
 [files]
-synth = "build/glasseye_chn/synth.v"
-odb = "build/glasseye_chn/final.odb"
-gds = "build/glasseye_chn/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${1:-build/glasseye_chn}
+LOGS=$BUILD/checks
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+passed=0
+failed=0
+
+# run NAME STATUS EXPECT COMMAND...
+# The command must end with STATUS, and print 'FAIL RULE:' for each rule that
+# the file EXPECT lists (none when EXPECT is -).
+run() {
+    local name=$1 expected=$2 expect=$3 log=$LOGS/$1.log status missing=0 rule
+    shift 3
+    echo "=== $name"
+    timeout 60m "$@" >"$log" 2>&1
+    status=$?
+    grep -E '^(PASS|FAIL|ERROR|SKIP)' "$log" | head -30
+    tail -n 1 "$log"
+    if [ "$expect" != - ]; then
+        while read -r rule; do
+            [ -z "$rule" ] && continue
+            grep -q "^FAIL $rule:" "$log" || { echo "expected a failure of $rule"; missing=1; }
+        done <"$expect"
+    fi
+    if [ "$status" -eq "$expected" ] && [ "$missing" -eq 0 ]; then
+        echo "--- $name: passed"
+        passed=$((passed + 1))
+    else
+        echo "--- $name: FAILED (status $status, expected $expected)"
+        failed=$((failed + 1))
+    fi
+}
+
+openroad_script() {
+    openroad -no_init -no_splash -exit "$@"
+}
+
+for file in "$BUILD/final.odb" "$BUILD/final.v" "$BUILD/final.spef" "$BUILD/scan_chains.txt" "$BUILD/orfs.env"; do
+    [ -s "$file" ] || { echo "ERROR: missing $file"; echo "checks: 0 passed, 1 failed"; exit 2; }
+done
+source "$BUILD/orfs.env"
+
+# SCAN SHIFT
+run scan_shift 0 - scripts/scan_shift.sh "$BUILD/final.v" "$BUILD/scan_chains.txt"
+run scan_shift_rejects 0 - tests/scan_broken_chains/run.sh "$BUILD/final.v" "$BUILD/scan_chains.txt" "$LOGS/scan_broken_chains"
+
+# RESET STATES
+run reset_states 0 - scripts/reset_states.sh
+run reset_states_rejects 0 - tests/reset_unreset_flops/run.sh "$LOGS/reset_unreset_flops"
+
+# CLOCK TREE
+DATABASE=$BUILD/final.odb SPEF=$BUILD/final.spef run clock_tree 0 - openroad_script scripts/check_clock_tree.tcl
+echo clk_insertion >"$LOGS/clock_tree_rejects.expect"
+DATABASE=$BUILD/place.odb run clock_tree_rejects 1 "$LOGS/clock_tree_rejects.expect" openroad_script scripts/check_clock_tree.tcl
+
+# FLOORPLAN, PINS, SLVT AND CHAINS
+DATABASE=$BUILD/final.odb SETTINGS=flow/config.mk run floorplan 0 - openroad_script scripts/check_floorplan.tcl
+for expect in tests/cases/*.expect; do
+    case=${expect%.expect}
+    DATABASE=$case.def SETTINGS=$case.mk run "floorplan_rejects_$(basename "$case")" 1 "$expect" openroad_script scripts/check_floorplan.tcl
+done
+
+# TWO ABUTTED COPIES
+export NETLIST=$BUILD/final.v SPEF=$BUILD/final.spef ORFS_ENV=$BUILD/orfs.env
+REPORTS=$LOGS/flat_pair run flat_pair 0 - sta -no_init -no_splash -exit scripts/flat_pair.tcl
+for settings in tests/flat_pair_*/settings.tcl; do
+    case=$(dirname "$settings")
+    REPORTS=$LOGS/$(basename "$case") SETTINGS=$settings run "$(basename "$case")" 1 "$case/expect" \
+        sta -no_init -no_splash -exit scripts/flat_pair.tcl
+done
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
