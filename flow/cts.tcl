@@ -65,10 +65,27 @@ set earliest [lindex $flop_arrivals 0]
 set branch_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set branch_delay 18.0
 set target [expr {$earliest - 25.0}]
+# A buffer behind a clock gate would gate the SRAM's clock too.
+proc behind_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 set tree_buffers [lmap inst [$block getInsts] {
   set output [$inst findITerm Y]
   expr {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
-        && [clock_root [$inst findITerm A]] eq "clk" ? $inst : [continue]}
+        && [clock_root [$inst findITerm A]] eq "clk" && ![behind_gate $inst] ? $inst : [continue]}
 }]
 set dbu [$block getDbUnitsPerMicron]
 foreach sram $srams {
