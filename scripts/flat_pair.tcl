@@ -294,11 +294,17 @@ proc join_port_nets {spef joined_spef joins} {
       set joint $joined$delimiter[incr next]
     }
     foreach {prefix port} $sides {
-      set token [string map {[ \\[ ] \\]} $port]
+      # The port may be written as it is, with its brackets escaped, or through the name map.
+      set token $port
+      set candidates [list $port [string map {[ \\[ ] \\]} $port]]
       if {[dict exists $tokens $port]} {
-        set token [dict get $tokens $port]
-      } elseif {[string first "\n*P $port " $text] >= 0} {
-        set token $port
+        lappend candidates [dict get $tokens $port]
+      }
+      foreach candidate $candidates {
+        if {[string first "\n*P $candidate " $text] >= 0} {
+          set token $candidate
+          break
+        }
       }
       lassign [port_wires $text $names $delimiter $token $prefix $joined $joint next] side_total side_pins side_wires
       set total [expr {$total + [lindex [split $side_total :] 0]}]
@@ -408,7 +414,7 @@ foreach {case late_port early_port} {east_later clk_east clk_west east_earlier c
     set worst ""
     set worst_path ""
     set timed 0
-    set negative 0
+    set negative {}
     dict for {net ports} $abutment {
       set pin u_east/[lindex $ports 1]
       set ends [find_timing_paths -through [get_pins $pin] -path_delay $delay]
@@ -419,7 +425,7 @@ foreach {case late_port early_port} {east_later clk_east clk_west east_earlier c
       incr timed
       set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
       if {$slack < 0} {
-        incr negative
+        lappend negative $net
       }
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
@@ -435,8 +441,12 @@ foreach {case late_port early_port} {east_later clk_east clk_west east_earlier c
       continue
     }
     set summary [format "worst %.1f ps through %s, %d of %d bits timed" $worst $worst_path $timed [dict size $abutment]]
-    if {$negative || $timed < [dict size $abutment]} {
-      puts "FAIL $rule: $summary, $negative negative"
+    if {[llength $negative] || $timed < [dict size $abutment]} {
+      set named [join [lrange $negative 0 7] ", "]
+      if {[llength $negative] > 8} {
+        append named " and [expr {[llength $negative] - 8}] more"
+      }
+      puts "FAIL $rule: $summary, [llength $negative] negative ($named)"
       incr failures
     } else {
       puts "PASS $rule: $summary"
