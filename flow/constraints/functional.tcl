@@ -5,9 +5,10 @@ set outside [at_mean_arrival clk]
 
 # The neighbour's half of an abutted chain crossing takes 320 ps, so each of our halves is held to the same, which leaves 889 - 320 - 25 = 544 ps outside.
 set_input_delay {*}$outside -max 544 [get_ports {chain_in_i[*] chain_in_q[*] chain_in_valid chain_in_time[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {chain_in_i[*] chain_in_q[*] chain_in_valid chain_in_time[*]}]
 set_output_delay {*}$outside -max 544 [get_ports {chain_out_i[*] chain_out_q[*] chain_out_valid chain_out_time[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {chain_out_i[*] chain_out_q[*] chain_out_valid chain_out_time[*]}]
+# Abutted copies may take their clocks up to 80 ps apart. Each half of a crossing carries 45 ps of that skew and of the OCV and uncertainty that come with it, so the chain inputs may change 45 ps before the mean arrival and the chain outputs hold 45 ps after it.
+set_input_delay {*}$outside -min -45 [get_ports {chain_in_i[*] chain_in_q[*] chain_in_valid chain_in_time[*]}]
+set_output_delay {*}$outside -min -45 [get_ports {chain_out_i[*] chain_out_q[*] chain_out_valid chain_out_time[*]}]
 
 # fft_ready reaches us with a third of the cycle left.
 set_input_delay {*}$outside -max 580 [get_ports fft_ready]
@@ -45,10 +46,6 @@ set_output_delay {*}$register_side -min 0 [get_ports {scan_out[8]}]
 # RESETS
 # rst_n is asynchronous and outside test mode reaches only the first stage of its reset_sync, so the wire to it is bounded by one clk period.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
-# Hold is dropped on rst_n because its synchroniser takes an edge at any time.
-set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous and outside test mode reaches only the first stage of its reset_sync, so the wire to it is bounded by one cfg_clk period.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# Hold is dropped on cfg_rst_n because its synchroniser takes an edge at any time.
-set_false_path -hold -from [get_ports cfg_rst_n]
