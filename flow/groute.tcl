@@ -12,7 +12,9 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 
 # Repairs against global-route parasitics, then the routes of changed nets again.
 global_route -start_incremental
-repair_design
+# Extraction after detailed routing read slews up to 9% above the global
+# route's estimate (run 4), so slew and load are repaired with 15% to spare.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
