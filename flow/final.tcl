@@ -3,6 +3,15 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [load_stage $build/route.odb]
 
+# VIEWS
+# Extraction drops the routes' patches, so the database and the DEF are
+# written before it.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+write_sdc -no_timestamp $build/final.sdc
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -18,11 +27,5 @@ report_cell_usage -verbose -file $reports/final_cells.rpt
 report_design_area > $reports/final_area.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
-# VIEWS
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
-write_sdc -no_timestamp $build/final.sdc
 save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build/final.png
