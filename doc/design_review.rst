@@ -28,7 +28,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - With 320 ps of external delay in each macro's constraints, two abutted halves of 450 ps each pass alone but miss the cycle together.
      - medium
      - 544 ps of input and output delay on the chain ports; the chain register drives only the east pins and the datapath's input register.
-     - sign-off timing of the chain ports; flat timing of two abutted copies at SS and FF with 80 ps of skew (not yet run)
+     - sign-off timing of the chain ports; flat timing of two abutted copies at SS and FF with 80 ps of skew (``scripts/flat_pair.tcl``: run 4 missed hold at FF by 4.1 ps, and the chain ports now carry 45 ps of minimum delay each)
    * - R4
      - Back-to-back windows with advances of 40 and 8 samples overlap by 32 samples after the shift, and one rotator and writer lose them.
      - medium

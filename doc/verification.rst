@@ -56,7 +56,11 @@ The bench and mutant figures come from ``.ci/run`` on a fresh clone of commit 84
    * - mutants
      - 27 of 30 caught over all modules, 19 of 20 in control logic; both bars met
    * - coverage
-     - 99.7% of lines and 94.6% of branches (not yet in CI; it joins at RTL freeze)
+     - 99.7% of lines and 94.6% of branches; in CI since commit 0ddde18
+   * - gate-level bench, synthesised netlist
+     - every run passes from three random starts and from all ones (sign-off run of run 4)
+   * - gate-level bench, final netlist of run 4
+     - 10 of 11 runs fail; the context table's clock had been hung on a gated branch (see ``runs/r04-first-full-pass.rst``)
 
 Open weaknesses
 ---------------
@@ -69,4 +73,40 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * Counters stopping at 65,535, ``SYM_DROPPED`` (five queued 2K symbols), and the races where a register write meets a counter increment or a sticky bit being set are not run.
 * The 12,000-cycle ``fft_ready`` hold is run with 2K symbols at 95% fill, not in the binding case of a 4K symbol at 100% fill.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those samples open.
-* Gate-level simulation, the scan shift simulation and the four-state reset simulation have not been run.
+* The sign-off ``rtl`` check reports 68 halfband 3 accumulator bits whose next state differs from the RTL on run 4's final netlist, with 16 RTL and 17 netlist registers left without a partner. No bench run on either netlist shows a difference, and the cause is not found yet.
+
+Own checks
+----------
+
+These checks cover what the sign-off command does not.
+Each has bad inputs that it must reject, and ``scripts/checks.sh`` runs them all on a build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - bad inputs
+     - result
+   * - ``scripts/scan_shift.sh``
+     - shifts ``LENGTH`` + 200 random bits through all nine chains at once in test mode (Icarus, cell models from the SS Liberty, own clock gate model) and checks every bit at ``scan_out`` with the chain's inversion parity
+     - ``tests/scan_broken_chains/run.sh``: two scan inputs swapped, one cut, one flop listed on the wrong chain, a header one flop too long
+     - the placed and the clock tree databases of run 4 (fill added to the second) pass all nine chains in 2 to 4 minutes; the four broken copies fail
+   * - ``scripts/reset_states.sh``
+     - four-state RTL run through a power-up reset, traffic, ``rst_n`` alone with an access in flight and ``cfg_rst_n`` alone; every control output must be known from the cycle the interface defines it
+     - ``tests/reset_unreset_flops/run.sh``: the reset taken out of the FFT head valid and of the descriptor queue count
+     - 14 outputs pass in about 15 s; both copies fail; in CI
+   * - ``scripts/check_clock_tree.tcl``
+     - clock insertion from the port's loads and skew over every register and SRAM clock pin at SS, per clock
+     - the placed database, whose clock nets are unbuffered
+     - see the runs table
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, outline and aspect, pin edges and chain partners, macros, channels, routing layers, scan flops, SLVT share and the scan chains
+     - ``tests/cases/``: swapped chain partners, a wide SLVT share, broken chains
+     - in CI on the placed database
+   * - ``scripts/flat_pair.tcl``
+     - flat timing of two abutted copies with their SPEF, 80 ps of skew either way, at SS and FF
+     - ``tests/flat_pair_long_abutment``, ``tests/flat_pair_wide_skew``
+     - run 4 missed hold at FF by 4.1 ps (R3); both bad settings fail
+
+The four-state run showed that the register request level in ``cfg_clk`` is unknown until ``cfg_rst_n`` is first asserted, so :doc:`interface` now requires both resets at power-up with ``cfg_rst_n`` released first.
