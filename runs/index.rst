@@ -68,5 +68,55 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - not run
      - 7,818
      - :doc:`r02-placement`
+   * - placement 4, chains stitched
+     - b149cf5
+     - detailed placement
+     - +3.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`r04-first-full-pass`
+   * - run 4, first full pass
+     - b149cf5 and an early clock tree stage
+     - sign-off
+     - +16.8 (sign-off)
+     - 0
+     - -3.6 (shift, FF)
+     - 0
+     - 14,660 M2 minimum areas and 23,667 V1 enclosures (patches lost)
+     - 8,635.6
+     - :doc:`r04-first-full-pass`
+   * - run 4b, final stage again
+     - 3e1cc12
+     - sign-off of routing, DRC and LVS
+     -
+     -
+     -
+     -
+     - LVS passes; see the record
+     - 8,635.6
+     - :doc:`r04-first-full-pass`
+   * - run 5, chains by clock leaf
+     - df13421 without gate cloning
+     - detailed routing, stopped
+     - -24.5 (global route)
+     - -43.6
+     - -8.2
+     - not read
+     - not run
+     - not read
+     - :doc:`r03-clock-tree`
+   * - run 6, gates cloned
+     - df13421
+     - detailed routing
+     - -0.2 (global route)
+     - -0.6
+     - -30.0
+     - 0
+     - not run
+     - not read
+     - :doc:`r03-clock-tree`
 
-The placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
+The routed layout of run 4 is ``final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

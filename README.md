@@ -4,36 +4,47 @@ glasseye-CHN is the upstream OFDMA channelizer of a DOCSIS 4.0 cable termination
 Each instance takes one channel off the 819.2 Msps wideband bus, mixes it to baseband with a 32-bit NCO, decimates it by eight through three halfband filters, and hands symbol bodies and ranging windows to the shared FFT engine.
 It is hardened as one flat macro, `glasseye_chn`, on ASAP7 at 1.125 GHz with eight 256x128 SRAMs and one 64x28 SRAM, and the chip abuts six copies in a row on each upstream port.
 
-![placed layout](runs/place.png)
+![routed layout](runs/run4-final.png)
 
-The picture is placement run 3 (commit be1ddca): the SRAM row of four facing pairs with blocked channels, the datapath band above it and the drain band below.
+The picture is run 4, the first full pass, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it and the drain band below.
 
 ## Status
 
 The design is **not signed off**.
-The RTL, its testbench and reference model, the constraints by mode and the flow through placement are in place, and placed timing at 889 ps has positive slack.
-The clock tree, scan stitching, routing, GDS, the hand-off views and the whole sign-off run are not done yet.
-Every open sign-off item stands in `signoff/pending` with its cause, and `doc/verification.rst` lists the test weaknesses.
-The figures below come from commit be1ddca for the layout and 8433199 for the bench.
+Run 4 took it through the whole flow to GDS and through the whole sign-off run, in both modes at SS, TT and FF (`runs/r04-first-full-pass.rst`).
+Its misses stand in `signoff/pending` with their figures and causes, and each has a fix in the flow that the next full run must confirm.
+Run 6, with the clock gates cloned to the leaves, meets the clock tree targets at placement parasitics and is not routed to the end yet.
+`make signoff` has not yet been run from a clean checkout.
+
+Closed: the RTL and its bench, scan stitching and the shift simulation, the clock tree stage, routing to GDS, the project's own checks with their rejected inputs, coverage in CI.
+Open: the sign-off misses of run 4 (gate-level bench and power on the final netlist, the RTL comparison of 68 halfband 3 bits, clock slew at TT, hold in shift, slew, flat timing of two copies), the hand-off views and the Liberty comparison (R9), IR drop, and a recorded sign-off run.
+
+The figures below come from run 4 (commit 3e1cc12 for its final stage and checks, b149cf5 for its placement), run 6 (commit df13421) for the clock tree, and commit 8433199 for the bench.
+
+## RTL freeze
+
+The RTL is frozen at commit c735c56, the last commit that changed `rtl/`.
+A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+The floorplan derives the die from 53% utilization of the scan netlist with its macros: 171.504 um wide and 218.160 um high, 37,415 um2 (aspect 1.27).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +10.3 ps worst setup slack after placement, with the flow's constraints (estimate: no tree, no parasitics) | placement 3 |
-| register-port clock | 4 ns | +1,893 ps after placement | placement 3 |
-| scan shift | 10 ns | not run | |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +16.8 ps worst setup slack over both modes and every corner, extracted | run 4 sign-off |
+| hold | every mode and corner | -3.6 ps in shift at FF (`rst_n` to its synchronizer), met elsewhere | run 4 sign-off |
+| register-port clock | 4 ns | met | run 4 sign-off |
+| scan shift | 10 ns | setup met; hold as above; shift simulation in the table of `doc/verification.rst` | run 4 |
 | throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0) | bench `test=workload` |
-| chain ports | 320 ps each way (544 ps set, see the specification) | chain register to east pins +100.3 ps; not signed off | placement 3 |
-| FFT port | 580 ps | ports into the drain +29.8 ps, drain to ports +145.8 ps | placement 3 |
-| descriptor, register port | 400 ps, 1.8 ns | met after placement | placement 3 |
-| clock insertion and skew | at most 350 ps and 80 ps | not run (no clock tree yet) | |
-| SLVT share | at most 35% of cells | 24.0% | placement 3 |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 52.5%, 171.504 x 218.160 um (1.27) | floorplan of placement 3 |
-| routing layers | M1 to M7 | flow limited to M7; not routed yet | |
-| static IR drop | 3% per rail | not run | |
+| chain ports | 320 ps each way (544 ps set, see the specification) | met in each copy; two abutted copies miss hold at FF by 4.1 ps with 80 ps of skew | run 4 sign-off, `scripts/flat_pair.tcl` |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 4 sign-off |
+| clock insertion and skew | at most 350 ps and 80 ps | 272.6 ps and 71.6 ps at placement parasitics | run 6 clock tree |
+| SLVT share | at most 35% of cells | 24.0% after placement | run 4 placement |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 52.5% at the floorplan, 171.504 x 218.160 um (1.27) | run 4 |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations | run 4 |
+| static IR drop | 3% per rail | not judged: the workload failed on run 4's final netlist | |
 | Liberty against the routed macro | within 10 ps at SS, TT and FF | not run | |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 51,378 placed cells (taps aside) with `HB3_TAPS = 43` | placement 3, trial synthesis |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 52,400 cells at synthesis, 51,371 placed (taps aside) with `HB3_TAPS = 43` | run 4 |
 
 ## Repository
 
@@ -45,8 +56,8 @@ The figures below come from commit be1ddca for the layout and 8433199 for the be
 | `tb/` | self-checking testbench and reference model |
 | `flow/` | ORFS configuration, the project's own Tcl stages, and the constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | table generator and floorplan check |
-| `tests/cases/` | bad inputs on which the project's own checks must fail |
+| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, and `checks.sh`, which runs them |
+| `tests/` | bad inputs on which the project's own checks must fail |
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Tools
@@ -57,8 +68,9 @@ The project writes no copy, wrapper or test of the sign-off checks.
 ## Test command
 
 The test command is `.ci/run`, which CI runs on every landing.
-It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,mutants`, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected case, and ends with a pass and fail count.
+It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
 
-`make place` builds synthesis, floorplan and placement under `build/glasseye_chn/`.
-Each stage is rebuilt when the content of its inputs changes, not their dates.
-`make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count apart from the main build.
+`make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing and the final database under `build/glasseye_chn/`; `make gds` streams the GDS.
+`make signoff` builds the GDS, runs `signoff run signoff/glasseye_chn.toml` and then `scripts/checks.sh`, the project's own checks with their rejected inputs.
+Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
+`make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
