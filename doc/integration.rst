@@ -121,6 +121,7 @@ The table gives the outside delay of each group in ``func``, with a minimum of 0
 
 The chain ports are held to 544 ps rather than the 320 ps of the plan's crossing budget.
 The neighbour's half of an abutted crossing takes 320 ps, so each of our halves must also fit in 320 ps, or two copies together miss the cycle.
+For hold, the chain inputs may change 45 ps before the mean clock arrival and the chain outputs hold 45 ps after it, so that the two halves of a crossing together carry the 80 ps of skew that the chip may leave between copies, with its OCV and uncertainty.
 In ``shift`` every port has 2 ns outside, which is 20% of the period, and the reset pins are timed as inputs of their own clocks.
 
 Asynchronous paths are bounded with ``set_max_delay -ignore_clock_latency`` and have their hold check dropped.
@@ -151,7 +152,8 @@ What the chip must do
 ---------------------
 
 - Abut the copies with no gap, so that each ``chain_out_*`` pin lands on the next copy's ``chain_in_*`` pin.
-- Time two abutted copies flat at SS and FF with 80 ps of skew between them. This run has not been done yet.
+- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late.
+- Assert both resets at power-up and release ``cfg_rst_n`` no later than ``rst_n``.
 - Hold ``test_mode`` and ``scan_en`` low in functional operation, and set ``test_mode`` before the clocks start.
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
 - Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. The measured figure is not available yet.
