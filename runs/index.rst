@@ -95,7 +95,7 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      -
      -
      -
-     - LVS passes; see the record
+     - routing, drc and lvs pass
      - 8,635.6
      - :doc:`r04-first-full-pass`
    * - run 5, chains by clock leaf

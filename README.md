@@ -41,7 +41,7 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | clock insertion and skew | at most 350 ps and 80 ps | 272.6 ps and 71.6 ps at placement parasitics | run 6 clock tree |
 | SLVT share | at most 35% of cells | 24.0% after placement | run 4 placement |
 | utilization and aspect | 53%, height 1.0 to 1.3 times width | 52.5% at the floorplan, 171.504 x 218.160 um (1.27) | run 4 |
-| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations | run 4 |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 4, run 4b |
 | static IR drop | 3% per rail | not judged: the workload failed on run 4's final netlist | |
 | Liberty against the routed macro | within 10 ps at SS, TT and FF | not run | |
 | size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 52,400 cells at synthesis, 51,371 placed (taps aside) with `HB3_TAPS = 43` | run 4 |
