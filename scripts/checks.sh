@@ -35,10 +35,6 @@ run() {
     fi
 }
 
-openroad_script() {
-    openroad -no_init -no_splash -exit "$@"
-}
-
 for file in "$BUILD/final.odb" "$BUILD/final.v" "$BUILD/final.spef" "$BUILD/scan_chains.txt" "$BUILD/orfs.env"; do
     [ -s "$file" ] || { echo "ERROR: missing $file"; echo "checks: 0 passed, 1 failed"; exit 2; }
 done
@@ -53,15 +49,15 @@ run reset_states 0 - scripts/reset_states.sh
 run reset_states_rejects 0 - tests/reset_unreset_flops/run.sh "$LOGS/reset_unreset_flops"
 
 # CLOCK TREE
-DATABASE=$BUILD/final.odb SPEF=$BUILD/final.spef run clock_tree 0 - openroad_script scripts/check_clock_tree.tcl
+DATABASE=$BUILD/final.odb SPEF=$BUILD/final.spef run clock_tree 0 - openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 echo clk_insertion >"$LOGS/clock_tree_rejects.expect"
-DATABASE=$BUILD/place.odb run clock_tree_rejects 1 "$LOGS/clock_tree_rejects.expect" openroad_script scripts/check_clock_tree.tcl
+DATABASE=$BUILD/place.odb run clock_tree_rejects 1 "$LOGS/clock_tree_rejects.expect" openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 
 # FLOORPLAN, PINS, SLVT AND CHAINS
-DATABASE=$BUILD/final.odb SETTINGS=flow/config.mk run floorplan 0 - openroad_script scripts/check_floorplan.tcl
+DATABASE=$BUILD/final.odb SETTINGS=flow/config.mk run floorplan 0 - openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 for expect in tests/cases/*.expect; do
     case=${expect%.expect}
-    DATABASE=$case.def SETTINGS=$case.mk run "floorplan_rejects_$(basename "$case")" 1 "$expect" openroad_script scripts/check_floorplan.tcl
+    DATABASE=$case.def SETTINGS=$case.mk run "floorplan_rejects_$(basename "$case")" 1 "$expect" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 done
 
 # TWO ABUTTED COPIES
