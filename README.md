@@ -13,11 +13,11 @@ The picture is run 4, the first full pass, routed on M2 to M7: the SRAM row of f
 The design is **not signed off**.
 Run 4 took it through the whole flow to GDS and through the whole sign-off run, in both modes at SS, TT and FF (`runs/r04-first-full-pass.rst`).
 Its misses stand in `signoff/pending` with their figures and causes, and each has a fix in the flow that the next full run must confirm.
-Run 6, with the clock gates cloned to the leaves, meets the clock tree targets at placement parasitics and is not routed to the end yet.
+Run 4 missed the clock skew target by 5 ps once routed. Run 6, with the clock gates cloned to the leaves, meets both clock tree targets at placement parasitics and was stopped in detailed routing.
 `make signoff` has not yet been run from a clean checkout.
 
 Closed: the RTL and its bench, scan stitching and the shift simulation, the clock tree stage, routing to GDS, the project's own checks with their rejected inputs, coverage in CI.
-Open: the sign-off misses of run 4 (gate-level bench and power on the final netlist, the RTL comparison of 68 halfband 3 bits, clock slew at TT, hold in shift, slew, flat timing of two copies), the hand-off views and the Liberty comparison (R9), IR drop, and a recorded sign-off run.
+Open: the misses of run 4 (gate-level bench and power on the final netlist, the RTL comparison of 68 halfband 3 bits, clock slew at TT, clock skew, hold in shift, slew, flat timing of two copies), the hand-off views and the Liberty comparison (R9), IR drop, and a recorded sign-off run.
 
 The figures below come from run 4 (commit 3e1cc12 for its final stage and checks, b149cf5 for its placement), run 6 (commit df13421) for the clock tree, and commit 8433199 for the bench.
 
@@ -38,9 +38,9 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0) | bench `test=workload` |
 | chain ports | 320 ps each way (544 ps set, see the specification) | met in each copy; two abutted copies miss hold at FF by 4.1 ps with 80 ps of skew | run 4 sign-off, `scripts/flat_pair.tcl` |
 | FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 4 sign-off |
-| clock insertion and skew | at most 350 ps and 80 ps | 272.6 ps and 71.6 ps at placement parasitics | run 6 clock tree |
-| SLVT share | at most 35% of cells | 24.0% after placement | run 4 placement |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 52.5% at the floorplan, 171.504 x 218.160 um (1.27) | run 4 |
+| clock insertion and skew | at most 350 ps and 80 ps | routed: 276.3 ps and 85.0 ps (skew missed); with cloned gates 272.6 ps and 71.6 ps at placement parasitics | run 4; run 6 clock tree |
+| SLVT share | at most 35% of cells | 21.8% of 60,730 cells, routed | run 4 |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 52.5% at the floorplan and 54.6% routed, 171.504 x 218.160 um (1.27) | run 4 |
 | routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 4, run 4b |
 | static IR drop | 3% per rail | not judged: the workload failed on run 4's final netlist | |
 | Liberty against the routed macro | within 10 ps at SS, TT and FF | not run | |
