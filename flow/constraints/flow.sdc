@@ -13,9 +13,9 @@ source $constraints/functional.tcl
 source $constraints/crossings.tcl
 
 # TEST PINS
-# In shift the reset pins are ordinary inputs at their clocks' mean arrival, so hold is timed and repaired from there. Their set_max_delay above still sets the setup bound.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports cfg_rst_n]
+# The reset pins get a zero delay so that check_setup counts their synchronisers' first stages as timed. Their set_max_delay above still sets the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 set_input_delay -clock clk 0 [get_ports test_mode]
 # test_mode is set before the clocks start and never moves while they run, so no path from it is timed.

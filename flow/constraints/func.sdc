@@ -12,8 +12,3 @@ set constraints [file dirname [file normalize [info script]]]
 source $constraints/environment.tcl
 source $constraints/functional.tcl
 source $constraints/crossings.tcl
-
-# RESETS
-# Hold is dropped on the reset pins because their synchronisers take an edge at any time.
-set_false_path -hold -from [get_ports rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]

@@ -46,6 +46,10 @@ set_output_delay {*}$register_side -min 0 [get_ports {scan_out[8]}]
 # RESETS
 # rst_n is asynchronous and outside test mode reaches only the first stage of its reset_sync, so the wire to it is bounded by one clk period.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# Hold is dropped on rst_n because its synchroniser takes an edge at any time.
+set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous and outside test mode reaches only the first stage of its reset_sync, so the wire to it is bounded by one cfg_clk period.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# Hold is dropped on cfg_rst_n because its synchroniser takes an edge at any time.
+set_false_path -hold -from [get_ports cfg_rst_n]
