@@ -71,7 +71,7 @@ Fixes
 
 * The SRAM branch never takes a buffer behind a clock gate (``flow/cts.tcl``). With the gates cloned to the leaves no tree buffer lies behind one anyway.
 * ``final.tcl`` writes the database, DEF and netlists before extraction. Run 4b, the final stage again on the same routed database, passed routing, drc and lvs (the deck on 80 of the 396 windows, with 28,032 markers in 16 rules that stock blocks also break).
-* The flow times hold on the reset pins at their clocks' mean arrival, and only ``func.sdc`` drops it.
+* Timing the reset pins' hold at their clocks' mean arrival in the flow also moved their setup there, and run 7's clock tree stage then missed the test-mode bypass from ``rst_n`` to ``fft_valid`` by 193 ps at 889 ps. The change was taken back, and the shift-mode hold of ``rst_n`` into its synchroniser stays open for an ECO.
 * The chain ports carry 45 ps each of the abutment skew in their minimum delays.
 * Global routing repairs slew and load with 15% to spare.
 
