@@ -287,10 +287,13 @@ The flow's own constraints leave ``scan_en`` free, so shift hold is repaired beh
 
 Scan is full: eight chains in ``clk`` and one in ``cfg_clk``, stitched by location and balanced.
 No chain ends on a synchronizer's first stage.
+Once the clock tree is built, each chain is ordered again so that the flops of one clock leaf follow each other, which keeps the shift paths' hold repair to the hops between leaves.
 Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 The registered sample valid drives the clock-gate enables for the mixer and the front delay lines, one replicated valid flop per unit, rather than a thousand flop enables.
 
 The tree must give at most 350 ps of insertion delay and 80 ps of skew, so that the chip can balance twelve copies.
+Insertion delay counts from the clock port's loads, since the port's driver belongs to the chip's tree.
+The flow clones each clock gate until every copy clocks at most 32 registers within 40 um and places it at their centre, so the gates sit at the leaves of one tree and no branch runs out to a distant gate.
 The SRAM clock pins hang on their own branch, timed to arrive before the flops that drive their inputs, so that the macros' 50 ps hold is met without buffer chains.
 
 Memories
