@@ -118,5 +118,25 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - not run
      - not read
      - :doc:`r03-clock-tree`
+   * - run 7, reset pins timed at the mean arrival
+     - 849a533
+     - clock tree, stopped
+     - -212.6
+     - -15,833.0
+     - -19.5
+     - not run
+     - not run
+     - not read
+     - :doc:`r04-first-full-pass`
+   * - run 7b, chain ports with a hold budget
+     - 6eeb0ce
+     - global routing
+     - -5.3
+     - -10.3
+     - -32.9 (-1,073.8 in all)
+     - 0
+     - not run
+     - not read
+     - :doc:`r04-first-full-pass`
 
 The routed layout of run 4 is ``final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

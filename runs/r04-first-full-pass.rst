@@ -76,3 +76,8 @@ Fixes
 * Global routing repairs slew and load with 15% to spare.
 
 These changes reach the design in the next full run; run 6 had already passed its clock tree stage with the stage of commit df13421.
+
+Run 7b took these fixes, with the reset pins as in run 4, to global routing (commit 6eeb0ce).
+Its clock tree equals run 6's, and setup after global routing is -5.3 ps.
+Hold is -32.9 ps with 1,073.8 ps missed in all, on paths from the input ports into ``u_chain_reg`` (which now carry the 45 ps budget) and from ``fft_ready`` into the output queue.
+The hold repair at global routing resized 29 cells and inserted no buffer on these paths (RSZ-0064), so the next step is to find why it leaves paths from input ports alone before routing run 7 to the end.
