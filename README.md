@@ -12,14 +12,16 @@ The picture is run 4, the first full pass, routed on M2 to M7: the SRAM row of f
 
 The design is **not signed off**.
 Run 4 took it through the whole flow to GDS and through the whole sign-off run, in both modes at SS, TT and FF (`runs/r04-first-full-pass.rst`).
-Its misses stand in `signoff/pending` with their figures and causes, and each has a fix in the flow that the next full run must confirm.
+Its misses stand in `signoff/pending` with their figures and causes.
+Most have a fix in the flow that the next full run must confirm; the RTL comparison of 68 halfband 3 bits has no cause yet, and the shift hold of `rst_n` waits for an ECO stage.
 Run 4 missed the clock skew target by 5 ps once routed. Run 6, with the clock gates cloned to the leaves, meets both clock tree targets at placement parasitics and was stopped in detailed routing.
+Run 7b carried the fixes to global routing, where hold repair left -32.9 ps on paths from input ports.
 `make signoff` has not yet been run from a clean checkout.
 
 Closed: the RTL and its bench, scan stitching and the shift simulation, the clock tree stage, routing to GDS, the project's own checks with their rejected inputs, coverage in CI.
 Open: the misses of run 4 (gate-level bench and power on the final netlist, the RTL comparison of 68 halfband 3 bits, clock slew at TT, clock skew, hold in shift, slew, flat timing of two copies), the hand-off views and the Liberty comparison (R9), IR drop, and a recorded sign-off run.
 
-The figures below come from run 4 (commit 3e1cc12 for its final stage and checks, b149cf5 for its placement), run 6 (commit df13421) for the clock tree, and commit 8433199 for the bench.
+The figures below come from run 4 (commit 3e1cc12 for its final stage and checks, b149cf5 for its placement), run 6 (commit df13421) for the clock tree, and commit 8433199 for the bench. `runs/index.rst` lists every run with its commit.
 
 ## RTL freeze
 
