@@ -80,4 +80,17 @@ These changes reach the design in the next full run; run 6 had already passed it
 Run 7b took these fixes, with the reset pins as in run 4, to global routing (commit 6eeb0ce).
 Its clock tree equals run 6's, and setup after global routing is -5.3 ps.
 Hold is -32.9 ps with 1,073.8 ps missed in all, on paths from the input ports into ``u_chain_reg`` (which now carry the 45 ps budget) and from ``fft_ready`` into the output queue.
-The hold repair at global routing resized 29 cells and inserted no buffer on these paths (RSZ-0064), so the next step is to find why it leaves paths from input ports alone before routing run 7 to the end.
+The hold repair at global routing resized 29 cells and inserted no buffer on these paths (RSZ-0064).
+A second ``repair_timing -hold -verbose`` on run 7b's database ran 230 iterations with 32 resizes and one buffer, stuck on the output queue's ``used[2]``:
+
+.. code-block:: text
+
+   -45.00  115.89 v input external delay
+    41.18  157.85 v hold4439/Y (HB4xp67_ASAP7_75t_R)
+    24.21  182.06 v input107/Y (BUFx2_ASAP7_75t_L)
+     8.24  190.30 v u_chain_reg/chain_out_time[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                   -32.03   slack (VIOLATED)
+
+``fft_ready`` drives about 140 output queue flops and its setup is also short (-5.3 ps), so delay on that net cannot help both.
+The chain inputs each drive one flop with setup to spare, and already carry one HB4 from the clock tree stage.
+The next step is a scripted hold fix with ``insert_buffer -load_pins`` and delay cells on the chain inputs, and a look at the ``fft_ready`` fan-out, before run 7 is routed to the end.
