@@ -109,14 +109,14 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp | $(BUILD)/floorplan.odb $(BUILD)/orfs.
 
 # CLOCK TREE
 $(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
-	$(call stamp,$(BUILD)/place.stamp flow/cts.tcl flow/load.tcl flow/scan.tcl flow/clock_gates.tcl)
+	$(call stamp,$(BUILD)/place.stamp flow/cts.tcl flow/load.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_leaves.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp | $(BUILD)/place.odb $(BUILD)/orfs.env
 	$(RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
 # ROUTING
 $(BUILD)/groute.stamp: $(BUILD)/cts.stamp FORCE
-	$(call stamp,$(BUILD)/cts.stamp flow/groute.tcl)
+	$(call stamp,$(BUILD)/cts.stamp flow/groute.tcl flow/port_hold.tcl)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp | $(BUILD)/cts.odb $(BUILD)/orfs.env
 	$(RUN) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log

@@ -21,6 +21,21 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# Hold on paths from input ports, which repair_timing leaves; each round's
+# cells are legalised and routed before the timer judges them.
+source $::flow_dir/port_hold.tcl
+proc port_hold_reroute {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+repair_port_hold 10 5 4 port_hold_reroute
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_port_hold.rpt
+estimate_parasitics -global_routing
 report_stage_slack $reports/groute_slack.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/groute_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/groute_hold_paths.rpt
