@@ -8,7 +8,7 @@ PYTHON    := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route final gds checks signoff ci-place clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds checks signoff ci-place clean FORCE
 
 design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RTL         = $(call design_json," ".join(d["files"]))
@@ -48,6 +48,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -127,11 +128,23 @@ $(BUILD)/route.stamp: $(BUILD)/groute.stamp FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp | $(BUILD)/groute.odb $(BUILD)/orfs.env
 	$(RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# FINAL DATABASE, NETLIST, PARASITICS
-$(BUILD)/final.stamp: $(BUILD)/route.stamp FORCE
-	$(call stamp,$(BUILD)/route.stamp flow/final.tcl)
+# ECO ON THE ROUTED DATABASE
+# Extraction, then the functional session and the shift session (flow/eco.tcl).
+RUN_SHIFT = $(subst SDC_FILE=$(SDC),SDC_FILE=flow/constraints/shift.sdc,$(RUN))
 
-$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/route.odb $(BUILD)/orfs.env
+$(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$(BUILD)/route.stamp flow/eco.tcl flow/eco_extract.tcl flow/port_hold.tcl $(CONSTRAINTS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp | $(BUILD)/route.odb $(BUILD)/orfs.env
+	$(RUN) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract.log
+	export ECO_MODE=func && $(RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func.log
+	export ECO_MODE=shift && $(RUN_SHIFT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_shift.log
+
+# FINAL DATABASE, NETLIST, PARASITICS
+$(BUILD)/final.stamp: $(BUILD)/eco.stamp FORCE
+	$(call stamp,$(BUILD)/eco.stamp flow/final.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/eco.odb $(BUILD)/orfs.env
 	$(RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # GDS

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set block [load_stage $build/route.odb]
+set block [load_stage $build/eco.odb]
 
 # VIEWS
 # Extraction drops the routes' patches, so the database and the DEF are
@@ -16,7 +16,9 @@ write_sdc -no_timestamp $build/final.sdc
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef $build/final.spef
+# One SPEF for each corner: read once, the fast corner's hold was off by up to 6 ps.
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
 
 # REPORTS
 report_stage_slack $reports/final_slack.rpt

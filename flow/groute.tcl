@@ -10,31 +10,23 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 estimate_parasitics -global_routing
 report_stage_slack $reports/groute_slack_before_repair.rpt
 
-# Repairs against global-route parasitics, then the routes of changed nets again.
-global_route -start_incremental
+# REPAIRS
+# Against the global route's parasitics, with the router's incremental mode
+# left out: in run 8 it stopped three times on one edge whose usage had
+# wrapped below zero (GRT-0228) or with congestion that the full route did
+# not have (GRT-0116), after setup repair as well as after hold repair. The
+# design is routed globally again from the start once the repairs are done.
 # Extraction after detailed routing read slews up to 9% above the global
 # route's estimate (run 4), so slew and load are repaired with 15% to spare.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-
-# Hold on paths from input ports, which repair_timing leaves; each round's
-# cells are legalised and routed before the timer judges them.
+# Hold on paths from input ports, which repair_timing leaves.
 source $::flow_dir/port_hold.tcl
-proc port_hold_reroute {} {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-global_route -start_incremental
-repair_port_hold 10 5 4 port_hold_reroute
+repair_port_hold 10 5 4 {}
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_port_hold.rpt
+global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 30
 estimate_parasitics -global_routing
 report_stage_slack $reports/groute_slack.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/groute_paths.rpt

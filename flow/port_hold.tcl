@@ -11,7 +11,8 @@
 # smaller, or taken out again if it is the smallest.
 #
 # Parasitics are estimated again after each round with the given command
-# (estimate_parasitics -placement or -global_routing).
+# (estimate_parasitics -placement or -global_routing, or nothing where the
+# parasitics are read from a SPEF and the new nets are short).
 
 # Delay cells from shortest to longest, with their rising delay at FF and at
 # SS in ps (the platform's RVT Liberty at 10 ps input slew and 1.44 fF load).
@@ -27,13 +28,15 @@ proc port_hold_lib_cell {name} {
 }
 
 # Capturing pins of hold paths from input ports with slack below the margin,
-# each with its hold slack. Times are in the constraints' unit, ps.
-proc port_hold_pins {margin} {
+# each with its hold slack. Times are in the constraints' unit, ps. With a
+# list of ports, only paths from those count.
+proc port_hold_pins {margin {ports {}}} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max $margin] {
     set start [get_property $path startpoint]
     if {[get_property $start is_port] != 1} { continue }
+    if {[llength $ports] && [get_full_name $start] ni $ports} { continue }
     set end [get_property $path endpoint]
     lappend pins [list [get_full_name $end] [get_property $path slack]]
   }
@@ -55,7 +58,7 @@ proc port_hold_remove {block name} {
   odb::dbNet_destroy $output_net
 }
 
-proc repair_port_hold {margin setup_reserve rounds estimate} {
+proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
   set block [ord::get_db_block]
   set sizes [lmap entry $::port_hold_cells {lindex $entry 0}]
   # Delay cells placed here: name -> {load pin, size index}.
@@ -66,7 +69,7 @@ proc repair_port_hold {margin setup_reserve rounds estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
     set changes 0
     # New cells for pins that still miss, sized by the table.
-    foreach item [port_hold_pins $margin] {
+    foreach item [port_hold_pins $margin $ports] {
       lassign $item pin_name slack
       if {[lsearch -exact $given_up $pin_name] >= 0} { continue }
       set pin [get_pins $pin_name]
@@ -110,7 +113,7 @@ proc repair_port_hold {margin setup_reserve rounds estimate} {
     if {$changes == 0} { break }
   }
   # What is left, for the log.
-  foreach item [port_hold_pins 0] {
+  foreach item [port_hold_pins 0 $ports] {
     lassign $item pin_name slack
     puts [format "port_hold: left %s hold %.1f ps setup %.1f ps" $pin_name $slack \
       [get_property [get_pins $pin_name] slack_max]]

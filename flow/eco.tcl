@@ -1,0 +1,154 @@
+# ECO on the routed database: the last hold and slew misses after detailed
+# routing, judged against the extracted parasitics of route.spef, fixed and
+# routed again. Two sessions, one a mode, since a session reads one SDC:
+#
+#   ECO_MODE=func   route.odb, the flow's constraints: slew and capacitance
+#                   repair, hold repair, then delay cells on input-port paths
+#                   that hold repair leaves. Writes eco_func.odb (edits not
+#                   yet legalised or routed) and a list of the routed
+#                   database's instances and nets to compare against.
+#   ECO_MODE=shift  eco_func.odb, the shift mode's constraints (the
+#                   sign-off SDC): hold from the reset pins, whose hold the
+#                   functional constraints drop and which shift mode times
+#                   as ordinary inputs at the mean clock arrival. Their
+#                   functional setup is bounded by a set_max_delay of one
+#                   period, far from binding, so the cells cost nothing
+#                   there. Then the new and resized cells are legalised with
+#                   the others held in place, the wires of every net whose
+#                   pins changed or moved are taken out, and the router
+#                   routes them again. Writes eco.odb.
+#
+# New nets are estimated as short wires: the cells go beside the pins they drive.
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/port_hold.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set mode $::env(ECO_MODE)
+set route_arguments [list -output_drc $reports/eco_drc.rpt -verbose 1]
+
+proc read_route_parasitics {build} {
+  read_spef -corner slow $build/route.spef
+  read_spef -corner fast $build/route.spef
+}
+
+proc report_eco {file} {
+  report_stage_slack $file
+  set handle [open $file a]
+  puts $handle [format "max slew violations %d, max capacitance violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $handle
+}
+
+if {$mode eq "func"} {
+  set block [load_stage $build/route.odb]
+  read_route_parasitics $build
+  report_eco $reports/eco_func_before.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_func_hold_before.rpt
+
+  # The routed database's instances (master, location) and nets (pins), to
+  # find what the ECO changed once it is done.
+  set handle [open $build/eco_baseline.txt w]
+  foreach inst [$block getInsts] {
+    puts $handle [list inst [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    puts $handle [list net [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]]
+  }
+  close $handle
+
+  remove_fillers
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -hold -hold_margin 3 -skip_last_gasp
+  repair_port_hold 3 3 2 {}
+  report_eco $reports/eco_func_after.rpt
+  write_db $build/eco_func.odb
+  exit
+}
+
+# SHIFT MODE, LEGALISATION AND ROUTING
+set block [load_stage $build/eco_func.odb]
+read_route_parasitics $build
+report_eco $reports/eco_shift_before.rpt
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_port_hold 3 3 2 {} {rst_n cfg_rst_n}
+report_eco $reports/eco_shift_after.rpt
+
+# What changed since routing.
+set old_insts [dict create]
+set old_nets [dict create]
+set handle [open $build/eco_baseline.txt]
+while {[gets $handle line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    dict set old_insts [lindex $line 1] [lrange $line 2 end]
+  } else {
+    dict set old_nets [lindex $line 1] [lindex $line 2]
+  }
+}
+close $handle
+
+# Cells that kept their master stay where they are; new and resized ones are legalised.
+set held {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed_insts $name
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed, or whose cells moved or changed master, lose their wires.
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set touched [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set old [dict get $old_insts [$inst getName]]
+      if {$old ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$touched} {
+    incr rerouted
+  }
+}
+set handle [open $reports/eco_changes.rpt w]
+puts $handle "[llength $changed_insts] new or resized cells, $rerouted nets routed again"
+foreach name [lsort $changed_insts] {
+  puts $handle "  [[[$block findInst $name] getMaster] getName] $name"
+}
+close $handle
+utl::info FLW 70 "ECO: [llength $changed_insts] new or resized cells, $rerouted nets routed again."
+
+# Guides for every net from a full global route (the incremental mode broke
+# in run 8, see groute.tcl); the router keeps the wires that are left and
+# routes the nets that have none.
+global_route -congestion_report_file $reports/congestion_eco.rpt -congestion_iterations 30
+detailed_route {*}$route_arguments
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_antenna.rpt] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $build/eco.odb
