@@ -138,5 +138,25 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - not run
      - not read
      - :doc:`r04-first-full-pass`
+   * - run 8, far clock sinks moved, input-port hold cells, incremental global route
+     - 787b041 and later, uncommitted
+     - global routing, stopped (GRT-0228, GRT-0116)
+     - -36.3 (before repair)
+     - -990.5
+     - -2.9 (before repair)
+     - 0 before repair
+     - not run
+     - not read
+     - :doc:`r08-leaf-sinks-and-port-hold`
+   * - run 8, repairs without the incremental route
+     - 7053112
+     - global routing
+     - -14.4
+     - -14.5
+     - +3.7
+     - 0
+     - not run
+     - not read
+     - :doc:`r08-leaf-sinks-and-port-hold`
 
 The routed layout of run 4 is ``final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
