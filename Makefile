@@ -8,7 +8,7 @@ PYTHON    := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route eco final gds checks signoff ci-place clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views checks signoff ci-place clean FORCE
 
 design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RTL         = $(call design_json," ".join(d["files"]))
@@ -55,10 +55,10 @@ gds: $(BUILD)/final.gds
 # SIGN-OFF
 # The sign-off command judges the final database and GDS; the project's own
 # checks follow even when it fails, and either failing fails the target.
-checks: $(BUILD)/final.odb
+checks: $(BUILD)/final.odb views
 	scripts/checks.sh $(BUILD)
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)); \
 	  verdict=$$?; scripts/checks.sh $(BUILD); checks=$$?; exit $$((verdict || checks))
 
@@ -159,3 +159,17 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -rd in_files="$$GDS_FILES" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $$UTILS_DIR/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+# A Liberty model per corner, each from its own session, and the abstract from
+# the SS one. The GDS is taken when `make gds` has written it.
+HANDOFF_CONSTRAINTS = flow/constraints/func.sdc flow/constraints/environment.tcl \
+                      flow/constraints/functional.tcl flow/constraints/crossings.tcl
+
+views: $(BUILD)/final.odb
+	mkdir -p $(BUILD)/views $(BUILD)/logs
+	export CORNER=SS && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
+	export CORNER=TT && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
+	export CORNER=FF && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
+	cp $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF_CONSTRAINTS) $(BUILD)/views/
+	if [ -f $(BUILD)/final.gds ]; then cp $(BUILD)/final.gds $(BUILD)/views/; fi

@@ -69,5 +69,15 @@ for settings in tests/flat_pair_*/settings.tcl; do
         sta -no_init -no_splash -exit scripts/flat_pair.tcl
 done
 
+# LIBERTY MODELS AGAINST THE FLAT NETLIST
+for corner in SS TT FF; do
+    CORNER=$corner REPORTS=$LOGS/compare_views run "compare_views_$corner" 0 - sta -no_init -no_splash -exit scripts/compare_views.tcl
+done
+for settings in tests/compare_views_*/settings.tcl; do
+    case=$(dirname "$settings")
+    CORNER=SS REPORTS=$LOGS/$(basename "$case") SETTINGS=$settings run "$(basename "$case")" 1 "$case/expect" \
+        sta -no_init -no_splash -exit scripts/compare_views.tcl
+done
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
