@@ -157,8 +157,8 @@ end
 // which holds wherever the output is specified.
 reg [64*PAIRS-1:0] pair_line;
 reg [32*PAIRS-1:0] centre_line;
-reg [WIDTH-1:0] preset_i;
-reg [WIDTH-1:0] preset_q;
+reg [WIDTH-1:FRAC-1] preset_i;
+reg [WIDTH-1:FRAC-1] preset_q;
 reg [31:0] time_slot;
 
 wire pair_clk;
@@ -170,8 +170,8 @@ clock_gate u_gate_centre (.clk(clk), .enable(in_valid & ~fire), .test_enable(sca
 
 always @(posedge pair_clk) begin
     pair_line <= {pair_line[64*PAIRS-33:0], in_q, in_i};
-    preset_i <= ({{(WIDTH - 16){centre[15]}}, centre[15:0]} << (FRAC - 1)) + OFFSET;
-    preset_q <= ({{(WIDTH - 16){centre[31]}}, centre[31:16]} << (FRAC - 1)) + OFFSET;
+    preset_i <= {{(WIDTH - FRAC - 15){centre[15]}}, centre[15:0]} + OFFSET[WIDTH-1:FRAC-1];
+    preset_q <= {{(WIDTH - FRAC - 15){centre[31]}}, centre[31:16]} + OFFSET[WIDTH-1:FRAC-1];
     time_slot <= in_time;
 end
 
@@ -366,7 +366,7 @@ clock_gate u_gate_total (.clk(clk), .enable(done), .test_enable(scan_en), .gated
 genvar rail;
 generate
     for (rail = 0; rail < 2; rail = rail + 1) begin : accumulate
-        wire [WIDTH-1:0] preset = (rail == 0) ? preset_i : preset_q;
+        wire [WIDTH-1:0] preset = {(rail == 0) ? preset_i : preset_q, OFFSET[FRAC-2:0]};
         reg [2*WIDTH-1:0] accumulator;
         wire [2*WIDTH-1:0] base = first_partial ? {{WIDTH{1'b0}}, preset} : accumulator;
 

@@ -119,6 +119,11 @@ localparam MIDDLE = rows_at(ROWS, EARLY_LEVELS);
 localparam LATE_LEVELS = levels_to(MIDDLE, 2);
 localparam [WIDTH-1:0] OFFSET = row_offset(0);
 
+// No partial row or carry reaches the top FIXED bits of the first middle row,
+// so they always equal OFFSET's and are not registered. A new coefficient table
+// must be checked for this again.
+localparam FIXED = 2;
+
 // DECIMATION CONTROL
 reg emitted;
 
@@ -205,7 +210,7 @@ reg rail_sum;
 reg [31:0] time_middle;
 reg [31:0] time_sum;
 reg [31:0] time_result;
-reg [WIDTH*MIDDLE-1:0] middle;
+reg [WIDTH*MIDDLE-FIXED-1:0] middle;      // the first row without its top FIXED bits
 reg [WIDTH-1:0] sum;
 reg [15:0] result_i;
 reg [15:0] result_q;
@@ -281,7 +286,7 @@ generate
         localparam COUNT = rows_at(MIDDLE, level);
         wire [WIDTH*COUNT-1:0] rows;
         if (level == 0) begin : start
-            assign rows = middle;
+            assign rows = {middle[WIDTH*MIDDLE-FIXED-1:WIDTH-FIXED], OFFSET[WIDTH-1 -: FIXED], middle[WIDTH-FIXED-1:0]};
         end else begin : compress
             localparam ABOVE = rows_at(MIDDLE, level - 1);
             localparam GROUPS = ABOVE / 3;
@@ -303,7 +308,7 @@ endgenerate
 
 // PIPELINE
 always @(posedge middle_clk) begin
-    middle <= early[EARLY_LEVELS].rows;
+    middle <= {early[EARLY_LEVELS].rows[WIDTH*MIDDLE-1:WIDTH], early[EARLY_LEVELS].rows[WIDTH-FIXED-1:0]};
     rail_middle <= q_pass;
     if (q_pass)
         time_middle <= time_presum;

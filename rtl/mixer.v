@@ -87,6 +87,10 @@ localparam MIDDLE = rows_at(ROWS, EARLY_LEVELS);
 localparam LATE_LEVELS = levels_to(MIDDLE, 2);
 localparam [WIDTH-1:0] OFFSET = row_offset(2 * DIGITS, 16);
 
+// No partial row or carry reaches the top bit of the first middle row, so it
+// always equals OFFSET's and is not registered.
+localparam FIXED = 1;
+
 // DIGIT STAGE
 // The Booth digits are coded and registered ahead of the trees, so that the
 // trees start from local flops.
@@ -168,7 +172,7 @@ generate
         wire [15:0] sin_operand = (rail == 0) ? sample_q : sample_i;
         wire sin_invert = (rail == 1);
         wire [WIDTH*ROWS-1:0] partial;
-        reg [WIDTH*MIDDLE-1:0] middle;
+        reg [WIDTH*MIDDLE-FIXED-1:0] middle;
         reg [WIDTH-FRAC-1:0] high_sum;
         reg [WIDTH-FRAC-1:0] high_carry;
         reg low_carry;
@@ -223,14 +227,14 @@ generate
         end
 
         always @(posedge early_clk)
-            middle <= early[EARLY_LEVELS].rows;
+            middle <= {early[EARLY_LEVELS].rows[WIDTH*MIDDLE-1:WIDTH], early[EARLY_LEVELS].rows[WIDTH-FIXED-1:0]};
 
         // LATE LEVELS AND CARRY ADD
         for (level = 0; level <= LATE_LEVELS; level = level + 1) begin : late
             localparam COUNT = rows_at(MIDDLE, level);
             wire [WIDTH*COUNT-1:0] rows;
             if (level == 0) begin : start
-                assign rows = middle;
+                assign rows = {middle[WIDTH*MIDDLE-FIXED-1:WIDTH-FIXED], OFFSET[WIDTH-1 -: FIXED], middle[WIDTH-FIXED-1:0]};
             end else begin : compress
                 localparam ABOVE = rows_at(MIDDLE, level - 1);
                 localparam GROUPS = ABOVE / 3;
