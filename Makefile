@@ -141,11 +141,15 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp | $(BUILD)/route.odb $(BUILD)/orfs.env
 	export ECO_MODE=shift && $(RUN_SHIFT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_shift.log
 
 # FINAL DATABASE, NETLIST, PARASITICS
-$(BUILD)/final.stamp: $(BUILD)/eco.stamp FORCE
-	$(call stamp,$(BUILD)/eco.stamp flow/final.tcl)
+# ECO=0 takes the routed database as it is, to judge it without the ECO.
+ECO        ?= 1
+FINAL_FROM := $(if $(filter 0,$(ECO)),route,eco)
 
-$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/eco.odb $(BUILD)/orfs.env
-	$(RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+$(BUILD)/final.stamp: $(BUILD)/$(FINAL_FROM).stamp FORCE
+	$(call stamp,$(BUILD)/$(FINAL_FROM).stamp flow/final.tcl,FINAL_FROM=$(FINAL_FROM))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/$(FINAL_FROM).odb $(BUILD)/orfs.env
+	export FINAL_FROM=$(FINAL_FROM) && $(RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # GDS
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.

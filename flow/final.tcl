@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set block [load_stage $build/eco.odb]
+set block [load_stage $build/$::env(FINAL_FROM).odb]
 
 # VIEWS
 # Extraction drops the routes' patches, so the database and the DEF are
