@@ -131,6 +131,35 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+
+# Nets of the cells beside a new or resized one lose their wires too. With
+# them in place, a neighbour's scan enable pin had no access point and the
+# router stopped in its third pass (DRT-1231, run 9).
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {2 * $dbu}]
+set boxes [lmap name $changed_insts {
+  set box [[$block findInst $name] getBBox]
+  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+incr rerouted $neighbours
 set handle [open $reports/eco_changes.rpt w]
 puts $handle "[llength $changed_insts] new or resized cells, $rerouted nets routed again"
 foreach name [lsort $changed_insts] {
@@ -143,10 +172,39 @@ utl::info FLW 70 "ECO: [llength $changed_insts] new or resized cells, $rerouted 
 # in run 8, see groute.tcl); the router keeps the wires that are left and
 # routes the nets that have none.
 global_route -congestion_report_file $reports/congestion_eco.rpt -congestion_iterations 30
-detailed_route {*}$route_arguments
+
+# A pin that the router still finds without an access point has its net's
+# wire taken out, and the routing is run again.
+proc route_eco {block arguments} {
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error $message
+      }
+      set net [$iterm getNet]
+      utl::warn FLW 71 "No access point for $pin: [$net getName] is routed again."
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::error FLW 72 "Detailed routing of the ECO failed three times."
+}
+route_eco $block $route_arguments
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_antenna.rpt] > 0} {incr round} {
   repair_antennas
-  detailed_route {*}$route_arguments
+  route_eco $block $route_arguments
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
