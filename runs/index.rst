@@ -158,5 +158,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - not run
      - not read
      - :doc:`r08-leaf-sinks-and-port-hold`
+   * - run 9, ``make signoff`` from a clean checkout
+     - 7053112; final stage 791284e (``ECO=0``)
+     - sign-off of the routed database; the ECO's routing stopped (DRT-1231)
+     - +15.0 (sign-off)
+     - 0
+     - -14.7 (shift, FF); -12.2 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,340.4
+     - :doc:`r09-clean-checkout`
 
-The routed layout of run 4 is ``final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
+The routed layout of run 9 is ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

@@ -4,28 +4,28 @@ glasseye-CHN is the upstream OFDMA channelizer of a DOCSIS 4.0 cable termination
 Each instance takes one channel off the 819.2 Msps wideband bus, mixes it to baseband with a 32-bit NCO, decimates it by eight through three halfband filters, and hands symbol bodies and ranging windows to the shared FFT engine.
 It is hardened as one flat macro, `glasseye_chn`, on ASAP7 at 1.125 GHz with eight 256x128 SRAMs and one 64x28 SRAM, and the chip abuts six copies in a row on each upstream port.
 
-![routed layout](runs/run4-final.png)
+![routed layout](runs/run9-final.png)
 
-The picture is run 4, the first full pass, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it and the drain band below.
+The picture is run 9, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it and the drain band below.
 
 ## Status
 
 The design is **not signed off**.
-Run 4 took it through the whole flow to GDS and through the whole sign-off run, in both modes at SS, TT and FF (`runs/r04-first-full-pass.rst`).
-Its misses stand in `signoff/pending` with their figures and causes.
-Most have a fix in the flow that the next full run must confirm; the RTL comparison of 68 halfband 3 bits has no cause yet, and the shift hold of `rst_n` waits for an ECO stage.
-Run 4 missed the clock skew target by 5 ps once routed. Run 6, with the clock gates cloned to the leaves, meets both clock tree targets at placement parasitics and was stopped in detailed routing.
-Run 7b carried the fixes to global routing, where hold repair left -32.9 ps on paths from input ports.
-`make signoff` has not yet been run from a clean checkout.
+Run 9 built the whole flow by `make signoff` from a clean checkout of commit 7053112 and was judged in both modes at SS, TT and FF (`runs/r09-clean-checkout.rst`).
+Its ECO stage stopped in detailed routing, so the final stage and sign-off were run on the routed database without it (`make signoff ECO=0`, commit 791284e on top).
+Sign-off passed 19 checks, among them bench, gate-level bench, equivalence, crossings, setup at every corner, power, IR drop, routing, DRC and LVS.
+The open items stand in `signoff/pending` with their figures and causes: hold at FF (-12.2 ps in func, -14.7 ps in shift from `rst_n`), 13 pins over the slew limit, clock slew at TT on 5 pins, the RTL comparison, and the record.
+The RTL comparison's 68 registers read registers whose content is fixed, and commit 468f6da changes the RTL to register only the data bits; run 10 carries that change through layout with the ECO stage's fix and has not finished.
 
-Closed: the RTL and its bench, scan stitching and the shift simulation, the clock tree stage, routing to GDS, the project's own checks with their rejected inputs, coverage in CI.
-Open: the misses of run 4 (gate-level bench and power on the final netlist, the RTL comparison of 68 halfband 3 bits, clock slew at TT, clock skew, hold in shift, slew, flat timing of two copies), the hand-off views and the Liberty comparison (R9), IR drop, and a recorded sign-off run.
+Closed: the RTL and its bench, scan stitching and the shift simulation, the clock tree stage, routing to GDS, `make signoff` from a clean checkout, the project's own checks with their rejected inputs, coverage in CI.
+Open: the misses above, the ECO stage's routing, static IR drop at 2.37% against the 1.5% planned for the block (within the 3% limit), the Liberty models against the routed macro (R9: the models that `write_timing_model` writes leave out the derates and the early clock-to-output, and miss by up to 25.7 ps), and a recorded sign-off run.
 
-The figures below come from run 4 (commit 3e1cc12 for its final stage and checks, b149cf5 for its placement), run 6 (commit df13421) for the clock tree, and commit 8433199 for the bench. `runs/index.rst` lists every run with its commit.
+The figures below come from run 9 (commit 7053112 for the flow to routing, 791284e for its final stage), and from run 4 where the table says so. `runs/index.rst` lists every run with its commit.
 
 ## RTL freeze
 
-The RTL is frozen at commit c735c56, the last commit that changed `rtl/`.
+The RTL was frozen at commit c735c56.
+Commit 468f6da changed it for the sign-off RTL comparison of run 9, which could not pair registers that hold fixed bits; the two RTLs were proved equal.
 A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 The floorplan derives the die from 53% utilization of the scan netlist with its macros: 171.504 um wide and 218.160 um high, 37,415 um2 (aspect 1.27).
 
@@ -33,20 +33,22 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +16.8 ps worst setup slack over both modes and every corner, extracted | run 4 sign-off |
-| hold | every mode and corner | -3.6 ps in shift at FF (`rst_n` to its synchronizer), met elsewhere | run 4 sign-off |
-| register-port clock | 4 ns | met | run 4 sign-off |
-| scan shift | 10 ns | setup met; hold as above; shift simulation in the table of `doc/verification.rst` | run 4 |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +15.0 ps worst setup slack over both modes and every corner, extracted | run 9 sign-off |
+| hold | every mode and corner | -12.2 ps in func at FF on 28 endpoints, -14.7 ps in shift at FF (`rst_n`), without the ECO | run 9 sign-off |
+| register-port clock | 4 ns | met | run 9 sign-off |
+| scan shift | 10 ns | setup met; hold as above; all nine chains shift in simulation | run 9 |
 | throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0) | bench `test=workload` |
-| chain ports | 320 ps each way (544 ps set, see the specification) | met in each copy; two abutted copies miss hold at FF by 4.1 ps with 80 ps of skew | run 4 sign-off, `scripts/flat_pair.tcl` |
-| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 4 sign-off |
-| clock insertion and skew | at most 350 ps and 80 ps | routed: 276.3 ps and 85.0 ps (skew missed); with cloned gates 272.6 ps and 71.6 ps at placement parasitics | run 4; run 6 clock tree |
-| SLVT share | at most 35% of cells | 21.8% of 60,730 cells, routed | run 4 |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 52.5% at the floorplan and 54.6% routed, 171.504 x 218.160 um (1.27) | run 4 |
-| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 4, run 4b |
-| static IR drop | 3% per rail | not judged: the workload failed on run 4's final netlist | |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | not run | |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 52,400 cells at synthesis, 51,371 placed (taps aside) with `HB3_TAPS = 43` | run 4 |
+| chain ports | 320 ps each way (544 ps set, see the specification) | met in each copy; two abutted copies with 80 ps of skew: hold +38.7 ps at FF, setup +299.7 ps at SS | run 9 sign-off, `scripts/flat_pair.tcl` |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 9 sign-off |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 265.2 ps and 65.2 ps over every register and SRAM clock pin, at SS | run 9, `scripts/check_clock_tree.tcl` |
+| clock slew | 60 ps at TT | 61.9 ps on 5 of 8,935 clock pins | run 9 sign-off |
+| SLVT share | at most 35% of cells | 25.8% of 54,093 cells, routed | run 9 |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 53.9% routed, 171.504 x 218.160 um (1.27) | run 9 |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 9 |
+| static IR drop | 3% per rail (1.5% planned for the block) | 2.37% (14.9 mV) with the workload's activity, fed over the M7 pins | run 9 sign-off |
+| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 9 sign-off |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | not met: up to 25.7 ps in setup, 23.3 ps in hold and 16.0 ps in clock-to-output at SS | run 9, `scripts/compare_views.tcl` |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 52,400 cells at synthesis, 49,054 logic cells placed (taps and fill aside) with `HB3_TAPS = 43` | run 9 |
 
 ## Repository
 
@@ -72,7 +74,8 @@ The project writes no copy, wrapper or test of the sign-off checks.
 The test command is `.ci/run`, which CI runs on every landing.
 It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
 
-`make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing and the final database under `build/glasseye_chn/`; `make gds` streams the GDS.
-`make signoff` builds the GDS, runs `signoff run signoff/glasseye_chn.toml` and then `scripts/checks.sh`, the project's own checks with their rejected inputs.
+`make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make gds` streams the GDS and `make views` writes the hand-off views (a Liberty model for each corner, the LEF abstract, netlist, SPEF, constraints and GDS) into `build/glasseye_chn/views/`.
+`make signoff` builds the GDS and the views, runs `signoff run signoff/glasseye_chn.toml` and then `scripts/checks.sh`, the project's own checks with their rejected inputs.
+`ECO=0` takes the routed database to the final stage without the ECO.
 Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
 `make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
