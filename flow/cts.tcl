@@ -44,8 +44,8 @@ detailed_placement
 # From here clocks are propagated and the port budgets follow the tree. The
 # constraints are checked once the SRAMs are clocked again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 
 # Clock arrival of a pin at the slow corner.
 proc clock_arrival {iterm} {
@@ -121,8 +121,8 @@ foreach sram $srams {
 }
 global_connect
 detailed_placement
-source [file dirname [info script]]/read_constraints.tcl
 estimate_parasitics -placement
+source [file dirname [info script]]/read_constraints.tcl
 
 set report [open $reports/cts_clock.rpt w]
 puts $report [format "clk flops: %d, arrival at SS %.1f to %.1f ps" [llength $flop_arrivals] $earliest [lindex $flop_arrivals end]]

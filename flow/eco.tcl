@@ -40,8 +40,9 @@ proc report_eco {file} {
 }
 
 if {$mode eq "func"} {
-  set block [load_stage $build/route.odb]
+  set block [open_stage $build/route.odb]
   read_route_parasitics $build
+  read_stage_constraints 1
   report_eco $reports/eco_func_before.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_func_hold_before.rpt
 
@@ -68,8 +69,9 @@ if {$mode eq "func"} {
 }
 
 # SHIFT MODE, LEGALISATION AND ROUTING
-set block [load_stage $build/eco_func.odb]
+set block [open_stage $build/eco_func.odb]
 read_route_parasitics $build
+read_stage_constraints 1
 report_eco $reports/eco_shift_before.rpt
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_port_hold 3 3 2 {} {rst_n cfg_rst_n}

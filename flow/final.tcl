@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set block [load_stage $build/$::env(FINAL_FROM).odb]
+set block [open_stage $build/$::env(FINAL_FROM).odb]
 
 # VIEWS
 # Extraction drops the routes' patches, so the database and the DEF are
@@ -10,7 +10,6 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
-write_sdc -no_timestamp $build/final.sdc
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 typical
@@ -19,6 +18,8 @@ write_spef $build/final.spef
 # One SPEF for each corner: read once, the fast corner's hold was off by up to 6 ps.
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
+read_stage_constraints 1
+write_sdc -no_timestamp $build/final.sdc
 
 # REPORTS
 report_stage_slack $reports/final_slack.rpt

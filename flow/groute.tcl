@@ -1,7 +1,9 @@
 source [file dirname [info script]]/load.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set block [load_stage $build/cts.odb]
+set block [open_stage $build/cts.odb]
+estimate_parasitics -placement
+read_stage_constraints 1
 
 # GLOBAL ROUTING
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25

@@ -2,7 +2,7 @@
 # fast (FF) for hold. The SRAMs have one view, which serves both.
 set ::flow_dir [file dirname [file normalize [info script]]]
 
-proc load_stage {database {clock_tree_built 1}} {
+proc open_stage {database} {
   set_thread_count $::env(NUM_CORES)
   read_db $database
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -13,9 +13,6 @@ proc load_stage {database {clock_tree_built 1}} {
   foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty -corner fast $lib
   }
-  # Once the tree is built, clocks are propagated and port budgets follow the tree.
-  set ::clock_tree_built $clock_tree_built
-  source $::flow_dir/read_constraints.tcl
   source $::env(PLATFORM_DIR)/setRC.tcl
   # The platform estimates clock wires at 51 ohm/um, and the tree is routed on M5 at 19.
   set_wire_rc -clock -layer M5
@@ -24,6 +21,21 @@ proc load_stage {database {clock_tree_built 1}} {
   # The platform bars scan flops only to keep synthesis off them, and repairs may size them.
   set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
   return [ord::get_db_block]
+}
+
+# Once the tree is built, clocks are propagated and port budgets follow the
+# tree: the constraints take the mean clock arrival when they are read, so a
+# stage reads its parasitics first (run 9's extracted database was judged
+# against a reference flop chosen without wires, 43 ps later than sign-off's).
+proc read_stage_constraints {clock_tree_built} {
+  set ::clock_tree_built $clock_tree_built
+  source $::flow_dir/read_constraints.tcl
+}
+
+proc load_stage {database {clock_tree_built 1}} {
+  set block [open_stage $database]
+  read_stage_constraints $clock_tree_built
+  return $block
 }
 
 # Worst slack and total negative slack, setup at slow and hold at fast, into a report file.
