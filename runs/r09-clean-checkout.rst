@@ -43,7 +43,19 @@ Commit 352e74f takes out the wires of every net on a cell within 2 um of a new o
 The routing pass itself was slow: the full global route gives every net new guides, and the router went over the whole die with up to 1,833 violations between the kept wires and the new ones.
 
 The flow's extraction read setup at -22.8 ps on the paths from ``fft_ready`` into the output queue's ``head`` register, while the sign-off run read +15.0 ps on the same database.
-Those paths start at the mean clock arrival (312.7 ps at SS) and end on registers clocked at 252.2 ps, near the earliest of the tree, and the 95 ps of slack from ``head`` to ``fft_data`` leave room to clock them later.
+Both time the input from the clock arrival at a reference flop that the constraints choose near the mean when they are read.
+The flow read its constraints before any parasitics, so its reference flop arrived at 312.7 ps at SS once the SPEF was in, against sign-off's 269.1 ps:
+
+.. code-block:: text
+
+   flow:      312.7  312.7   clock network delay (propagated)
+              580.0  892.7 v input external delay
+   sign-off:  0.2691 ^ u_symbol_writer/start_time[22]$_DFFE_PP_/CLK
+              0.5800    0.8491 v input external delay
+
+Commit 38bb736 reads the constraints after the stage's parasitics in the global route, ECO and final stages.
+On run 9's final database the flow then reads setup +15.0 ps and hold -12.2 ps, as sign-off does.
+The ECO of this run judged its hold repair against the earlier, wrong budgets.
 
 Sign-off
 --------
