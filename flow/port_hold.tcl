@@ -60,6 +60,7 @@ proc port_hold_remove {block name} {
 
 proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set sizes [lmap entry $::port_hold_cells {lindex $entry 0}]
   # Delay cells placed here: name -> {load pin, size index}.
   set placed [dict create]
@@ -81,8 +82,12 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
         incr size
       }
       set name port_hold_$serial
+      # Beside the pin, so that the cell drives no long wire (run 10: an HB4
+      # left far from its flop took 155 ps at SS).
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       insert_buffer -buffer_cell [port_hold_lib_cell [lindex $sizes $size]] -load_pins $pin \
-        -buffer_name $name -net_name ${name}_net
+        -location $location -buffer_name $name -net_name ${name}_net
       # insert_buffer may add a suffix to the name: find the cell on the pin.
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
       dict set placed [get_full_name $driver] [list $pin_name $size]
