@@ -168,5 +168,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,340.4
      - :doc:`r09-clean-checkout`
+   * - run 10, RTL of 468f6da, ECO with neighbour wires taken out
+     - 468f6da; ``eco.tcl`` and ``load.tcl`` of 38bb736
+     - ECO routing
+     - -41.1 (routed, flow)
+     - -54.8
+     - -22.3 (routed, flow)
+     - 0
+     - 0 (router, before the ECO)
+     - not read
+     - :doc:`r10-rtl-fix-and-eco`
 
 The routed layout of run 9 is ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
