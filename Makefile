@@ -165,13 +165,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -r $$UTILS_DIR/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # HAND-OFF VIEWS
-# A Liberty model per corner, each from its own session, and the abstract from
-# the SS one. The GDS is taken when `make gds` has written it.
+# A max and a min Liberty model per corner, each corner from its own session,
+# and the abstract from the SS one. The GDS is taken when `make gds` has
+# written it. Models of an earlier run are removed first, so that a model with
+# one library per corner cannot be handed off beside the new pairs.
 HANDOFF_CONSTRAINTS = flow/constraints/func.sdc flow/constraints/environment.tcl \
                       flow/constraints/functional.tcl flow/constraints/crossings.tcl
 
 views: $(BUILD)/final.odb
 	mkdir -p $(BUILD)/views $(BUILD)/logs
+	rm -f $(BUILD)/views/*.lib
 	export CORNER=SS && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
 	export CORNER=TT && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
 	export CORNER=FF && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log

@@ -58,7 +58,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Liberty views written with a driving cell on the clock carry about 25 ps in every arc, against the 10 ps allowed.
      - medium
      - Views written from constraints without ``set_driving_cell``, one corner per session.
-     - ``scripts/compare_views.tcl``; run 9's models still miss by up to 25.7 ps, since ``write_timing_model`` leaves out the derates and the early clock-to-output
+     - ``scripts/compare_views.tcl``: ``write_timing_model`` alone missed by up to 25.7 ps, since it leaves out the derates and the early clock-to-output; with a max and a min library timed again with the derates, run 9's models are within 6.4 ps at SS, TT and FF
    * - R10
      - A block at the full 3% drop leaves the chip's grid nothing.
      - medium

@@ -158,6 +158,7 @@ What the chip must do
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
 - Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 9 measured 2.37% (14.9 mV) in the workload with the supplies fed at the M7 pins, which is over the 1.5% planned, so the chip's grid has 0.63% left under this block.
 - Balance the copies' clock insertion delays, which are at most 350 ps each.
+- Read each corner's timing model as a pair, ``glasseye_chn_<corner>_max.lib`` with ``read_liberty -max`` and ``glasseye_chn_<corner>_min.lib`` with ``read_liberty -min``, and set the cell derate on ``glasseye_chn`` to 1.0. The models already carry the block's 5% derates, its clock latency and both bounds of every clock-to-output delay, and they assume an ideal edge at the clock pin.
 
 Floorplan check
 ---------------

@@ -101,4 +101,32 @@ The four failures are pending rows from run 4 under which nothing fails any more
 The hold misses are those that the ECO repairs, and the slew misses those that its slew repair took from 13 to 5.
 The project's own checks passed, 13 of 13 (``checks: 13 passed, 0 failed``): the scan shift of all nine chains, the clock tree (265.2 ps of insertion, 65.2 ps of skew), the floorplan (53.8% utilization, SLVT 25.8% of 54,093 cells) and the flat timing of two abutted copies (hold +38.7 ps at FF with the east copy's clock 80 ps late), each with its rejected inputs.
 The Liberty comparison came after commit 7053112 and was run by hand on this database, with ``flow/views.tcl`` in one session a corner as ``make views`` runs it, and ``scripts/compare_views.tcl`` at each corner (commit 378ab4d).
-It fails at every corner, by up to 25.7 ps in setup, 23.3 ps in hold and 16.0 ps in clock-to-output at SS.
+It failed at every corner, by up to 25.7 ps in setup, 23.3 ps in hold and 16.0 ps in clock-to-output at SS, because ``write_timing_model`` leaves out the derates and writes the latest clock-to-output for both bounds.
+``flow/views.tcl`` now times every arc again on the flat database with the derates and writes a max and a min library for each corner.
+On this database the comparison then passes at every corner (worst, model less flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock-to-output, latest
+     - clock-to-output, earliest
+   * - SS
+     - -25.7 to -5.7 ps
+     - -23.3 to -2.6 ps
+     - -16.0 to -6.4 ps
+     - +246.2 to -5.0 ps
+   * - TT
+     - -20.3 to -4.8 ps
+     - -14.6 to +3.5 ps
+     - -10.9 to -3.4 ps
+     - +202.3 to -2.6 ps
+   * - FF
+     - -18.2 to -4.1 ps
+     - -11.5 to +3.4 ps
+     - -9.1 to -1.9 ps
+     - +177.5 to -1.5 ps
+
+The rest at SS comes from the clock port's driver, whose slew the models do not take, since they assume an ideal edge at the clock pin.

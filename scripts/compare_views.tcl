@@ -18,14 +18,15 @@ set corner [setting CORNER SS]
 set netlist [setting NETLIST $root/build/glasseye_chn/final.v]
 set spef [setting SPEF $root/build/glasseye_chn/final.spef]
 set orfs_env [setting ORFS_ENV $root/build/glasseye_chn/orfs.env]
-set liberty [setting LIBERTY [file dirname $netlist]/views/glasseye_chn_$corner.lib]
+set liberty_max [setting LIBERTY_MAX [file dirname $netlist]/views/glasseye_chn_${corner}_max.lib]
+set liberty_min [setting LIBERTY_MIN [file dirname $netlist]/views/glasseye_chn_${corner}_min.lib]
 set reports [setting REPORTS $root/build/compare_views]
 set settings [setting SETTINGS ""]
 
 if {$corner ni {SS TT FF}} {
   give_up "CORNER is $corner, and only SS, TT and FF are known"
 }
-foreach file [list $orfs_env $netlist $spef $liberty] {
+foreach file [list $orfs_env $netlist $spef $liberty_max $liberty_min] {
   if {![file exists $file]} {
     give_up "$file does not exist"
   }
@@ -36,7 +37,7 @@ file mkdir $reports
 # The model's cell has the name of the netlist's top module, so each view is
 # timed in a process of its own. A view counts only when its run ends on its
 # own closing line, so that a crash cannot pass for a result. Settings are
-# read here only, and the runs take the model from LIBERTY.
+# read here only, and the runs take the model from LIBERTY_MAX and LIBERTY_MIN.
 if {![info exists ::env(COMPARE_VIEWS_SIDE)]} {
   if {$settings ne ""} {
     if {![file exists $settings]} {
@@ -46,7 +47,8 @@ if {![info exists ::env(COMPARE_VIEWS_SIDE)]} {
       give_up "$settings: $message"
     }
   }
-  set ::env(LIBERTY) $liberty
+  set ::env(LIBERTY_MAX) $liberty_max
+  set ::env(LIBERTY_MIN) $liberty_min
   set ::env(CORNER) $corner
   set runs {}
   foreach side {flat model} {
@@ -139,15 +141,18 @@ foreach name {WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS} {
 set libraries [dict get [list SS $orfs(WC_NLDM_LIB_FILES) \
   TT [string map {_SS_ _TT_} $orfs(WC_NLDM_LIB_FILES)] FF $orfs(BC_NLDM_LIB_FILES)] $corner]
 lappend libraries {*}$orfs(ADDITIONAL_LIBS)
-if {$side eq "model"} {
-  lappend libraries $liberty
-}
 
 # The kit's libraries put timing groups on output pins, which OpenSTA reports for every cell.
 suppress_msg 1212
+# The model's max library is read first, so that the macro links to it, and
+# the min library then serves the earliest arrivals and the hold checks.
 if {[catch {
   foreach library $libraries {
     read_liberty $library
+  }
+  if {$side eq "model"} {
+    read_liberty -max $liberty_max
+    read_liberty -min $liberty_min
   }
 } message]} {
   give_up $message
@@ -214,8 +219,10 @@ set failed [catch {
   # The derates reach the flat cells only. The model stands for the whole
   # macro and is taken as written, so a model without OCV shows as a difference.
   if {$side eq "model"} {
-    set_timing_derate -early -cell_delay 1.0 [get_lib_cells glasseye_chn_$corner/glasseye_chn]
-    set_timing_derate -late -cell_delay 1.0 [get_lib_cells glasseye_chn_$corner/glasseye_chn]
+    foreach library [list glasseye_chn_${corner}_max glasseye_chn_${corner}_min] {
+      set_timing_derate -early -cell_delay 1.0 [get_lib_cells $library/glasseye_chn]
+      set_timing_derate -late -cell_delay 1.0 [get_lib_cells $library/glasseye_chn]
+    }
   }
 } message]
 set constraints_log [sta::redirect_string_end]

@@ -1,4 +1,4 @@
-# chain_out_valid's clock-to-output 20 ps later, in a copy of the model
+# chain_out_valid's clock-to-output 20 ps later, in a copy of the max model
 set late_arc $reports/glasseye_chn_late_arc.lib
 exec awk {
   /pin\("chain_out_valid"\)/ { pin = 1 }
@@ -13,8 +13,8 @@ exec awk {
   }
   pin && /^    \}/ { pin = 0 }
   { print }
-} $liberty > $late_arc
-if {![catch {exec cmp -s $liberty $late_arc}]} {
-  give_up "the edit left $liberty unchanged"
+} $liberty_max > $late_arc
+if {![catch {exec cmp -s $liberty_max $late_arc}]} {
+  give_up "the edit left $liberty_max unchanged"
 }
-set liberty $late_arc
+set liberty_max $late_arc
