@@ -47,7 +47,7 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 9 |
 | static IR drop | 3% per rail (1.5% planned for the block) | 2.37% (14.9 mV) with the workload's activity, fed over the M7 pins | run 9 sign-off |
 | power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 9 sign-off |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 6.4 ps: setup 5.7, hold 3.5, clock-to-output 6.4 ps at worst, with a max and a min library a corner | run 9's database, `flow/views.tcl` of commit VIEWSCOMMIT, `scripts/compare_views.tcl` |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 6.4 ps: setup 5.7, hold 3.5, clock-to-output 6.4 ps at worst, with a max and a min library a corner | run 9's database, `flow/views.tcl` of commit 1777b04, `scripts/compare_views.tcl` |
 | size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 52,400 cells at synthesis, 49,054 logic cells placed (taps and fill aside) with `HB3_TAPS = 43` | run 9 |
 
 ## Repository
