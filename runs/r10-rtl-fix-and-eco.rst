@@ -20,7 +20,7 @@ Flow
    * - ECO, functional session
      - slew to 0 (8 buffers on 6 nets), 1 hold buffer (``RSZ-0064``), 74 input-port delay cells; setup -41.1 ps (TNS -360.9), hold -16.9 ps
    * - ECO, shift session and routing
-     - 111 new or resized cells, 3,946 nets routed again (neighbours included)
+     - 111 new or resized cells, 3,946 nets routed again (neighbours included); 10,350 violations after the first pass, against 1,833 in run 9, and not finished
 
 Setup and hold
 --------------
@@ -40,3 +40,6 @@ Commit 6d07689 puts these cells beside the pin they drive.
 The hold misses are on ``fft_ready`` into the output queue's counters (``used``, ``stored``, ``read_pointer``).
 At FF the reference flop's clock arrives at 146.0 ps and the counters' at 214.7 ps, so the shortest path of 63.7 ps from the port misses by 20 ps.
 On ``head[129]`` and ``head[132]`` the window is closed, with -7.3 ps of hold and -29.4 ps of setup, so delay cells cannot help and the output queue's clock must come closer to the reference.
+
+Run 10 did not reach its final stage: it was still in the ECO's routing when the working session ended, so the RTL comparison of the new RTL has been judged on its synthesised netlist only (8 of 8 items, commit 468f6da).
+Taking out the neighbours' wires made the ECO's routing longer, not shorter, and the next run must show whether it also avoids DRT-1231.
