@@ -15,10 +15,10 @@ Run 9 built the whole flow by `make signoff` from a clean checkout of commit 705
 Its ECO stage stopped in detailed routing, so the final stage and sign-off were run on the routed database without it (`make signoff ECO=0`, commit 791284e on top).
 Sign-off passed 19 checks, among them bench, gate-level bench, equivalence, crossings, setup at every corner, power, IR drop, routing, DRC and LVS.
 The open items stand in `signoff/pending` with their figures and causes: hold at FF (-12.2 ps in func, -14.7 ps in shift from `rst_n`), 13 pins over the slew limit, clock slew at TT on 5 pins, the RTL comparison, and the record.
-The RTL comparison's 68 registers read registers whose content is fixed, and commit 468f6da changes the RTL to register only the data bits; run 10 carries that change through layout with the ECO stage's fix and has not finished.
+The RTL comparison's 68 registers read registers whose content is fixed, and commit 468f6da changes the RTL to register only the data bits; run 10 carried that change into layout with the ECO stage's fix and stopped in the ECO's routing when the session's runs ended.
 
-Closed: the RTL and its bench, the Liberty models against the routed macro (within 6.4 ps at every corner on run 9's database), scan stitching and the shift simulation, the clock tree stage, routing to GDS, `make signoff` from a clean checkout, the project's own checks with their rejected inputs, coverage in CI.
-Open: the misses above, the ECO stage's routing, static IR drop at 2.37% against the 1.5% planned for the block (within the 3% limit), and a recorded sign-off run.
+Closed: the RTL and its bench, the Liberty models against the routed macro (within 6.4 ps at every corner on run 9's database), scan stitching and the shift simulation, the clock tree stage, routing to GDS, `make signoff ECO=0` from a clean checkout, the project's own checks with their rejected inputs, coverage in CI.
+Open: the misses above, the ECO stage's routing and with it a whole `make signoff` from a clean checkout, static IR drop at 2.37% against the 1.5% planned for the block (within the 3% limit), and a recorded sign-off run.
 
 The figures below come from run 9 (commit 7053112 for the flow to routing, 791284e for its final stage), and from run 4 where the table says so. `runs/index.rst` lists every run with its commit.
 
