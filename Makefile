@@ -110,10 +110,12 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp | $(BUILD)/floorplan.odb $(BUILD)/orfs.
 
 # CLOCK TREE
 $(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
-	$(call stamp,$(BUILD)/place.stamp flow/cts.tcl flow/load.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_leaves.tcl)
+	$(call stamp,$(BUILD)/place.stamp flow/cts.tcl flow/cts_shift.tcl flow/port_hold.tcl flow/load.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_leaves.tcl)
 
+# The tree and the functional repairs, then hold from the reset pins in shift mode.
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp | $(BUILD)/place.odb $(BUILD)/orfs.env
 	$(RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+	$(RUN_SHIFT) flow/cts_shift.tcl 2>&1 | tee $(BUILD)/logs/cts_shift.log
 
 # ROUTING
 $(BUILD)/groute.stamp: $(BUILD)/cts.stamp FORCE
@@ -129,11 +131,12 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp | $(BUILD)/groute.odb $(BUILD)/orfs.env
 	$(RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
 # ECO ON THE ROUTED DATABASE
-# Extraction, then the functional session and the shift session (flow/eco.tcl).
+# Extraction, then the functional session and the shift session (flow/eco.tcl):
+# threshold-voltage swaps, which need no new routing.
 RUN_SHIFT = $(subst SDC_FILE=$(SDC),SDC_FILE=flow/constraints/shift.sdc,$(RUN))
 
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
-	$(call stamp,$(BUILD)/route.stamp flow/eco.tcl flow/eco_extract.tcl flow/port_hold.tcl $(CONSTRAINTS))
+	$(call stamp,$(BUILD)/route.stamp flow/eco.tcl flow/eco_extract.tcl flow/vt_swap.tcl $(CONSTRAINTS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp | $(BUILD)/route.odb $(BUILD)/orfs.env
 	$(RUN) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract.log

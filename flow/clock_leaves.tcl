@@ -118,3 +118,59 @@ proc reattach_far_clock_sinks {block limit repeater_master report} {
   close $handle
   return $moved
 }
+
+# Tree buffers far from the buffers they drive.
+#
+# The tree builder puts the level buffers of a branch at its branching point.
+# Where that point falls on the SRAM row, legalisation moves the buffer to the
+# nearest rows, which may lie on the far side of the row from its children: in
+# run 10's tree, clkbuf_3_2_0_clk_regs stood at y = 119 um and drove six leaf
+# buffers in the strip south of the SRAMs (y = 3 um) over six stems of 118 to
+# 135 um, and the 173 registers there took their clock 59 ps after the mean
+# arrival at SS, extracted. Their input-port paths then missed hold by 22 ps
+# at FF and their output paths lost setup. Such a buffer moves to the centroid
+# of its children, so that one wire crosses the SRAM row in place of one a
+# child. Returns the number of buffers moved.
+proc gather_far_tree_buffers {block limit report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $report w]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { continue }
+    set children {}
+    set only_buffers 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set only_buffers 0
+        break
+      }
+      lappend children $iterm
+    }
+    if {!$only_buffers || [llength $children] == 0} { continue }
+    set nearest 1e9
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach child $children {
+      set nearest [expr {min($nearest, [iterm_distance $output $child $dbu])}]
+      lassign [$child getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$nearest <= $limit} { continue }
+    set count [llength $children]
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr {round($sum_x / $count)}]
+    set new_y [expr {round($sum_y / $count)}]
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus PLACED
+    puts $handle [format "moved  %-40s from (%.1f, %.1f) to (%.1f, %.1f) um: %d children, the nearest %.1f um away" \
+      [$inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+      [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] $count $nearest]
+    incr moved
+  }
+  close $handle
+  return $moved
+}

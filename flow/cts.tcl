@@ -34,10 +34,14 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -balance_levels -distance_between_buffers 80 -repair_clock_nets -dont_use_dummy_load
+# Tree buffers whose children all lie over 60 um away move to them (run 10:
+# one level buffer north of the SRAM row drove six leaves south of it).
+source [file dirname [info script]]/clock_leaves.tcl
+gather_far_tree_buffers $block 60 $reports/cts_far_buffers.rpt
+detailed_placement
 # Sinks left far from their leaf buffer move to a nearer leaf of the same tree
 # (clock slew at TT, run 8's tree: 14 clock pins over 60 ps at placement
 # parasitics, none after this with a limit of 35 um).
-source [file dirname [info script]]/clock_leaves.tcl
 reattach_far_clock_sinks $block 35 [[ord::get_db] findMaster $clock_buffer] $reports/cts_far_sinks.rpt
 detailed_placement
 

@@ -20,13 +20,20 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 # design is routed globally again from the start once the repairs are done.
 # Extraction after detailed routing read slews up to 9% above the global
 # route's estimate (run 4), so slew and load are repaired with 15% to spare.
-repair_design -slew_margin 15 -cap_margin 15
+# On nets of many loads it read more: run 10's BUFx10 with 104 loads gave its
+# far pins 247 ps here and 333 ps extracted, over the 320 ps limit, so slew
+# is repaired with 30% to spare. (A fanout limit of 32 in its place split 382
+# nets with 750 buffers, and the scan enable's setup fell to -281 ps.)
+repair_design -slew_margin 30 -cap_margin 15
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+# Hold is repaired to 15 ps at FF: extraction after detailed routing read
+# hold up to 16 ps worse than here on run 9's mixer paths, and the ECO stage
+# mends only what swaps of threshold voltage can.
+repair_timing -hold -hold_margin 15
 # Hold on paths from input ports, which repair_timing leaves.
 source $::flow_dir/port_hold.tcl
-repair_port_hold 10 5 4 {}
+repair_port_hold 15 5 4 {}
 detailed_placement
 global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 30
 estimate_parasitics -global_routing

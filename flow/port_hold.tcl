@@ -62,24 +62,52 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sizes [lmap entry $::port_hold_cells {lindex $entry 0}]
-  # Delay cells placed here: name -> {load pin, size index}.
+  # Delay cells placed here: name -> {load pin, size index}, and the cell of each pin.
   set placed [dict create]
-  # Pins where even the smallest cell took too much setup.
+  set cell_of_pin [dict create]
+  # Pins where even the smallest cell took too much setup, and pins whose
+  # cell was made smaller for setup and is not made larger again.
   set given_up {}
+  set capped {}
   set serial 0
   for {set round 0} {$round < $rounds} {incr round} {
     set changes 0
-    # New cells for pins that still miss, sized by the table.
+    # Pins that still miss: a pin with a cell gets it one size larger, a pin
+    # without one gets a cell sized by the table. One cell a pin: in run 11's
+    # first trial, cells added in later rounds stood in series with the first,
+    # and the chain inputs lost 60 ps of setup.
     foreach item [port_hold_pins $margin $ports] {
       lassign $item pin_name slack
-      if {[lsearch -exact $given_up $pin_name] >= 0} { continue }
+      if {[lsearch -exact $given_up $pin_name] >= 0 || [lsearch -exact $capped $pin_name] >= 0} { continue }
       set pin [get_pins $pin_name]
       set setup [get_property $pin slack_max]
-      if {$setup < $setup_reserve} { continue }
+      if {[dict exists $cell_of_pin $pin_name]} {
+        set name [dict get $cell_of_pin $pin_name]
+        set size [lindex [dict get $placed $name] 1]
+        if {$size >= [llength $sizes] - 1} { continue }
+        set cost [expr {[lindex $::port_hold_cells [expr {$size + 1}] 2] - [lindex $::port_hold_cells $size 2]}]
+        if {$setup - $cost < $setup_reserve} {
+          lappend capped $pin_name
+          continue
+        }
+        incr size
+        replace_cell [get_cells $name] [port_hold_lib_cell [lindex $sizes $size]]
+        dict set placed $name [list $pin_name $size]
+        incr changes
+        continue
+      }
+      # The smallest cell that covers the need at FF, no larger than the
+      # setup slack at SS allows.
       set need [expr {$margin - $slack}]
       set size 0
-      while {$size < [llength $sizes] - 1 && [lindex $::port_hold_cells $size 1] < $need} {
+      while {$size < [llength $sizes] - 1 && [lindex $::port_hold_cells $size 1] < $need
+             && $setup - [lindex $::port_hold_cells [expr {$size + 1}] 2] >= $setup_reserve} {
         incr size
+      }
+      if {$setup - [lindex $::port_hold_cells $size 2] < $setup_reserve} {
+        lappend given_up $pin_name
+        puts [format "port_hold: %s setup %.1f ps leaves no room for a cell" $pin_name $setup]
+        continue
       }
       set name port_hold_$serial
       # Beside the pin, so that the cell drives no long wire (run 10: an HB4
@@ -91,10 +119,14 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
       # insert_buffer may add a suffix to the name: find the cell on the pin.
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
       dict set placed [get_full_name $driver] [list $pin_name $size]
+      dict set cell_of_pin $pin_name [get_full_name $driver]
       incr serial
       incr changes
     }
     {*}$estimate
+    # A full update: the timer's incremental one can be wrong after a cell
+    # changes master (flow/vt_swap.tcl).
+    sta::find_timing_cmd 1
     # Cells that took too much setup: one size smaller, or out.
     dict for {name entry} $placed {
       lassign $entry pin_name size
@@ -103,17 +135,20 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
       if {$size == 0} {
         port_hold_remove $block $name
         dict unset placed $name
+        dict unset cell_of_pin $pin_name
         lappend given_up $pin_name
         puts [format "port_hold: %s setup %.1f ps with the smallest cell, taken out" $pin_name $setup]
       } else {
         incr size -1
         replace_cell [get_cells $name] [port_hold_lib_cell [lindex $sizes $size]]
         dict set placed $name [list $pin_name $size]
+        lappend capped $pin_name
         puts [format "port_hold: %s setup %.1f ps, cell made %s" $pin_name $setup [lindex $sizes $size]]
       }
       incr changes
     }
     {*}$estimate
+    sta::find_timing_cmd 1
     puts "port_hold: round $round, $changes changes, [dict size $placed] delay cells"
     if {$changes == 0} { break }
   }
