@@ -1,18 +1,4 @@
-# Threshold-voltage swaps on the routed database.
-#
-# The platform's cells come in three flavours with one layout: SLVT (_SL),
-# LVT (_L) and RVT (_R), fastest first. A swap changes a cell's master and
-# leaves its place, its pins and every wire as they are, so a routed database
-# needs no new routing for it, only a new GDS. Here it serves two repairs:
-#
-# - hold: a cell on a path that misses hold at FF is made one flavour slower,
-#   where its own setup slack at SS keeps the reserve;
-# - slew: a driver whose net misses the slew limit is made one flavour faster.
-#
-# Each round times the design again (the timer follows the swaps) and takes
-# the paths that still miss. Times are in the constraints' unit, ps.
-
-# The next flavour of a master name, slower (+1) or faster (-1); "" at the end.
+# SLVT, LVT and RVT share one layout, so a swap needs no new routing
 proc vt_neighbour {master step} {
   set order {SL L R}
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
@@ -29,9 +15,9 @@ proc vt_neighbour {master step} {
   return $name
 }
 
-# After a swap the timer's incremental update can be wrong: run 10's routed
-# database read -405 ps of setup after two swaps, and -41.1 ps, as before
-# them, once timed again in full. Each round ends with a full update.
+# The incremental update can go wrong after a swap (run 10's routed database
+# read -405 ps of setup after two swaps and -41.1 ps timed in full), so each
+# round ends with a full update.
 proc vt_full_timing {} {
   sta::find_timing_cmd 1
 }
@@ -40,9 +26,8 @@ proc vt_lib_cell {name} {
   return [lindex [get_lib_cells */$name] 0]
 }
 
-# Worst setup slack over a cell's output pins, in ps. Where
-# ::vt_setup_override is set (a session that times another mode), the slack
-# comes from it, and a cell that it does not list has none to give.
+# Worst setup slack at the outputs, in ps. A session that times another mode
+# sets ::vt_setup_override with the functional figures.
 proc vt_setup_slack {inst} {
   if {[info exists ::vt_setup_override]} {
     set name [get_full_name $inst]
@@ -58,8 +43,7 @@ proc vt_setup_slack {inst} {
   return $worst
 }
 
-# Cells whose master may change: standard cells that are not clock tree
-# buffers, clock gates or tie cells, and are not on a clock net.
+# Clock tree cells and clock gates keep their flavour
 proc vt_swappable {inst} {
   set db_inst [sta::sta_to_db_inst $inst]
   if {[[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]} {
@@ -74,15 +58,12 @@ proc vt_swappable {inst} {
   return [expr {![string match ICG* [[$db_inst getMaster] getName]]}]
 }
 
-# Hold repair by swaps. Paths at FF with hold slack below margin have their
-# cells made one flavour slower, those with the most setup slack first, as
-# long as the cell's setup slack is at least reserve. Returns the number of
-# swaps; the log lists the pins that still miss.
+# Hold: cells on paths below the margin become one flavour slower, those with
+# most setup slack first, while their setup slack keeps the reserve.
 proc vt_repair_hold {margin reserve rounds} {
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
-    # The paths are read in full before any swap: a swap makes the timer
-    # free the path objects that it returned.
+    # Read every path before swapping, since a swap frees the path objects.
     set path_cells {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $margin] {
@@ -95,9 +76,8 @@ proc vt_repair_hold {margin reserve rounds} {
       }
       lappend path_cells $names
     }
-    # Cells of the data path, launching register included. A swap gives FF
-    # hold a few ps and costs SS setup about twice that: the cells with most
-    # setup to spare go first, two at most a path a round.
+    # A swap gives FF hold a few ps and costs SS setup about twice that, so
+    # two cells at most a path a round.
     set done [dict create]
     set plan {}
     foreach names $path_cells {
@@ -138,7 +118,6 @@ proc vt_repair_hold {margin reserve rounds} {
   return $swaps
 }
 
-# Pins over their slew limit, read from the timer's report.
 proc vt_slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -156,8 +135,7 @@ proc vt_slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# Slew repair by swaps: the driver of each pin over its slew limit is made
-# one flavour faster, where its hold at FF keeps the reserve.
+# Slew: drivers of pins over the limit become one flavour faster
 proc vt_repair_slew {reserve rounds} {
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
