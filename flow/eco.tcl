@@ -9,6 +9,8 @@ set mode $::env(ECO_MODE)
 # minutes, then 10,350 violations with the neighbours' wires taken out).
 set hold_margin 3
 set setup_reserve 40
+set setup_margin 5
+set hold_reserve 15
 
 proc read_route_parasitics {build} {
   read_spef -corner slow $build/route.spef
@@ -32,10 +34,12 @@ if {$mode eq "func"} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_func_hold_before.rpt
 
   set slew_swaps [vt_repair_slew $hold_margin 3]
+  set setup_swaps [vt_repair_setup $setup_margin $hold_reserve 4]
   set hold_swaps [vt_repair_hold $hold_margin $setup_reserve 8]
   report_eco $reports/eco_func_after.rpt
+  report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_func_setup_after.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_func_hold_after.rpt
-  utl::info FLW 70 "ECO func: $slew_swaps swaps for slew, $hold_swaps for hold."
+  utl::info FLW 70 "ECO func: $slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold."
 
   # Functional setup slack for the shift session
   set handle [open $build/eco_setup.txt w]

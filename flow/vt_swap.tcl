@@ -164,3 +164,66 @@ proc vt_repair_slew {reserve rounds} {
   }
   return $swaps
 }
+
+# Worst hold slack at the outputs, in ps
+proc vt_hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup: on paths below the margin, the slowest cells become one flavour
+# faster, three at most a path a round, while their hold slack keeps the
+# reserve.
+proc vt_repair_setup {margin reserve rounds} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set path_cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set cells {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin is_port] != 1 && [get_property $pin direction] eq "output" && $previous ne ""} {
+          lappend cells [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+      }
+      lappend path_cells $cells
+    }
+    set done [dict create]
+    set plan {}
+    foreach cells $path_cells {
+      set taken 0
+      foreach cell [lsort -real -decreasing -index 1 $cells] {
+        if {$taken >= 3} { break }
+        set name [lindex $cell 0]
+        if {[dict exists $done $name]} { continue }
+        set inst [get_cells $name]
+        if {![vt_swappable $inst]} { continue }
+        set faster [vt_neighbour [get_property $inst ref_name] -1]
+        if {$faster eq "" || [vt_hold_slack $inst] < $reserve} { continue }
+        dict set done $name 1
+        lappend plan [list $name $faster]
+        incr taken
+      }
+    }
+    foreach item $plan {
+      lassign $item name faster
+      replace_cell [get_cells $name] [vt_lib_cell $faster]
+    }
+    set changed [llength $plan]
+    incr swaps $changed
+    vt_full_timing
+    puts "vt_swap: setup round $round, $changed swaps, setup wns [format %.1f [worst_slack -max]] ps, hold wns [format %.1f [worst_slack -min]] ps"
+    if {$changed == 0} { break }
+  }
+  return $swaps
+}
