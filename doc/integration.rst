@@ -152,11 +152,11 @@ What the chip must do
 ---------------------
 
 - Abut the copies with no gap, so that each ``chain_out_*`` pin lands on the next copy's ``chain_in_*`` pin.
-- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, and run 9 holds by 38.7 ps.
+- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, and run 11b holds by 52.7 ps.
 - Assert both resets at power-up and release ``cfg_rst_n`` no later than ``rst_n``.
 - Hold ``test_mode`` and ``scan_en`` low in functional operation, and set ``test_mode`` before the clocks start.
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
-- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 9 measured 2.37% (14.9 mV) in the workload with the supplies fed at the M7 pins, which is over the 1.5% planned, so the chip's grid has 0.63% left under this block.
+- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 11b measured 2.37% (14.9 mV) in the workload with the supplies fed at the M7 pins, which is over the 1.5% planned, so the chip's grid has 0.63% left under this block.
 - Balance the copies' clock insertion delays, which are at most 350 ps each.
 - Read each corner's timing model as a pair, ``glasseye_chn_<corner>_max.lib`` with ``read_liberty -max`` and ``glasseye_chn_<corner>_min.lib`` with ``read_liberty -min``, and set the cell derate on ``glasseye_chn`` to 1.0. The models already carry the block's 5% derates, its clock latency and both bounds of every clock-to-output delay, and they assume an ideal edge at the clock pin.
 

@@ -178,5 +178,55 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router, before the ECO)
      - not read
      - :doc:`r10-rtl-fix-and-eco`
+   * - run 11 trial a, tree buffer moved
+     - 468f6da's placement, working tree
+     - global routing
+     - -60.4
+     - -670.9
+     - +1.4
+     - 0
+     - not run
+     - not read
+     - :doc:`r11-tree-branch-and-swap-eco`
+   * - run 11 trial b, fanout limit 32
+     - 468f6da's placement, working tree
+     - global routing, stopped in setup repair
+     - -281.7 (during repair)
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`r11-tree-branch-and-swap-eco`
+   * - run 11 trial c, slew margin 30%
+     - 468f6da's placement, working tree
+     - global routing
+     - -31.5
+     - -90.2
+     - -2.8
+     - 0
+     - not run
+     - not read
+     - :doc:`r11-tree-branch-and-swap-eco`
+   * - run 11, ``make signoff`` from a clean checkout
+     - 2410536
+     - sign-off and the project's checks
+     - -26.5 (sign-off)
+     - -37.0 (flow)
+     - -11.0 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,420.0
+     - :doc:`r11-tree-branch-and-swap-eco`
+   * - run 11b, ECO with setup swaps on run 11's routing
+     - 2410536; ECO on 568b1cc
+     - sign-off (recorded) and the project's checks
+     - +7.5 (sign-off)
+     - 0
+     - -11.0 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,420.0
+     - :doc:`r11-tree-branch-and-swap-eco`
 
-The routed layout of run 9 is ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
+The routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
