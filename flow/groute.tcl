@@ -32,8 +32,11 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # mends only what swaps of threshold voltage can.
 repair_timing -hold -hold_margin 15
 # Hold on paths from input ports, which repair_timing leaves.
+# The cells are judged on placement parasitics: the global route's estimate
+# drops a changed net's wire, and run 11 gave up 21 chain pins on such
+# readings (an HB1 read setup 4.4 ps, and taken out again, 74.4 ps).
 source $::flow_dir/port_hold.tcl
-repair_port_hold 15 5 4 {}
+repair_port_hold 15 5 4 {estimate_parasitics -placement}
 detailed_placement
 global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 30
 estimate_parasitics -global_routing

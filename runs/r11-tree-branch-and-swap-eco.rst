@@ -169,3 +169,18 @@ Global routing's port hold repair read setup between -34.3 and +4.5 ps on the ch
 Every cell on these paths is RVT already, so swaps cannot mend them.
 Two abutted copies timed flat with 80 ps of skew between them hold with +52.7 ps at FF on the same chain (``scripts/flat_pair.tcl``), so the miss is against the block's budget rather than between real neighbours.
 The next run needs the chain register's leaf nearer its parent and a port hold repair whose readings hold.
+
+Port hold readings
+------------------
+
+A probe printed one chain pin through the port hold repair of run 11's global routing stage:
+
+.. code-block:: text
+
+   before port hold        setup 47.5  hold  0.3
+   HB1 inserted            setup  4.4  hold 17.8
+   HB1 taken out again     setup 74.4  hold -13.9
+
+Taking the cell out did not return the pin to its first reading, because the global route's estimate has no wire for a net whose pins changed.
+With placement parasitics as the repair's estimate, the same pin kept its HB1 (setup 12.4 ps, hold 18.3 ps), 52 cells stood at the end, and the stage closed at setup -31.5 ps (TNS -82.5) and hold +12.0 ps against run 11's -31.5 ps and -2.8 ps.
+This trial ran on run 11's clock tree database in a scratch build; ``flow/groute.tcl`` carries the change, and no routed run has carried it yet.
