@@ -119,18 +119,13 @@ proc reattach_far_clock_sinks {block limit repeater_master report} {
   return $moved
 }
 
-# Tree buffers far from the buffers they drive.
+# Tree buffers far from their children
 #
-# The tree builder puts the level buffers of a branch at its branching point.
-# Where that point falls on the SRAM row, legalisation moves the buffer to the
-# nearest rows, which may lie on the far side of the row from its children: in
-# run 10's tree, clkbuf_3_2_0_clk_regs stood at y = 119 um and drove six leaf
-# buffers in the strip south of the SRAMs (y = 3 um) over six stems of 118 to
-# 135 um, and the 173 registers there took their clock 59 ps after the mean
-# arrival at SS, extracted. Their input-port paths then missed hold by 22 ps
-# at FF and their output paths lost setup. Such a buffer moves to the centroid
-# of its children, so that one wire crosses the SRAM row in place of one a
-# child. Returns the number of buffers moved.
+# The tree builder puts a level buffer at its branch point. Where that point
+# falls on the SRAM row, legalisation may move the buffer to the far side of
+# the row from its children (run 10: six stems of 118 to 135 um, and the
+# registers south of the row clocked 59 ps after the mean). Such a buffer
+# moves to its children's centroid, so that one wire crosses the row.
 proc gather_far_tree_buffers {block limit report} {
   set dbu [$block getDbUnitsPerMicron]
   set handle [open $report w]

@@ -18,18 +18,14 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 # wrapped below zero (GRT-0228) or with congestion that the full route did
 # not have (GRT-0116), after setup repair as well as after hold repair. The
 # design is routed globally again from the start once the repairs are done.
-# Extraction after detailed routing read slews up to 9% above the global
-# route's estimate (run 4), so slew and load are repaired with 15% to spare.
-# On nets of many loads it read more: run 10's BUFx10 with 104 loads gave its
-# far pins 247 ps here and 333 ps extracted, over the 320 ps limit, so slew
-# is repaired with 30% to spare. (A fanout limit of 32 in its place split 382
-# nets with 750 buffers, and the scan enable's setup fell to -281 ps.)
+# Extraction read slews on nets of many loads up to 35% above the global
+# route's estimate (run 10: 247 ps here, 333 ps extracted, on 104 loads).
+# A fanout limit of 32 instead split 382 nets and cost the scan enable 281 ps.
 repair_design -slew_margin 30 -cap_margin 15
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Hold is repaired to 15 ps at FF: extraction after detailed routing read
-# hold up to 16 ps worse than here on run 9's mixer paths, and the ECO stage
-# mends only what swaps of threshold voltage can.
+# Extraction read hold up to 16 ps worse than here (run 9's mixer paths), and
+# the ECO can only swap threshold voltages.
 repair_timing -hold -hold_margin 15
 # Hold on paths from input ports, which repair_timing leaves.
 # The cells are judged on placement parasitics: the global route's estimate

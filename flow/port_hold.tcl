@@ -62,20 +62,17 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sizes [lmap entry $::port_hold_cells {lindex $entry 0}]
-  # Delay cells placed here: name -> {load pin, size index}, and the cell of each pin.
+  # Delay cells: name -> {load pin, size index}
   set placed [dict create]
   set cell_of_pin [dict create]
-  # Pins where even the smallest cell took too much setup, and pins whose
-  # cell was made smaller for setup and is not made larger again.
+  # Pins without room for a cell, and pins whose cell was made smaller
   set given_up {}
   set capped {}
   set serial 0
   for {set round 0} {$round < $rounds} {incr round} {
     set changes 0
-    # Pins that still miss: a pin with a cell gets it one size larger, a pin
-    # without one gets a cell sized by the table. One cell a pin: in run 11's
-    # first trial, cells added in later rounds stood in series with the first,
-    # and the chain inputs lost 60 ps of setup.
+    # One cell a pin, made larger in later rounds. Cells added in series cost
+    # the chain inputs 60 ps of setup in a trial of run 11.
     foreach item [port_hold_pins $margin $ports] {
       lassign $item pin_name slack
       if {[lsearch -exact $given_up $pin_name] >= 0 || [lsearch -exact $capped $pin_name] >= 0} { continue }
@@ -96,8 +93,7 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
         incr changes
         continue
       }
-      # The smallest cell that covers the need at FF, no larger than the
-      # setup slack at SS allows.
+      # Smallest cell that covers the need, within the setup slack
       set need [expr {$margin - $slack}]
       set size 0
       while {$size < [llength $sizes] - 1 && [lindex $::port_hold_cells $size 1] < $need
@@ -124,8 +120,7 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
       incr changes
     }
     {*}$estimate
-    # A full update: the timer's incremental one can be wrong after a cell
-    # changes master (flow/vt_swap.tcl).
+    # The incremental update can go wrong after a master changes
     sta::find_timing_cmd 1
     # Cells that took too much setup: one size smaller, or out.
     dict for {name entry} $placed {
