@@ -20,7 +20,7 @@ See `runs/r11-tree-branch-and-swap-eco.rst`.
 Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitching and the shift simulation, the clock tree, routing to GDS, the ECO stage, `make signoff` from a clean checkout, the Liberty models against the routed macro, the project's own checks with their rejected inputs, coverage in CI, the recorded sign-off figures.
 Open: hold at FF on the chain inputs (the clock of the chain register arrives 42 ps after the mean at FF, and the port hold repair at global routing took out or shrank its cells there on readings from stale parasitics; `flow/groute.tcl` now judges those cells on placement parasitics, which in a trial at global routing on run 11's tree took hold from -2.8 to +12.0 ps with setup unchanged, and no routed run has carried it yet), and static IR drop at 2.37% against the 1.5% planned for the block (within the 3% limit; the worst point is the context table SRAM at the north-east corner).
 
-The figures below come from run 11b (commit 2410536 to routing, 568b1cc from the ECO on). `runs/index.rst` lists every run with its commit.
+The figures below come from run 11b (commit 2410536 to routing, 568b1cc from the ECO on); the flow at a717f90 and later differs from them in the port hold estimate at global routing and in comments. `runs/index.rst` lists every run with its commit.
 
 ## RTL freeze
 
