@@ -74,3 +74,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_input_msps"
 min = 819.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 37420.0

@@ -49,7 +49,7 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | static IR drop | 3% per rail (1.5% planned for the block) | 2.37% (14.9 mV) at the context table SRAM with the workload's activity, fed over the M7 pins | run 11b sign-off |
 | power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 11b sign-off |
 | Liberty against the routed macro | within 10 ps at SS, TT and FF | within 7.2 ps (SS), 4.5 ps (TT), 4.0 ps (FF), with a max and a min library a corner | run 11b, `scripts/compare_views.tcl` |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 52,557 cells at synthesis, 49,195 logic cells placed (taps and fill aside) with `HB3_TAPS = 43` | run 11b sign-off |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells placed with `HB3_TAPS = 43`, counted by `scripts/check_floorplan.tcl` over the standard cells other than taps, fill, decaps and end caps (52,557 cells at synthesis; sign-off's size check holds synthesized cells to 1.5 times the locked limits' basis of 100,000, which is not the planned size) | run 11b |
 
 ## Repository
 
