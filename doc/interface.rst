@@ -249,6 +249,7 @@ Addresses select 32-bit words.
 Reads of bits that the table does not list return zero, and writes to them are ignored.
 An address not in the table reads as zero, ignores writes and is acknowledged as usual.
 Counters are 16 bits, stop at 65,535, and clear on any write.
+A jump is counted in ``TIME_JUMPS`` and flagged in ``STATUS.TIME_JUMP`` in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +346,7 @@ The requester may raise ``cfg_req`` only while ``cfg_ack`` is low, and must hold
 The block raises ``cfg_ack`` once the access is done in ``clk``, with ``cfg_rdata`` for a read held until ``cfg_ack`` falls.
 The requester then drops ``cfg_req``, and the block drops ``cfg_ack``.
 A write has taken effect in ``clk`` before ``cfg_ack`` rises.
+A write to any register but ``CONTEXT[n]`` takes effect a fixed number of ``clk`` cycles after its request leaves the synchronizer.
 The acknowledge rises about five ``cfg_clk`` cycles after ``cfg_req``, and a whole four-phase cycle takes about nine, so the port serves about 28 million accesses a second.
 
 Where requests meet

@@ -166,6 +166,7 @@ With ``HB3_TAPS`` = 43, as set after the trial synthesis, the decimated sample w
 
 The delay lines have no reset.
 A decimated sample is specified when the bus carried the times T - 512 to T + 512 without a jump, with the NCO locked and the block out of reset over that span.
+Near a jump only the values are open, since the rule above still decides which decimated samples are produced and their times.
 
 Halfband 3 has two multiply-accumulate units per rail, each serving a fixed half of the coefficient pairs, so that its operand mux stays narrow.
 An output needs at most (HB3_TAPS + 1) / 8 cycles of each unit, and outputs are at least eight cycles apart, so throughput does not depend on ``HB3_TAPS`` across its range.

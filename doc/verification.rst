@@ -5,13 +5,14 @@ The testbench ``glasseye_chn_tb`` drives the block at its ports and checks every
 The model (``tb/glasseye_chn_model.sv``) was written from :doc:`specification` and :doc:`interface` alone.
 It works on sample sequences rather than cycles, because the pipeline latencies are not part of the specification.
 It computes the NCO phase from the timestamp, the mixer, the three halfbands with the decimation rule, the symbol grid and the rotated ranging windows, and it marks the decimated samples that the specification leaves open.
+It drops a symbol that completes while four others wait behind the one on the FFT port.
 A checked unit that holds an unspecified sample fails its run, so every test is planned clear of resets, jumps and NCO writes.
 
 Runs
 ----
 
 Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
-``signoff run signoff/glasseye_chn.toml --only bench`` runs all of them with the clock at 889 ps.
+``signoff run signoff/glasseye_chn.toml --only bench`` runs the first eleven with the clock at 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,24 @@ Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
      - ``fft_ready`` held low until a queued symbol is overwritten; full beat count with ``fft_error`` on the last beat (R15)
    * - ``test=time_jump``
      - a jump abandons the open symbol and flags windows in flight; the wrap from 0xFFFFFFFF to 0 is not a jump
+   * - ``test=dropped``
+     - a symbol abandoned after three words, so that later 2K symbols start at ring word 3, two of them end on macro 0 and one wraps the ring, then six 2K symbols with ``fft_ready`` low, of which the first three are sent with ``fft_error``, the sixth is dropped and counted, and the fifth is checked
+   * - ``test=ready_hold``
+     - the binding hold, with ``fft_ready`` low for 12,000 cycles from the completion of a 4K symbol at 100% fill and a full window segment ready behind it, both sent without ``fft_error``
+   * - ``test=jumps``
+     - a one-sample gap after which the halfband rule skips a decimated time, with the writer armed for that time (``SYM_LATE``), single jumps swept across writes of ``TIME_JUMPS`` and clears of ``STATUS.TIME_JUMP``, and a jump on every sample until ``TIME_JUMPS`` stops at 65,535, then a write and a clear while it still counts
+   * - ``test=reset_seed``
+     - ``rst_n`` meeting a jump at five edges around its start, the first sample after a pause at four edges around the release, and an NCO write held over a reset, after each of which the NCO locks, ``TIME_JUMPS`` reads zero and a window is exact
+
+The last four runs are listed under ``[[extra_bench]]`` in ``signoff/glasseye_chn.toml``, since the bench in ``design.json`` may hold at most twelve.
+The sign-off's coverage and mutant checks run them, and with no mutant on each must pass.
+Its bench check does not run them, and a release counts only the runs in ``design.json``.
+
+The sweep in ``test=jumps`` relies on two rules in :doc:`interface`.
+A jump is counted and flagged in the same cycle, and a register write takes effect a fixed number of cycles after its request crosses.
+Each trial places one jump at an offset from the first ``clk`` edge that samples ``cfg_req``.
+A count in the write's own cycle is lost and a flag set in that cycle stays, so the flag must survive from exactly one offset earlier than the count.
+A jump on every sample cannot show this, because the next sample counts or sets again.
 
 Results
 -------
@@ -62,17 +81,81 @@ The bench and mutant figures come from ``.ci/run`` on a fresh clone of commit 84
    * - gate-level bench, final netlist of run 4
      - 10 of 11 runs fail; the context table's clock had been hung on a gated branch (see ``runs/r04-first-full-pass.rst``)
 
+The figures below come from ``signoff run signoff/glasseye_chn.toml -j 4 --only bench,coverage,mutants``, once on a clean export of commit b342f07 and once on the tree of the next commit, which adds the last four runs, before it was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - b342f07
+     - with the four runs
+   * - bench (``design.json`` runs)
+     - 11 runs pass
+     - 11 runs pass
+   * - extra runs
+     -
+     - 4 runs pass, taking 6.1 s (``dropped``), 2.7 s (``ready_hold``), 1.0 s (``jumps``) and 1.2 s (``reset_seed``) one at a time
+   * - coverage
+     - 99.7% of lines, 94.6% of branches
+     - 99.7% of lines, 94.8% of branches
+   * - mutants
+     - 27 of 30 over all modules, 19 of 20 in control logic
+     - 28 of 30 and 20 of 20, or 27 of 30 and 19 of 20 from the ``design.json`` runs alone, which is what a release counts
+   * - time of the three checks, 4 cores
+     - 4 min 15 s
+     - 6 min 1 s
+
+``test=dropped`` catches the ``drain`` survivor (the borrow compare) and ``test=jumps`` the ``halfband_mac`` survivor (the spacing flag).
+Each new check was also seen to fail on a bad input, using copies of the RTL outside the tree or a changed hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - failure
+   * - ``dropped``
+     - borrow compare with bit 0 of its constant inverted
+     - symbol 4 body sample 0 differs
+   * - ``dropped``
+     - drop event tied low
+     - ``STATUS`` lacks ``SYM_DROPPED`` and ``SYM_ERRORS`` reads 4 for 5
+   * - ``ready_hold``
+     - hold of 14,500 cycles
+     - the window arrives with ``fft_error``
+   * - ``jumps``
+     - ``halfband_mac`` spacing flag stuck clear
+     - ``SYM_LATE`` clear and ``SYM_ACTIVE`` set
+   * - ``jumps``
+     - counters wrap instead of stopping
+     - ``TIME_JUMPS`` reads 108 for 65,535
+   * - ``jumps``
+     - a count wins over a write in the same cycle
+     - ``TIME_JUMPS`` reads 2 after a write and one jump
+   * - ``jumps``
+     - a write leaves the count of its own cycle
+     - the flag and the count step at the same offset
+   * - ``jumps``
+     - a clear wins over a set in the same cycle
+     - the flag and the count step at the same offset
+   * - ``reset_seed``
+     - ``seen`` in ``nco`` not cleared by reset
+     - ``TIME_JUMP`` set and ``TIME_JUMPS`` reads 1 after a reset
+
+In a copy of the bench with the hold length as a plusarg, the binding case passes up to 13,400 cycles and fails at 13,600, counted from the symbol's completion as the model sees it, with the segment ready 56 cycles later.
+The specification leaves 13,088 cycles from the segment becoming ready.
+
 Open weaknesses
 ---------------
 
 The mutant survivors and the cases that no run reaches yet are listed here until a test covers them.
 
-* Survivor in ``drain`` (a constant bit of the symbol ring's macro borrow compare). No run wraps the symbol ring at an offset that exposes it.
-* Survivors in ``nco`` (``restart`` not cleared by reset) and ``sincos`` (a valid bit not cleared by reset). ``restart`` is a one-cycle pulse, so the first matters only when a reset meets a seeding trigger in the same cycle, which no run arranges. The second lets one stale sample into the mixer and halfband 1 just after a reset, where the specification leaves the decimated samples open.
-* Survivor in ``halfband_mac`` (the flag that keeps outputs two inputs apart stuck clear). It only matters after a jump, where the specification leaves the decimated samples open, so no run can observe it.
-* Counters stopping at 65,535, ``SYM_DROPPED`` (five queued 2K symbols), and the races where a register write meets a counter increment or a sticky bit being set are not run.
-* The 12,000-cycle ``fft_ready`` hold is run with 2K symbols at 95% fill, not in the binding case of a 4K symbol at 100% fill.
-* Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those samples open.
+* Survivor in ``nco`` (``restart`` not cleared by reset). Reset clears the flag that marks a sample as seen, so the first valid sample after any reset is itself a seeding trigger. It restarts the seed and cannot load one in its own cycle, so the extra ``restart`` pulse only starts a seed that is never loaded. ``test=reset_seed`` puts jumps at the start of a reset, first samples at the release and an NCO write across a reset, and passes with this mutant in a copy of the RTL, as does every run in the mutant check. We see no input that shows it at the ports.
+* Survivor in ``sincos`` (the second valid bit not cleared by reset). The stale bit lasts one cycle, and the next valid stage is held clear in the second cycle of reset. A reset that the interface allows covers three edges, so the stale sample never leaves the sine generator, and ``test=reset_seed`` passes with this mutant too. Only a reset of a single cycle, shorter than the interface allows, would show it. An assertion bound to the internal bit does not help, because the mutant check simulates a flattened netlist without the internal names, and the gate-level runs would bind it to nothing.
+* Only ``TIME_JUMPS`` is run to 65,535. The other counters would need 65,535 symbols or windows.
+* A symbol read once a ring's worth of words has been written since its first word arrives with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``). "May have been overwritten" allows this, so the run accepts either outcome for that symbol.
+* The four extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``.
+* Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those values open.
 * The sign-off ``rtl`` check reports 68 halfband 3 accumulator bits whose next state differs from the RTL on run 4's final netlist, with 16 RTL and 17 netlist registers left without a partner. No bench run on either netlist shows a difference, and the cause is not found yet.
 
 Own checks

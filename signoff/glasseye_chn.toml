@@ -85,3 +85,10 @@ reason = "the flow swaps in scan flops and stitches the chains after placement, 
 # POWER
 [power]
 workload = "test=workload"
+
+# BENCH RUNS BEYOND DESIGN.JSON
+[[extra_bench]]
+top = "glasseye_chn_tb"
+files = ["tb/glasseye_chn_model.sv", "tb/glasseye_chn_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=dropped", "+test=ready_hold", "+test=jumps", "+test=reset_seed"]

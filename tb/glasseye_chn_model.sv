@@ -52,6 +52,7 @@ package glasseye_chn_model_pkg;
   // error expectations of a unit
   localparam int ERROR_NEVER = 0;
   localparam int ERROR_ALWAYS = 1;
+  localparam int ERROR_EITHER = 2;
 
   typedef enum int {WRITER_IDLE, WRITER_WAIT, WRITER_RUN, WRITER_STOPPED} writer_state_t;
   typedef enum int {WINDOW_PENDING, WINDOW_SERVED, WINDOW_LATE} window_state_t;
@@ -224,6 +225,7 @@ package glasseye_chn_model_pkg;
     int bus_index;
     bit have_prev;
     bit [31:0] prev_time;
+    int jump_events;               // every jump since the start, never cleared
     int dirty_lo[$];
     int dirty_hi[$];
     int max_checked_centre;
@@ -250,6 +252,8 @@ package glasseye_chn_model_pkg;
     int last_completion_index;
     symbol_unit symbols[$];
     int symbols_completed;
+    int symbols_dropped;
+    bit head_sending;              // the front symbol's burst is on the port
 
     // ranging
     window_unit windows[$];
@@ -299,6 +303,7 @@ package glasseye_chn_model_pkg;
       writer = WRITER_IDLE;
       open_symbol = null;
       pending_context = 0;
+      head_sending = 0;
     endfunction
 
     function void count(int which);
@@ -379,6 +384,7 @@ package glasseye_chn_model_pkg;
     endfunction
 
     function void jump();
+      jump_events++;
       count(COUNT_TIME_JUMPS);
       sticky[STATUS_TIME_JUMP] = 1;
       void'(add_dirty(bus_index, bus_index + RELOCK));
@@ -447,10 +453,14 @@ package glasseye_chn_model_pkg;
       if (sym_position == armed_size + armed_cp) begin
         count(COUNT_SYM_DONE);
         last_completion_index = bus_index;
-        if (symbols.size() >= 4)
-          fail($sformatf("plan: symbol %0d completes with %0d symbols outstanding and may be dropped",
-                         sym_number, symbols.size()));
-        symbols.push_back(open_symbol);
+        // The queue holds four symbols besides the one on the port.
+        if (symbols.size() == 4 && !head_sending)
+          fail($sformatf("plan: symbol %0d completes with four symbols outstanding and none on the port", sym_number));
+        if (symbols.size() >= 5 || (symbols.size() == 4 && !head_sending)) begin
+          count(COUNT_SYM_ERRORS);
+          sticky[STATUS_SYM_DROPPED] = 1;
+          symbols_dropped++;
+        end else symbols.push_back(open_symbol);
         symbols_completed++;
         open_symbol = null;
         sym_number++;
@@ -637,6 +647,7 @@ package glasseye_chn_model_pkg;
 
     function void symbol_done(bit error);
       void'(symbols.pop_front());
+      head_sending = 0;
       if (error) begin
         count(COUNT_SYM_ERRORS);
         sticky[STATUS_SYM_OVERRUN] = 1;

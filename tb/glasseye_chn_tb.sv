@@ -118,8 +118,10 @@ module glasseye_chn_tb;
   int fill_acc = 0;
   int fill_random_pct = 0;
   bit [31:0] bus_time = 32'h0;
+  int bus_step = 1;
   bit jump_pending = 1'b0;
   bit [31:0] jump_to = 32'h0;
+  int jump_cycle = 0;
   int bus_samples = 0;
   int bus_budget = 0;
 
@@ -172,6 +174,10 @@ module glasseye_chn_tb;
   int active_change_cycle = 0;
   bit active_last = 1'b0;
   int accesses = 0;
+  int jumps_at_request = 0;
+  int jumps_at_ack = 0;
+  int request_cycle = 0;           // clk edge that first samples cfg_req high
+  bit request_seen = 1'b0;
   bit reader_stop = 1'b0;
   int clean_cycle = 1 << 30;
 
@@ -217,6 +223,8 @@ module glasseye_chn_tb;
     if (cycle > core_release_cycle && fft_restart !== restart_pending)
       fail($sformatf("fft_restart is %b, expected %b", fft_restart, restart_pending));
     if (fft_error && fft_valid && !fft_last) fail($sformatf("fft_error is high on a beat without fft_last (kind %b, tag %0d)", fft_kind, fft_tag));
+    if (fft_valid && fft_first && !fft_kind && !sym_open && model.symbols.size() > 0 && fft_tag == model.symbols[0].tag)
+      model.head_sending = 1'b1;
     if (fft_valid && fft_ready) take_beat();
     else if (sym_open && fft_ready && !fft_valid) fail($sformatf("symbol %0d burst has a gap while fft_ready is high", sym_expect.number));
     // The pace of a segment is judged once fft_ready has been high long enough to refill the queue after a hold.
@@ -489,9 +497,10 @@ module glasseye_chn_tb;
       if (jump_pending) begin
         bus_time = jump_to;
         jump_pending = 1'b0;
+        jump_cycle = cycle;
       end
       next_time = bus_time;
-      bus_time = bus_time + 1;
+      bus_time = bus_time + 32'(bus_step);
       make_sample(next_time, next_i, next_q);
       model.bus_sample(next_time, next_i, next_q, core_reset);
       bus_samples++;
@@ -527,6 +536,8 @@ module glasseye_chn_tb;
   always @(posedge clk) begin
     bit was_reset;
     cycle++;
+    if (cfg_req && !request_seen) request_cycle = cycle;
+    request_seen = cfg_req;
     was_reset = core_reset;
     check_chain();
     check_port(was_reset);
@@ -627,6 +638,7 @@ module glasseye_chn_tb;
     access_begin(we, addr, wdata);
     cfg_edge();
     cfg_wait_ack(1'b1, $sformatf("no cfg_ack for the access to %03h", addr));
+    jumps_at_ack = model.jump_events;
     rdata = cfg_rdata;
     if (we) access_end_write(addr, wdata);
     cfg_req = 1'b0;
@@ -641,6 +653,7 @@ module glasseye_chn_tb;
 
   function automatic void access_begin(bit we, bit [11:0] addr, bit [31:0] wdata);
     access_begin_cycle = cycle;
+    jumps_at_request = model.jump_events;
     access_time_req = model.time_now;
     foreach (access_count_req[k]) access_count_req[k] = model.counter[k];
     if (we) model.write_begin(addr, wdata);
@@ -768,6 +781,25 @@ module glasseye_chn_tb;
 
   function automatic bit [31:0] align8(bit [31:0] t);
     return t & ~32'd7;
+  endfunction
+
+  // First decimated time that the halfband rule skips when the bus goes from `jump_from` to jump_from + gap.
+  function automatic bit [31:0] skipped_time(bit [31:0] jump_from, int gap);
+    halfband stage[3];
+    bit [31:0] value, t, t1, t2, t3, last;
+    stage[0] = new(11, HB1_FRAC, 2, 1, 5);
+    stage[1] = new(23, HB2_FRAC, 4, 2, 22);
+    stage[2] = new(HB3_TAPS, HB3_FRAC, 8, 4, HB3_DELAY);
+    last = '0;
+    for (int k = -800; k < 400; k++) begin
+      t = k <= 0 ? jump_from + 32'(k) : jump_from + 32'(gap + k - 1);
+      if (stage[0].push('0, t, value, t1) && stage[1].push('0, t1, value, t2) && stage[2].push('0, t2, value, t3)) begin
+        if (k > 0 && t3 != last + 32'd8) return last + 32'd8;
+        last = t3;
+      end
+    end
+    fail($sformatf("plan: a gap of %0d after %08h skips no decimated time", gap, jump_from));
+    return last;
   endfunction
 
   task automatic power_up();
@@ -957,7 +989,8 @@ module glasseye_chn_tb;
     if ($value$plusargs("seed=%d", seed)) rng = 32'(seed) * 32'h9e37_79b9 + 32'd1;
     if (!(selected("workload") || selected("burst") || selected("ready_random") || selected("long_windows")
           || selected("advance") || selected("registers") || selected("core_reset") || selected("cfg_reset")
-          || selected("late_window") || selected("overrun") || selected("time_jump"))) begin
+          || selected("late_window") || selected("overrun") || selected("time_jump") || selected("dropped")
+          || selected("ready_hold") || selected("jumps") || selected("reset_seed"))) begin
       fail($sformatf("no test named %s", test_name));
       $finish;
     end
@@ -974,6 +1007,10 @@ module glasseye_chn_tb;
   initial if (selected("late_window")) test_late_window();
   initial if (selected("overrun")) test_overrun();
   initial if (selected("time_jump")) test_time_jump();
+  initial if (selected("dropped")) test_dropped();
+  initial if (selected("ready_hold")) test_ready_hold();
+  initial if (selected("jumps")) test_jumps();
+  initial if (selected("reset_seed")) test_reset_seed();
 
   // The cycle watchdog needs a running clock; this one does not.
   initial begin

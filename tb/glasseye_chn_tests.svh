@@ -512,3 +512,251 @@ task automatic test_time_jump();
   wait_symbols_done(5000);
   finish_test(1, 2);
 endtask
+
+// DROPPED SYMBOL
+task automatic test_dropped();
+  bit [31:0] clean_from, start;
+  watchdog = 125000;
+  power_up();
+  set_nco(32'h1C71_C71C, 32'h2000_0000);
+  start_bus(32'h0246_8000, 1, 1);
+  wait_clean(clean_from);
+
+  // Three words of an abandoned symbol move the ring's write position to word 3,
+  // so symbols 1 and 4 below end on macro 0 and symbol 2 wraps the ring.
+  configure_symbols(align8(clean_from + 32'd256), 1'b0, 0);
+  set_ctrl(1'b1, 1'b0);
+  while (!(model.writer == WRITER_RUN && model.sym_position == 12)) @(posedge clk);
+  jump_to = bus_time + 32'd7001;
+  jump_pending = 1'b1;
+  wait_clean(clean_from);
+  if (model.writer != WRITER_STOPPED) fail("plan: the first symbol was not abandoned");
+  set_ctrl(1'b0, 1'b0);
+
+  // six symbols while the engine waits
+  // The CP gives time to clear SYM_EN after symbol 5 before symbol 6 writes a word.
+  start = align8(clean_from + 32'd256);
+  configure_symbols(start, 1'b0, 96);
+  ready_mode = READY_LOW;
+  set_ctrl(1'b1, 1'b0);
+  while (model.symbols_completed < 4) @(posedge clk);
+  for (int k = 0; k < 3; k++) model.symbols[k].expect_error = ERROR_ALWAYS;
+
+  // Symbol 3 is read once a ring's worth of words has been written since its first word, so it may carry fft_error.
+  model.symbols[3].expect_error = ERROR_EITHER;
+  while (model.symbols_completed < 6) @(posedge clk);
+  wait_symbol_safe();
+  set_ctrl(1'b0, 1'b0);
+  if (model.symbols_dropped != 1 || model.symbols.size() != 5)
+    fail($sformatf("plan: %0d symbols dropped and %0d waiting, expected 1 and 5", model.symbols_dropped, model.symbols.size()));
+
+  ready_mode = READY_HIGH;
+  wait_symbols_done(5000);
+  if (symbol_errors < 3 || symbol_errors > 4) fail($sformatf("%0d symbols arrived with fft_error, expected 3 or 4", symbol_errors));
+  finish_test(1, 0);
+endtask
+
+// BINDING READY HOLD
+task automatic test_ready_hold();
+  bit [31:0] clean_from, start, window_end;
+  int hold_start, segment_ready;
+  watchdog = 60000;
+  power_up();
+  set_nco(32'h3A5F_0C21, 32'h7000_0000);
+  set_context(1, -2345, 0);
+  start_bus(32'h8765_4320, 1, 1);
+  wait_clean(clean_from);
+  start = align8(clean_from + 32'd256);
+  configure_symbols(start, 1'b1, 0);
+  set_ctrl(1'b1, 1'b1);
+  gapless_required = 1'b1;
+
+  // one full segment, ending in the ranging ring word after the one with the symbol's last sample
+  window_end = ((((start + 32'd8 * 4095) >> 5) + 32'd1) << 5) + 32'd24;
+  void'(queue_window(window_end - 32'd8 * 255, 256, 1));
+
+  // 12,000 cycles low from the symbol's completion
+  while (model.symbols_completed < 1) @(posedge clk);
+  ready_mode = READY_LOW;
+  hold_start = cycle;
+  wait_decimated(window_end);
+  segment_ready = cycle;
+  wait_cycles(12000 - (segment_ready - hold_start));
+  if (!(fft_valid === 1'b1 && fft_first === 1'b1 && fft_kind === 1'b0))
+    fail("plan: the symbol burst is not waiting at the end of the hold");
+  if (model.windows.size() != 1) fail("plan: the window is not waiting behind the symbol");
+  $display("ready_hold: fft_ready low for 12000 cycles, the segment ready %0d cycles after the hold began",
+           segment_ready - hold_start);
+
+  ready_mode = READY_HIGH;
+  wait_symbols_done(3000);
+  wait_windows_done(3000);
+  if (bursts_gapless < 1) fail("the symbol burst did not run without a gap after the hold");
+  finish_test(1, 1);
+endtask
+
+// JUMPS, SATURATION AND RACES
+// One write, to TIME_JUMPS or a clear of STATUS.TIME_JUMP, with a single jump `lead` cycles after the call.
+task automatic race_trial(bit [11:0] addr, int lead, output int offset, output bit [31:0] data);
+  fork
+    reg_write(addr, addr == ADDR_STATUS ? 32'd1 << STATUS_TIME_JUMP : rand32());
+  join_none
+  wait_cycles(lead);
+  jump_to = bus_time + 32'd2;
+  jump_pending = 1'b1;
+  @(posedge cfg_clk);
+  while (cfg_busy || jump_pending) @(posedge clk);
+  offset = jump_cycle - request_cycle;
+  reg_read(addr, data);
+  wait_cycles(40);
+endtask
+
+task automatic test_jumps();
+  bit [31:0] clean_from, jump_from, skipped, data;
+  int offset, write_request, write_ack;
+  int count_zero, count_one, flag_zero, flag_one;
+  watchdog = 85000;
+  power_up();
+  set_nco(32'h0B0B_0B0B, 32'h0);
+  start_bus(32'h4000_0000, 1, 1);
+  wait_clean(clean_from);
+
+  // The writer is armed for a decimated time that a one-sample gap removes, so
+  // the first sample it sees after the gap is past SYM_START.
+  jump_from = align8(bus_time + 32'd1200);
+  skipped = skipped_time(jump_from, 2);
+  configure_symbols(skipped, 1'b0, 0);
+  set_ctrl(1'b1, 1'b0);
+  while (bus_time != jump_from + 32'd1) @(posedge clk);
+  jump_to = jump_from + 32'd2;
+  jump_pending = 1'b1;
+  wait_samples(700);
+  if (model.writer != WRITER_STOPPED) fail("plan: the writer did not see the skipped time as late");
+  status_check(-1, 0);
+  set_ctrl(1'b0, 1'b0);
+
+  // Single jumps swept across a write. A count in the write's own cycle is
+  // lost and a flag set in it survives, so the flag keeps the jump from one
+  // offset earlier than the count does.
+  count_zero = -1000;
+  count_one = 1000;
+  flag_zero = -1000;
+  flag_one = 1000;
+  for (int round = 0; round < 4 && !(count_one == count_zero + 1 && flag_one == flag_zero + 1); round++)
+    for (int lead = 0; lead <= 10; lead++) begin
+      race_trial(ADDR_TIME_JUMPS, lead, offset, data);
+      if (data > 32'd1) fail($sformatf("TIME_JUMPS reads %0d after a write and one jump", data));
+      if (data != 0 && offset < count_one) count_one = offset;
+      if (data == 0 && offset > count_zero) count_zero = offset;
+      race_trial(ADDR_STATUS, lead, offset, data);
+      if (data[STATUS_TIME_JUMP] && offset < flag_one) flag_one = offset;
+      if (!data[STATUS_TIME_JUMP] && offset > flag_zero) flag_zero = offset;
+    end
+  $display("jumps: a jump at offset %0d or later survives a write of TIME_JUMPS, one at %0d or later a clear of TIME_JUMP",
+           count_one, flag_one);
+  if (count_one != count_zero + 1 || flag_one != flag_zero + 1)
+    fail($sformatf("the outcome does not step once with the offset (count %0d/%0d, flag %0d/%0d)",
+                   count_zero, count_one, flag_zero, flag_one));
+  else if (flag_one != count_one - 1)
+    fail($sformatf("a clear of TIME_JUMP loses jumps up to offset %0d, a write of TIME_JUMPS up to %0d; the flag must keep one more",
+                   flag_zero, count_zero));
+
+  // every sample a jump, until TIME_JUMPS has stopped at 65,535
+  bus_step = 2;
+  while (model.counter[COUNT_TIME_JUMPS] < 65535) @(posedge clk);
+  wait_samples(100);
+  reg_check(ADDR_TIME_JUMPS);
+  status_check(0, 0);
+
+  // A write meets a count in every cycle; the count restarts from zero.
+  reg_write(ADDR_TIME_JUMPS, rand32());
+  write_request = jumps_at_request;
+  write_ack = jumps_at_ack;
+  reg_read(ADDR_TIME_JUMPS, data);
+  if (int'(data) < jumps_at_request - write_ack || int'(data) > jumps_at_ack - write_request)
+    fail($sformatf("TIME_JUMPS reads %0d after a write, outside %0d to %0d", data, jumps_at_request - write_ack,
+                   jumps_at_ack - write_request));
+
+  // A clear of TIME_JUMP meets a set in every cycle; the bit stays set.
+  reg_write(ADDR_STATUS, 32'd1 << STATUS_TIME_JUMP);
+  status_check(0, 0);
+
+  // steady bus again
+  bus_step = 1;
+  wait_samples(300);
+  reg_write(ADDR_STATUS, 32'd1 << STATUS_TIME_JUMP);
+  reg_write(ADDR_TIME_JUMPS, rand32());
+  status_check(1, 0);
+  reg_check(ADDR_TIME_JUMPS);
+  finish_test(0, 0);
+endtask
+
+// RESETS MEETING NCO TRIGGERS
+// A window after each reset checks the NCO's phase.
+task automatic check_after_reset(int number);
+  bit [31:0] clean_from;
+  while (core_reset) @(posedge clk);
+  while (cfg_busy) @(posedge cfg_clk);
+  set_ctrl(1'b0, 1'b1);
+  wait_clean(clean_from);
+  status_check(1, 0);
+  reg_check(ADDR_TIME_JUMPS);
+  void'(queue_window(align8(model.newest + 32'd8 * 40), 24, number));
+  wait_windows_done(3000);
+  wait_samples(MARGIN + 16);
+endtask
+
+// Edges count from the one after which rst_n falls. A jump or the first sample after a pause is first sampled at the edge given.
+task automatic reset_pulse(int jump_edge, int restart_edge, bit [31:0] restart_time);
+  for (int edge_number = -2; edge_number <= 8; edge_number++) begin
+    @(posedge clk);
+    #0.2;
+    if (edge_number == jump_edge - 2) begin
+      jump_to = bus_time + 32'd3001;
+      jump_pending = 1'b1;
+    end
+    if (edge_number == restart_edge - 2) start_bus(restart_time, 1, 1);
+    if (edge_number == 0) begin
+      model.core_reset_begin();
+      rst_n = 1'b0;
+    end
+    if (edge_number == 5) rst_n = 1'b1;
+  end
+endtask
+
+task automatic test_reset_seed();
+  bit [31:0] clean_from;
+  watchdog = 40000;
+  power_up();
+  set_nco(32'h2AAA_AAAB, 32'h1234_0000);
+  set_context(0, 4321, 0);
+  set_context(1, -777, 0);
+  start_bus(32'h9000_0000, 1, 1);
+  set_ctrl(1'b0, 1'b1);
+  wait_clean(clean_from);
+
+  // jump at the start of the reset
+  for (int edge_number = 0; edge_number <= 4; edge_number++) begin
+    reset_pulse(edge_number, 100, 0);
+    check_after_reset(edge_number % 2);
+  end
+
+  // first sample, after a pause, at the release
+  for (int edge_number = 5; edge_number <= 8; edge_number++) begin
+    stop_bus();
+    reset_pulse(100, edge_number, bus_time + 32'd100_000);
+    check_after_reset(edge_number % 2);
+  end
+
+  // NCO write held over the reset, served at the release
+  model.core_reset_begin();
+  rst_n = 1'b0;
+  while (!core_reset) @(posedge clk);
+  fork
+    set_nco(32'h2AAA_AAAB, 32'h5555_0000);
+  join_none
+  wait_cycles(8);
+  #0.2 rst_n = 1'b1;
+  check_after_reset(0);
+  finish_test(0, 10);
+endtask
