@@ -169,3 +169,125 @@ proc gather_far_tree_buffers {block limit report} {
   close $handle
   return $moved
 }
+
+# A clock buffer behind a clock gate.
+proc behind_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Port register branches
+#
+# Registers on a port path take their clock budget from the mean arrival, and
+# the chain register passes data between two copies, each side with 45 ps of
+# their skew. On a leaf shared with the datapath it arrived 42 ps after the
+# mean at FF in run 11b. Such a group gets leaf buffers of its own beside it,
+# one for each run of group_size registers in y, all fed from the tree buffer
+# that brings the group nearest the mean at SS and FF. The candidates are
+# timed in turn with placement parasitics.
+proc group_offsets {pins} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set sums {}
+  set count 0
+  dict for {pin corners} $latencies {
+    if {[string map {\\ {}} [sta::get_full_name $pin]] ni $pins} { continue }
+    incr count
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  if {$count != [llength $pins]} {
+    utl::error FLW 61 "Only $count of [llength $pins] group clock pins have a clock arrival."
+  }
+  return [dict map {corner sum} $sums { expr {($sum / $count - [dict get $means $corner]) / 1e-12} }]
+}
+
+proc format_offsets {offsets} {
+  join [lmap {corner offset} $offsets {format "%s %+.1f ps" $corner $offset}] ", "
+}
+
+proc branch_port_registers {block name flops master group_size candidates report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $flops]
+  set pins [lmap flop $flops {string map {\\ {}} "[$flop getName]/CLK"}]
+  set handle [open $report w]
+  puts $handle [format "%s: %d registers, before: %s" $name [llength $flops] [format_offsets [group_offsets $pins]]]
+
+  # Leaf buffers west of the group
+  set old_nets {}
+  set buffers {}
+  for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
+    set members [lrange $flops $first [expr {$first + $group_size - 1}]]
+    set leaf [odb::dbInst_create $block $master ${name}_clkbuf_[llength $buffers]]
+    set net [odb::dbNet_create $block ${name}_clkbuf_[llength $buffers]_clk]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    set left 1e12
+    set sum_y 0
+    foreach flop $members {
+      set clock_pin [$flop findITerm CLK]
+      lappend old_nets [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set left [expr {min($left, [[$flop getBBox] xMin])}]
+      incr sum_y [lindex [$flop getLocation] 1]
+    }
+    $leaf setLocation [expr {round($left - [$master getWidth] - 0.5 * $dbu)}] [expr {$sum_y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    lappend buffers $leaf
+  }
+
+  # Leaves left without sinks go.
+  foreach net [lsort -unique $old_nets] {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        puts $handle "removed empty leaf [$inst getName]"
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Driver, timed
+  set best ""
+  set best_score 1e9
+  foreach candidate $candidates {
+    set net [[$candidate findITerm Y] getNet]
+    foreach leaf $buffers {
+      set input [$leaf findITerm A]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $net
+    }
+    estimate_parasitics -placement
+    set offsets [group_offsets $pins]
+    set score [tcl::mathfunc::max {*}[lmap {corner offset} $offsets {expr {abs($offset)}}]]
+    puts $handle [format "  from %-40s %s" [$candidate getName] [format_offsets $offsets]]
+    if {$score < $best_score} {
+      set best $candidate
+      set best_score $score
+    }
+  }
+  foreach leaf $buffers {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  puts $handle [format "%s: fed from %s, after: %s" $name [$best getName] [format_offsets [group_offsets $pins]]]
+  close $handle
+  return $buffers
+}

@@ -51,6 +51,39 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 
+# CHAIN REGISTER BRANCH
+# Candidates are the tree buffers above the leaves, ranked by their arrival at
+# SS plus about 20 ps for the new leaf and 0.3 ps a micron of stem.
+set chain_flops {}
+foreach port [get_ports chain_out_*] {
+  foreach cell [sta::get_fanin -to $port -flat -only_cells -startpoints_only] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend chain_flops $inst
+    }
+  }
+}
+set chain_flops [lsort -unique $chain_flops]
+set mean_slow [mean_clock_arrival clk slow]
+lassign [[lindex $chain_flops [expr {[llength $chain_flops] / 2}]] getLocation] column_x column_y
+set ranked {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} { continue }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [clock_root [$inst findITerm A]] ne "clk" || [behind_gate $inst]} { continue }
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads] || [llength [lsearch -all -inline -not -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*]]} { continue }
+  lassign [$output getAvgXY] found x y
+  set distance [expr {(abs($x - $column_x) + abs($y - $column_y)) / double([$block getDbUnitsPerMicron])}]
+  set arrival [get_property [get_pins [$output getName]] arrival_max_rise]
+  lappend ranked [list [expr {abs($arrival + 20.0 + 0.3 * $distance - $mean_slow)}] $inst]
+}
+set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $item 1}]
+branch_port_registers $block chain $chain_flops [[ord::get_db] findMaster $clock_buffer] 22 $candidates \
+  $reports/cts_chain_branch.rpt
+detailed_placement
+estimate_parasitics -placement
+
 # Clock arrival of a pin at the slow corner.
 proc clock_arrival {iterm} {
   get_property [get_pins [$iterm getName]] arrival_max_rise
@@ -75,22 +108,6 @@ set branch_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set branch_delay 18.0
 set target [expr {$earliest - 25.0}]
 # A buffer behind a clock gate would gate the SRAM's clock too.
-proc behind_gate {inst} {
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
 set tree_buffers [lmap inst [$block getInsts] {
   set output [$inst findITerm Y]
   expr {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"

@@ -339,8 +339,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x28} -halo $macro_halo
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The context table draws 3.4 mW through eight M4 pin pairs, and the sign-off
+# solver feeds each pin at its middle. With the core straps alone, three vias
+# 0.5 to 5.9 um from that point served each pin, and run 11b dropped 14.9 mV
+# there. M5 and M6 straps every 1.08 um over the macro took its own drop to
+# 4.8 mV on VDD and 5.4 mV on VSS with the SRAMs' power alone (runs/r12).
+define_pdn_grid -name context -macro -cells fakeram7_64x28 -halo $macro_halo
+add_pdn_stripe -grid context -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid context -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.513
+add_pdn_connect -grid context -layers {M4 M5}
+add_pdn_connect -grid context -layers {M5 M6}
+add_pdn_connect -grid context -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -42,6 +42,56 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_global_slack.rpt
 write_db $build/place_global.odb
 
+# SRAM SELECT REGISTERS
+# The read mux lies south of the SRAM row, beside read_word. Global placement
+# left the select registers north of the row among their drivers, 90 um from
+# the centroid of their 330 to 450 loads, and the select was the worst setup
+# path of run 11 (-26.5 ps at SS). Each moves to its loads' centroid, or next
+# to the row where the centroid falls on a macro.
+proc select_loads {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$depth > 0 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend loads {*}[select_loads [$output getNet] [expr {$depth - 1}]]
+    } else {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(2.0 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![string match {u_drain/sram_macro*} [$inst getName]]} { continue }
+  set loads [select_loads [[$inst findITerm QN] getNet] 4]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} { continue }
+    set box [$macro getBBox]
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+      set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo - $row_height : [$box yMax] + $halo}]
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  utl::info FLW 8 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside %d loads." [$inst getName] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
+}
+estimate_parasitics -placement
+
 # SCAN CHAINS
 source [file dirname [info script]]/scan.tcl
 stitch_scan_chains $block $build/scan_chains_place.txt

@@ -56,6 +56,23 @@ foreach library $libraries {
     }
 }
 
+# The FF libraries give the port registers' arrivals at the fast corner.
+set fast_libraries {}
+foreach name {BC_NLDM_LIB_FILES ADDITIONAL_LIBS} {
+    if {![info exists ::env($name)]} {
+        give_up "$name is not set (source the flow's orfs.env)"
+    }
+    lappend fast_libraries {*}$::env($name)
+}
+foreach library $fast_libraries {
+    if {![file exists $library]} {
+        give_up "library $library does not exist"
+    }
+    if {[string match asap7sc7p5t_* [file tail $library]] && ![string match *_FF_* [file tail $library]]} {
+        give_up "[file tail $library] is not an FF library"
+    }
+}
+
 # DESIGN
 if {[catch {read_db $::env(DATABASE)} message]} {
     give_up "cannot read $::env(DATABASE): $message"
@@ -65,9 +82,13 @@ if {$block eq "NULL"} {
     give_up "$::env(DATABASE) holds no block"
 }
 source $platform/liberty_suppressions.tcl
-foreach library $libraries {
-    if {[catch {read_liberty $library} message]} {
-        give_up "cannot read $library: $message"
+# Arrivals below are the later of the two corners, which is SS.
+define_corners ss ff
+foreach corner {ss ff} files [list $libraries $fast_libraries] {
+    foreach library $files {
+        if {[catch {read_liberty -corner $corner $library} message]} {
+            give_up "cannot read $library: $message"
+        }
     }
 }
 set masters {}
@@ -105,8 +126,10 @@ if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
 
 # PARASITICS
 if {$spef ne ""} {
-    if {[catch {read_spef $spef} message]} {
-        give_up "cannot read $spef: $message"
+    foreach corner {ss ff} {
+        if {[catch {read_spef -corner $corner $spef} message]} {
+            give_up "cannot read $spef: $message"
+        }
     }
     set parasitics "from [file tail $spef]"
 } else {
@@ -216,6 +239,54 @@ foreach clock $clocks {
         lappend problems [format "%.1f ps from %s to %s, over %.0f ps" $skew $earliest_pin $latest_pin $skew_limit]
     }
     rule ${clock}_skew $problems [format "(%.1f ps, at most %.0f)" $skew $skew_limit]
+}
+
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival, so each group of registers
+# on port paths is listed against it, at SS and FF. Scan, test and clock ports
+# are left out.
+lassign [::clock_arrival::measure clk] name latencies means
+if {[lsort [dict keys $means]] ne {ff ss}} {
+    give_up "no mean arrival of clk at SS and FF ($means)"
+}
+set arrivals {}
+dict for {pin corners} $latencies {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $corners
+}
+set groups {}
+foreach bterm [$block getBTerms] {
+    set port_name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(scan_|test_mode$|rst_n$)} $port_name] || $port_name in $clocks} {
+        continue
+    }
+    set port [get_ports [string map {[ \[ ] \]} $port_name]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set cells [sta::get_fanout -from $port -flat -only_cells -endpoints_only]
+    } else {
+        set cells [sta::get_fanin -to $port -flat -only_cells -startpoints_only]
+    }
+    regsub {\[\d+\]$} $port_name {} group
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        set clock_pin [string map {\\ {}} "[$inst getName]/CLK"]
+        if {[dict exists $arrivals $clock_pin]} {
+            dict set groups $group $clock_pin [dict get $arrivals $clock_pin]
+        }
+    }
+}
+if {![dict size $groups]} {
+    give_up "no register on a clk port path found"
+}
+puts "port registers of clk against the mean arrival (SS [format %.1f [expr {[dict get $means ss] / 1e-12}]] ps, FF [format %.1f [expr {[dict get $means ff] / 1e-12}]] ps)"
+foreach group [lsort [dict keys $groups]] {
+    set line [format "  %-18s %4d registers" $group [dict size [dict get $groups $group]]]
+    foreach corner {ss ff} {
+        set offsets [lmap {pin corners} [dict get $groups $group] {expr {([dict get $corners $corner] - [dict get $means $corner]) / 1e-12}}]
+        append line [format ", %s %+6.1f to %+6.1f ps" [string toupper $corner] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    puts $line
 }
 
 # CLOCK PINS REACHED
