@@ -22,7 +22,8 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 # route's estimate (run 10: 247 ps here, 333 ps extracted, on 104 loads).
 # A fanout limit of 32 instead split 382 nets and cost the scan enable 281 ps.
 repair_design -slew_margin 30 -cap_margin 15
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# The last pass took trial t3 from -9.6 to +0.3 ps in 12 s.
+repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Extraction read hold up to 16 ps worse than here (run 9's mixer paths), and
 # the ECO can only swap threshold voltages.
