@@ -169,17 +169,29 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 
 # HAND-OFF VIEWS
 # A max and a min Liberty model per corner, each corner from its own session,
-# and the abstract from the SS one. The GDS is taken when `make gds` has
-# written it. Models of an earlier run are removed first, so that a model with
-# one library per corner cannot be handed off beside the new pairs.
-HANDOFF_CONSTRAINTS = flow/constraints/func.sdc flow/constraints/environment.tcl \
-                      flow/constraints/functional.tcl flow/constraints/crossings.tcl
+# the abstract from the SS one, and the pin map. Each mode's constraints are
+# written from the final database as one plain SDC, which OpenSTA reads back
+# at every corner with the netlist and SPEF of the views folder, and the worst
+# slacks go to readback.txt. The GDS is taken when `make gds` has written it.
+# Views of an earlier run are removed first, so that neither a model with one
+# library per corner nor a copy of the flow's constraint files, which source
+# the sign-off helper, can be handed off beside the new ones.
+HANDOFF_CONSTRAINTS = flow/constraints/func.sdc flow/constraints/shift.sdc
+READBACK = source $(BUILD)/orfs.env && BUILD_DIR=$(BUILD) $(TIME) sta -no_init -no_splash -threads $(NUM_CORES) -exit
 
 views: $(BUILD)/final.odb
 	mkdir -p $(BUILD)/views $(BUILD)/logs
-	rm -f $(BUILD)/views/*.lib
+	rm -f $(BUILD)/views/*.lib $(BUILD)/views/*.sdc $(BUILD)/views/*.tcl $(BUILD)/views/readback.txt
 	export CORNER=SS && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
 	export CORNER=TT && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
 	export CORNER=FF && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
-	cp $(BUILD)/final.v $(BUILD)/final.spef $(HANDOFF_CONSTRAINTS) $(BUILD)/views/
+	$(RUN) flow/pin_map.tcl 2>&1 | tee $(BUILD)/logs/pin_map.log
+	cp $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/
+	for constraints in $(HANDOFF_CONSTRAINTS); do \
+	  mode=$$(basename $$constraints .sdc); \
+	  export HANDOFF_SDC=$$constraints && $(RUN) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log || exit; \
+	  for corner in SS TT FF; do \
+	    export MODE=$$mode CORNER=$$corner && $(READBACK) flow/readback.tcl 2>&1 | tee $(BUILD)/logs/readback_$${mode}_$$corner.log || exit; \
+	  done; \
+	done
 	if [ -f $(BUILD)/final.gds ]; then cp $(BUILD)/final.gds $(BUILD)/views/; fi
