@@ -28,7 +28,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - With 320 ps of external delay in each macro's constraints, two abutted halves of 450 ps each pass alone but miss the cycle together.
      - medium
      - 544 ps of input and output delay on the chain ports; the chain register drives only the east pins and the datapath's input register.
-     - sign-off timing of the chain ports; flat timing of two abutted copies at SS and FF with 80 ps of skew (``scripts/flat_pair.tcl``: run 4 missed hold at FF by 4.1 ps; with 45 ps of minimum delay on each chain port, run 9 holds by 38.7 ps and run 11b by 52.7 ps, while the block alone misses that 45 ps budget by 11.0 ps on 12 chain inputs in run 11b)
+     - sign-off timing of the chain ports; flat timing of two abutted copies at SS and FF with 80 ps of skew (``scripts/flat_pair.tcl``: run 4 missed hold at FF by 4.1 ps; with 45 ps of minimum delay on each chain port, run 9 holds by 38.7 ps and run 12 by 50.0 ps; the block alone meets that 45 ps budget by 1.6 ps at FF in run 12, with the chain register on a branch of its own at the mean arrival)
    * - R4
      - Back-to-back windows with advances of 40 and 8 samples overlap by 32 samples after the shift, and one rotator and writer lose them.
      - medium
@@ -38,7 +38,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Holding ``scan_en`` in both modes leaves the scan enable tree and the clock gates' test enables untimed, and the flow repairs no shift hold behind the gates.
      - high
      - ``shift`` holds only ``test_mode`` and times ``scan_en`` as an input; the flow's constraints leave it free.
-     - sign-off timing in ``shift``; the scan shift simulation (``scripts/scan_shift.sh``, all nine chains pass in runs 9 and 11b; run 11b holds in shift at every corner)
+     - sign-off timing in ``shift``; the scan shift simulation (``scripts/scan_shift.sh``, all nine chains pass in runs 9, 11b and 12; run 12 holds in shift at every corner, by 8.4 ps at FF)
    * - R6
      - With a synchronous reset ``desc_ready`` and ``fft_valid`` stay high until the next edge, so one transfer completes into logic that is being reset.
      - high
@@ -58,12 +58,12 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Liberty views written with a driving cell on the clock carry about 25 ps in every arc, against the 10 ps allowed.
      - medium
      - Views written from constraints without ``set_driving_cell``, one corner per session.
-     - ``scripts/compare_views.tcl``: ``write_timing_model`` alone missed by up to 25.7 ps, since it leaves out the derates and the early clock-to-output; with a max and a min library timed again with the derates, run 9's models are within 6.4 ps at SS, TT and FF, and run 11b's within 7.2 ps
+     - ``scripts/compare_views.tcl``: ``write_timing_model`` alone missed by up to 25.7 ps, since it leaves out the derates and the early clock-to-output; with a max and a min library timed again with the derates, run 9's models are within 6.4 ps at SS, TT and FF, and run 12's within 8.3 ps
    * - R10
      - A block at the full 3% drop leaves the chip's grid nothing.
      - medium
      - The limit stays 3%; the block is designed to 1.5% and the integration notes state the measured figure.
-     - sign-off ``ir``; runs 9 and 11b measured 2.37%, over the 1.5% planned, worst at the context table SRAM
+     - sign-off ``ir``; runs 9 and 11b measured 2.37%, over the 1.5% planned, at the context table SRAM, whose pins the core straps served with three vias each; with its own M5 and M6 straps every 1.08 um, run 12 measured 0.85%
    * - R11
      - Windows A, B and C of eight samples at 100, 108 and 116, with C's advance 12, need C's lane from 104 while A still holds it until 107, and C's context is fetched too late. Any two lanes fail when advances differ by more than a window's length.
      - high

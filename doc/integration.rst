@@ -7,24 +7,58 @@ The chain bus passes from each copy's east edge straight into the next copy's we
 Pin map
 -------
 
+``make views`` writes the pin map of the final layout to ``views/glasseye_chn_pins.csv``.
+Each row is one pin shape with its direction, edge, layer, centre from the die's lower-left corner, width along the edge and length into the die, and each chain pin names its partner on the opposite edge.
+The die is 171.504 um wide and 218.160 um tall, and every signal pin is 0.024 um wide and 0.300 um long.
+
 .. list-table::
    :header-rows: 1
 
-   * - edge
+   * - group
      - pins
+     - edge
+     - layer
      - placement
-   * - west
-     - ``chain_in_*``
+   * - ``chain_in_*``
+     - 65 inputs
+     - west
+     - M4
      - at mid-height of the datapath band
-   * - east
-     - ``chain_out_*``
-     - each on the layer and at the height of its ``chain_in_*`` partner, so that abutted copies meet pin on pin
-   * - south
-     - ``fft_*``
+   * - ``chain_out_*``
+     - 65 outputs
+     - east
+     - M4
+     - each at the height of its ``chain_in_*`` partner, so that abutted copies meet pin on pin
+   * - ``fft_*``
+     - 142 outputs and ``fft_ready``
+     - south
+     - M5
      - centre of the edge, with ``fft_ready`` in the middle of the group
-   * - north
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_*``, ``desc_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - descriptor, register, clock and test groups
+   * - ``desc_*``
+     - 65 inputs and ``desc_ready``
+     - north
+     - M5
+     - east quarter
+   * - ``cfg_*``, with ``cfg_clk`` and ``cfg_rst_n``
+     - 48 inputs and 33 outputs
+     - north
+     - M5
+     - west quarter, after the test pins
+   * - ``clk``, ``rst_n``
+     - 2 inputs
+     - north
+     - M5
+     - centre of the edge
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 11 inputs and 9 outputs
+     - north
+     - M5
+     - west quarter
+   * - ``VDD``, ``VSS``
+     - 16 straps each, 0.544 um wide over the core height
+     - none
+     - M7
+     - every 10.8 um
 
 Signals use M1 to M7.
 The supply straps on M7 are the macro's supply pins, and the chip joins them on M8.
@@ -152,11 +186,11 @@ What the chip must do
 ---------------------
 
 - Abut the copies with no gap, so that each ``chain_out_*`` pin lands on the next copy's ``chain_in_*`` pin.
-- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, and run 11b holds by 52.7 ps.
+- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, and run 12 holds by 50.0 ps at FF with 310.8 ps of setup at SS.
 - Assert both resets at power-up and release ``cfg_rst_n`` no later than ``rst_n``.
 - Hold ``test_mode`` and ``scan_en`` low in functional operation, and set ``test_mode`` before the clocks start.
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
-- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 11b measured 2.37% (14.9 mV) in the workload with the supplies fed at the M7 pins, which is over the 1.5% planned, so the chip's grid has 0.63% left under this block.
+- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 12 measured 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD in the workload at SS with the supplies fed at the M7 pins, worst at the context table SRAM, so the chip's grid has 2.15% left under this block.
 - Balance the copies' clock insertion delays, which are at most 350 ps each.
 - Read each corner's timing model as a pair, ``glasseye_chn_<corner>_max.lib`` with ``read_liberty -max`` and ``glasseye_chn_<corner>_min.lib`` with ``read_liberty -min``, and set the cell derate on ``glasseye_chn`` to 1.0. The models already carry the block's 5% derates, its clock latency and both bounds of every clock-to-output delay, and they assume an ideal edge at the clock pin.
 

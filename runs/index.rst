@@ -228,5 +228,35 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,420.0
      - :doc:`r11-tree-branch-and-swap-eco`
+   * - trial t1, chain branch and first context grid, from the floorplan
+     - working tree before 004767d
+     - global routing
+     - -16.7
+     - -465.3
+     - +9.2
+     - 0
+     -
+     -
+     - :doc:`r12-chain-branch-select-and-context-grid`
+   * - trial t3, t1 with the select registers moved and the committed grid
+     - 004767d
+     - global routing
+     - -9.6
+     - -21.8
+     - +9.2
+     - 0
+     -
+     -
+     - :doc:`r12-chain-branch-select-and-context-grid`
+   * - run 12, ``make signoff`` from a clean checkout
+     - f9e44e5
+     - sign-off (recorded, SIGNOFF PASS) and the project's checks
+     - +5.9 (sign-off)
+     - 0
+     - +1.6 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,428.0
+     - :doc:`r12-chain-branch-select-and-context-grid`
 
-The routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
+The routed layout of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
