@@ -111,6 +111,11 @@ The constraints sit in ``flow/constraints``.
      - the place-and-route flow
      - none
 
+The hand-off constraints are ``views/glasseye_chn_func.sdc`` and ``views/glasseye_chn_shift.sdc``, one plain SDC file a mode, written by ``make views`` from the final database with the reason of each exception kept as a comment.
+They source nothing and name no file.
+Port delays count from a ``-reference_pin``, the register clock pin of ``final.v`` nearest the mean arrival at SS, TT and FF together, so the files apply with the final netlist and SPEF, and the Liberty models carry the same budgets for a chip-level run.
+``views/readback.txt`` gives the worst setup and hold of each file read back in OpenSTA at every corner.
+
 ``flow.sdc`` has the functional clocks and budgets with both test pins free.
 The flow then times the scan enable tree, the clock gates' test enables and the reset bypass, and repairs their hold.
 All three share ``environment.tcl`` (uncertainty, derates, drivers, loads) and ``crossings.tcl``, and ``func.sdc`` and ``flow.sdc`` also share ``functional.tcl``.

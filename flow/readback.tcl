@@ -106,6 +106,7 @@ set table $views/readback.txt
 set exists [file exists $table]
 set handle [open $table a]
 if {!$exists} {
+  puts $handle "Written by flow/readback.tcl (make views): worst slack of each mode's hand-off SDC, read back in OpenSTA with final.v and final.spef."
   puts $handle [format "%-6s %-6s %-6s %9s  %s" mode corner check slack_ps "startpoint -> endpoint"]
 }
 puts $handle [join $rows "\n"]

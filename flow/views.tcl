@@ -197,6 +197,7 @@ proc write_library {lines timing outputs corner side file} {
     lappend text $line
   }
   set handle [open $file w]
+  puts $handle "/* Written by flow/views.tcl (make views) from the final database: $side delays at $corner. */"
   puts $handle [join $text "\n"]
   close $handle
 }
@@ -209,4 +210,10 @@ foreach side {max min} {
 # ABSTRACT
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/glasseye_chn.lef
+  set handle [open $views/glasseye_chn.lef]
+  set abstract [read $handle]
+  close $handle
+  set handle [open $views/glasseye_chn.lef w]
+  puts -nonewline $handle "# Written by flow/views.tcl (make views) from the final database.\n$abstract"
+  close $handle
 }

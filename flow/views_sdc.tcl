@@ -192,6 +192,7 @@ foreach command $commands {
 }
 
 set handle [open $views/glasseye_chn_$mode.sdc w]
+puts $handle "# Written by flow/views_sdc.tcl (make views) from the final database and flow/constraints/$mode.sdc."
 puts $handle [join $text "\n"]
 close $handle
 utl::info FLW 92 "Constraints of $mode written to $views/glasseye_chn_$mode.sdc, $excepted exceptions each with its reason."

@@ -92,3 +92,24 @@ top = "glasseye_chn_tb"
 files = ["tb/glasseye_chn_model.sv", "tb/glasseye_chn_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=dropped", "+test=ready_hold", "+test=jumps", "+test=reset_seed"]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/glasseye_chn_*.lib"
+built = "$build/views/glasseye_chn_*.lib"
+
+[[rebuilt]]
+committed = "views/glasseye_chn.lef"
+built = "$build/views/glasseye_chn.lef"
+
+[[rebuilt]]
+committed = "views/glasseye_chn_*.sdc"
+built = "$build/views/glasseye_chn_*.sdc"
+
+[[rebuilt]]
+committed = "views/glasseye_chn_pins.csv"
+built = "$build/views/glasseye_chn_pins.csv"
+
+[[rebuilt]]
+committed = "views/readback.txt"
+built = "$build/views/readback.txt"

@@ -15,7 +15,7 @@ Its recorded sign-off is `runs/signoff.csv`, and `signoff/pending` is empty.
 See `runs/r12-chain-branch-select-and-context-grid.rst`.
 
 Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitching and the shift simulation, the clock tree with the chain register's own branch, routing to GDS, the ECO stage, timing in both modes at every corner, the block's share of static drop (0.85% against the 1.5% planned), `make signoff` from a clean checkout with SIGNOFF PASS, the Liberty models against the routed macro, the project's own checks with their rejected inputs, coverage in CI, the recorded sign-off figures.
-Open: the hand-off views committed under `views/` with their `[[rebuilt]]` entries and release 1.0, which need a run of the release commit; the mutant survivors in `nco` and `sincos` (`doc/verification.rst`).
+Open: release 1.0, which needs `make signoff` from a clean checkout of the release commit, whose sign-off also proves the views committed under `views/` equal to a fresh build; the mutant survivors in `nco` and `sincos` (`doc/verification.rst`).
 The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `read_word` keeps 5.9 ps of setup at SS.
 
 The figures below come from run 12 (commit f9e44e5). Later commits add the hand-off constraints, the pin map and the read-back to `make views`, records and documents; the stages up to the final database are unchanged. `runs/index.rst` lists every run with its commit.
@@ -48,6 +48,24 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 12 sign-off |
 | Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner | run 12, `scripts/compare_views.tcl` |
 | size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | run 12 sign-off |
+
+## Deliverables
+
+| view | file | comes from |
+|---|---|---|
+| GDS | `build/glasseye_chn/views/final.gds` | `make gds`, copied by `make views`; not committed |
+| netlist | `build/glasseye_chn/views/final.v` | the final stage, copied by `make views`; not committed |
+| parasitics | `build/glasseye_chn/views/final.spef` | the final stage's extraction, copied by `make views`; not committed |
+| LEF abstract | `views/glasseye_chn.lef` | `make views`, `flow/views.tcl` in its SS session |
+| Liberty models | `views/glasseye_chn_<corner>_max.lib` and `_min.lib` for SS, TT and FF | `make views`, `flow/views.tcl`, one session a corner |
+| constraints | `views/glasseye_chn_func.sdc`, `views/glasseye_chn_shift.sdc` | `make views`, `flow/views_sdc.tcl`, from the final database and `flow/constraints/<mode>.sdc` |
+| constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
+| pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
+| specification, interface, integration notes | `doc/` | written |
+| reference model and testbench | `tb/` | written |
+
+Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
+The committed views come from run 12's database with the generators of the commit that adds them, and `signoff/glasseye_chn.toml` lists each under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
 
 ## Repository
 
