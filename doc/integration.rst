@@ -85,6 +85,31 @@ Clocks and resets
 Each clock carries 25 ps of setup and 8 ps of hold uncertainty.
 The tree is built for at most 350 ps of insertion delay and 80 ps of skew, which leaves the chip room to balance twelve copies.
 
+.. list-table::
+   :header-rows: 1
+
+   * - run 12, extracted
+     - SS
+     - FF
+   * - ``clk`` mean register arrival from the clock pin
+     - 251.3 ps
+     - 161.9 ps
+   * - ``clk`` insertion from the port's loads, and skew
+     - 255.2 ps, 67.3 ps
+     -
+   * - ``cfg_clk`` mean register arrival
+     - 61.6 ps
+     - 38.3 ps
+   * - chain register against the ``clk`` mean
+     - -4.7 to -3.4 ps
+     - +0.2 to +1.7 ps
+   * - FFT and descriptor port registers against the ``clk`` mean
+     - -5.2 to +9.3 ps
+     - +1.9 to +13.4 ps
+
+The SS figures without derates come from ``scripts/check_clock_tree.tcl``, and the mean arrivals from the sign-off, which takes them midway between early and late.
+The chain register has leaf buffers of its own, so that its clock stays at the mean, from which both halves of a chain crossing count.
+
 ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous.
 Each is sampled by two flops in its own domain for assertion and release, and a pulse must cover at least three edges of its clock.
 In test mode the synchronisers are bypassed and the pins act directly.
@@ -197,6 +222,7 @@ What the chip must do
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
 - Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 12 measured 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD in the workload at SS with the supplies fed at the M7 pins, worst at the context table SRAM, so the chip's grid has 2.15% left under this block.
 - Balance the copies' clock insertion delays, which are at most 350 ps each.
+- Treat every figure that passes through an SRAM as an estimate: the kit has typical timing only for the macros, which the constraints derate by 10% at every corner.
 - Read each corner's timing model as a pair, ``glasseye_chn_<corner>_max.lib`` with ``read_liberty -max`` and ``glasseye_chn_<corner>_min.lib`` with ``read_liberty -min``, and set the cell derate on ``glasseye_chn`` to 1.0. The models already carry the block's 5% derates, its clock latency and both bounds of every clock-to-output delay, and they assume an ideal edge at the clock pin.
 
 Floorplan check

@@ -178,7 +178,7 @@ Hand-off views of run 12
 
 After the sign-off, ``make views`` of commit 4eb133b's view scripts, with the generator lines added, was run again in the same clone on run 12's final database (``make -o build/glasseye_chn/final.odb views NUM_CORES=6``, 22 min).
 Its LEF, Liberty models, the two hand-off SDC files, the pin map and the read-back are committed under ``views/``, and ``signoff run --only rebuilt`` on that build passed 11 of 11 items.
-The hand-off SDC files read back in OpenSTA with ``final.v`` and ``final.spef`` give the sign-off's worst slacks within 0.1 ps:
+The hand-off SDC files read back in OpenSTA with ``final.v`` and ``final.spef`` give the sign-off's worst slacks within 0.3 ps:
 
 .. list-table::
    :header-rows: 1
