@@ -10,7 +10,7 @@ The picture is run 12, routed on M2 to M7: the SRAM row of four facing pairs wit
 
 ## Status
 
-The design is **signed off** by run 12: `make signoff NUM_CORES=8` from a clean checkout of commit f9e44e5, with `build` linked to an empty folder, gave SIGNOFF PASS in both modes at SS, TT and FF (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's checks passed (`scripts/checks.sh`, 17 of 17).
+The design is **signed off** by run 12: `make signoff NUM_CORES=8` from a clean checkout of commit f9e44e5, with `build` linked to an empty folder, gave SIGNOFF PASS in both modes at SS, TT and FF (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable, and the lock check had no lock to compare beside the clone, which CI compares on every landing), and the project's checks passed (`scripts/checks.sh`, 17 of 17).
 Its recorded sign-off is `runs/signoff.csv`, and `signoff/pending` is empty.
 See `runs/r12-chain-branch-select-and-context-grid.rst`.
 
