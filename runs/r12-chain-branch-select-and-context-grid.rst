@@ -218,3 +218,6 @@ The hand-off SDC files read back in OpenSTA with ``final.v`` and ``final.spef`` 
      - 762.1
      - 8.43
      - 8.4
+
+A sign-off with ``--release`` on run 12's build, with the configuration and committed views of commit 68d443a, passed every release bar (SIGNOFF PASS, 29 checks, with ``rebuilt`` and ``record`` among them).
+That run is not the release: release 1.0 needs ``make signoff`` from a clean checkout of its own commit.

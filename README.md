@@ -15,7 +15,7 @@ Its recorded sign-off is `runs/signoff.csv`, and `signoff/pending` is empty.
 See `runs/r12-chain-branch-select-and-context-grid.rst`.
 
 Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitching and the shift simulation, the clock tree with the chain register's own branch, routing to GDS, the ECO stage, timing in both modes at every corner, the block's share of static drop (0.85% against the 1.5% planned), `make signoff` from a clean checkout with SIGNOFF PASS, the Liberty models against the routed macro, the project's own checks with their rejected inputs, coverage in CI, the recorded sign-off figures.
-Open: release 1.0, which needs `make signoff` from a clean checkout of the release commit, whose sign-off also proves the views committed under `views/` equal to a fresh build; the mutant survivors in `nco` and `sincos` (`doc/verification.rst`).
+Open: release 1.0, which needs `make signoff` from a clean checkout of the release commit, whose sign-off also proves the views committed under `views/` equal to a fresh build (a `--release` sign-off of run 12's build with commit 68d443a's configuration passed every bar); the mutant survivors in `nco` and `sincos` (`doc/verification.rst`).
 The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `read_word` keeps 5.9 ps of setup at SS.
 
 The figures below come from run 12 (commit f9e44e5). Later commits add the hand-off constraints, the pin map and the read-back to `make views`, records and documents; the stages up to the final database are unchanged. `runs/index.rst` lists every run with its commit.
