@@ -296,7 +296,7 @@ The tree must give at most 350 ps of insertion delay and 80 ps of skew, so that 
 Insertion delay counts from the clock port's loads, since the port's driver belongs to the chip's tree.
 The flow clones each clock gate until every copy clocks at most 32 registers within 40 um and places it at their centre, so the gates sit at the leaves of one tree and no branch runs out to a distant gate.
 The SRAM clock pins hang on their own branch, timed to arrive before the flops that drive their inputs, so that the macros' 50 ps hold is met without buffer chains.
-The chain register gets three leaf buffers of its own beside its column, fed from the tree buffer that brings it nearest the mean arrival at SS and FF, since each half of the chain crossing carries its share of the skew between copies from that mean (run 12: within 4.7 ps at SS and 1.7 ps at FF, extracted).
+The chain register gets three leaf buffers of its own beside its column, fed from the tree buffer that brings it nearest the mean arrival at SS and FF, since each half of the chain crossing carries its share of the skew between copies from that mean (runs 12 and 13: within 4.7 ps at SS and 1.7 ps at FF, extracted).
 A tree buffer whose children all lie more than 60 um away moves to their centre, so that a branch that crosses the SRAM row crosses it on one wire, and a register more than 35 um from its leaf buffer moves to a nearer leaf of the same tree.
 The reset pins' paths get their shift-mode hold after the tree is built, in a session with the shift constraints, since both the functional and the flow's constraints drop hold from them.
 After routing, the last hold and slew misses are mended by swapping cells between SLVT, LVT and RVT, which leaves every wire in place.
@@ -348,10 +348,10 @@ The chain register and the FFT output register are placed by script as fixed bit
 
 Signals use M1 to M7.
 The grid has M1 and M2 rails, M5 straps every 5.4 um that also cross the 256x128 SRAMs to reach their M4 supply stripes, M6 straps, and M7 straps every 10.8 um that are the macro's supply pins.
-The context table draws 3.4 mW at SS through only eight M4 stripes a rail, so it has M5 and M6 straps of its own every 1.08 um, which took its drop from 14.9 mV in run 11b to 5.4 mV in run 12.
+The context table draws 3.4 mW at SS through only eight M4 stripes a rail, so it has M5 and M6 straps of its own every 1.08 um, which took its drop from 14.9 mV in run 11b to 5.4 mV in run 12 and in run 13, release 1.0.
 The chip joins them on M8.
 The drop limit is 3% per rail at SS, counting 1.0 mW for each 256x128 and 0.2 mW for the 64x28.
-The chip's grid adds its own drop to ours, so we design the block to 1.5% and state the measured figure in the integration notes (run 12: 0.85%).
+The chip's grid adds its own drop to ours, so we design the block to 1.5% and state the measured figure in the integration notes (run 13, release 1.0: 0.85%).
 
 Timing budgets
 --------------

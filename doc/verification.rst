@@ -63,7 +63,7 @@ A jump on every sample cannot show this, because the next sample counts or sets 
 Results
 -------
 
-The figures come from the sign-off of run 12 (``make signoff`` from a clean checkout of commit f9e44e5, which holds the four runs added in commit 566edcd).
+The figures come from the sign-off of run 13, the release run of release 1.0 (``make signoff`` from a clean checkout of commit c50b8a7, then ``signoff run signoff/glasseye_chn.toml --release``), whose databases and figures equal those of run 12 (commit f9e44e5, which holds the four runs added in commit 566edcd).
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +73,9 @@ The figures come from the sign-off of run 12 (``make signoff`` from a clean chec
    * - bench
      - every run passes; ``bench_input_msps`` = 819.1 against the goal of 819.0
    * - mutants
-     - 28 of 30 caught over all modules (one more proved equivalent), 20 of 20 in control logic; the survivors are ``nco`` and ``sincos`` below
+     - 28 of 30 caught over all modules (one more proved equivalent), 20 of 20 in control logic; by the ``design.json`` runs alone, which is what binds at a release, 27 of 30 (90.0%) and 19 of 20 (95.0%); the survivors are ``nco`` and ``sincos`` below
    * - coverage
-     - 99.7% of lines and 94.8% of branches; in CI
+     - 99.7% of lines and 94.8% of branches (94.6% by the ``design.json`` runs alone); in CI
    * - gate-level bench, synthesised and final netlists
      - every run passes from three random starts and from all ones
    * - RTL comparison of the final netlist
@@ -156,7 +156,7 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * A symbol read once a ring's worth of words has been written since its first word arrives with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``). "May have been overwritten" allows this, so the run accepts either outcome for that symbol.
 * The four extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those values open.
-* The sign-off ``rtl`` check proves 9,090 of 9,107 registers' next states in run 12; the other 17 rest on random cycles.
+* The sign-off ``rtl`` check proves 9,090 of 9,107 registers' next states in runs 12 and 13; the other 17 rest on random cycles.
 
 Own checks
 ----------
@@ -174,7 +174,7 @@ Each has bad inputs that it must reject, and ``scripts/checks.sh`` runs them all
    * - ``scripts/scan_shift.sh``
      - shifts ``LENGTH`` + 200 random bits through all nine chains at once in test mode (Icarus, cell models from the SS Liberty, own clock gate model) and checks every bit at ``scan_out`` with the chain's inversion parity
      - ``tests/scan_broken_chains/run.sh``: two scan inputs swapped, one cut, one flop listed on the wrong chain, a header one flop too long
-     - the placed and the clock tree databases of run 4 (fill added to the second) pass all nine chains in 2 to 4 minutes, and run 12's final netlist passes them too; the four broken copies fail
+     - the placed and the clock tree databases of run 4 (fill added to the second) pass all nine chains in 2 to 4 minutes, and the final netlist of runs 12 and 13 passes them too; the four broken copies fail
    * - ``scripts/reset_states.sh``
      - four-state RTL run through a power-up reset, traffic, ``rst_n`` alone with an access in flight and ``cfg_rst_n`` alone; every control output must be known from the cycle the interface defines it
      - ``tests/reset_unreset_flops/run.sh``: the reset taken out of the FFT head valid and of the descriptor queue count
@@ -182,7 +182,7 @@ Each has bad inputs that it must reject, and ``scripts/checks.sh`` runs them all
    * - ``scripts/check_clock_tree.tcl``
      - clock insertion from the port's loads and skew over every register and SRAM clock pin at SS, per clock, and each port register group against the mean arrival at SS and FF (listed, not judged)
      - the placed database, whose clock nets are unbuffered
-     - run 12: 255.2 ps and 67.3 ps for ``clk``, port registers within 13.4 ps of the mean; the placed database fails
+     - run 13 (release 1.0), as run 12: 255.2 ps and 67.3 ps for ``clk``, port registers within 13.4 ps of the mean; the placed database fails
    * - ``scripts/check_floorplan.tcl``
      - utilization, outline and aspect, pin edges and chain partners, macros, channels, routing layers, scan flops, SLVT share and the scan chains
      - ``tests/cases/``: swapped chain partners, a wide SLVT share, broken chains
@@ -190,6 +190,6 @@ Each has bad inputs that it must reject, and ``scripts/checks.sh`` runs them all
    * - ``scripts/flat_pair.tcl``
      - flat timing of two abutted copies with their SPEF, 80 ps of skew either way, at SS and FF
      - ``tests/flat_pair_long_abutment``, ``tests/flat_pair_wide_skew``
-     - run 4 missed hold at FF by 4.1 ps (R3); run 12 holds by 50.0 ps at FF with 310.8 ps of setup at SS; both bad settings fail
+     - run 4 missed hold at FF by 4.1 ps (R3); runs 12 and 13 hold by 50.0 ps at FF with 310.8 ps of setup at SS; both bad settings fail
 
 The four-state run showed that the register request level in ``cfg_clk`` is unknown until ``cfg_rst_n`` is first asserted, so :doc:`interface` now requires both resets at power-up with ``cfg_rst_n`` released first.

@@ -258,5 +258,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,428.0
      - :doc:`r12-chain-branch-select-and-context-grid`
+   * - run 13, release 1.0: ``make signoff`` from a clean checkout, then ``--release``
+     - c50b8a7
+     - sign-off and release sign-off (SIGNOFF PASS) and the project's checks
+     - +5.9 (sign-off)
+     - 0
+     - +1.6 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,428.0
+     - :doc:`r13-release-1.0`
 
-The routed layout of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
+The routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

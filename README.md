@@ -4,21 +4,23 @@ glasseye-CHN is the upstream OFDMA channelizer of a DOCSIS 4.0 cable termination
 Each instance takes one channel off the 819.2 Msps wideband bus, mixes it to baseband with a 32-bit NCO, decimates it by eight through three halfband filters, and hands symbol bodies and ranging windows to the shared FFT engine.
 It is hardened as one flat macro, `glasseye_chn`, on ASAP7 at 1.125 GHz with eight 256x128 SRAMs and one 64x28 SRAM, and the chip abuts six copies in a row on each upstream port.
 
-![routed layout](runs/run12-final.png)
+![routed layout](runs/release-1.0-final.png)
 
-The picture is run 12, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
+The picture is run 13, the release run, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
 
-## Status
+## Release 1.0
 
-The design is **signed off** by run 12: `make signoff NUM_CORES=8` from a clean checkout of commit f9e44e5, with `build` linked to an empty folder, gave SIGNOFF PASS in both modes at SS, TT and FF (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable, and the lock check had no lock to compare beside the clone, which CI compares on every landing), and the project's checks passed (`scripts/checks.sh`, 17 of 17).
-Its recorded sign-off is `runs/signoff.csv`, and `signoff/pending` is empty.
-See `runs/r12-chain-branch-select-and-context-grid.rst`.
+Release 1.0 is commit c50b8a7.
+It is **signed off** by run 13: `make signoff NUM_CORES=8` from a clean checkout of that commit, with `build` linked to an empty folder, gave SIGNOFF PASS in both modes at SS, TT and FF (29 checks passed, among them `rebuilt`, which proves the views committed under `views/` equal to the fresh build, and `record`; frozen, antenna, levels and faults not applicable, and the lock had no copy beside the clone), and the project's checks passed (`scripts/checks.sh`, 17 of 17).
+`signoff run signoff/glasseye_chn.toml --release` on that build, with the lock compared, then gave SIGNOFF PASS with 30 checks passed and every release bar met.
+Every stage of run 13 gave the same database as run 12 (commit f9e44e5), and the sign-off figures are the same.
+See `runs/r13-release-1.0.rst`; `runs/signoff.csv` is the sign-off recorded from run 12, which run 13's `record` check matched in 16 of 16 figures, and `signoff/pending` is empty.
 
-Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitching and the shift simulation, the clock tree with the chain register's own branch, routing to GDS, the ECO stage, timing in both modes at every corner, the block's share of static drop (0.85% against the 1.5% planned), `make signoff` from a clean checkout with SIGNOFF PASS, the Liberty models against the routed macro, the project's own checks with their rejected inputs, coverage in CI, the recorded sign-off figures.
-Open: release 1.0, which needs `make signoff` from a clean checkout of the release commit, whose sign-off also proves the views committed under `views/` equal to a fresh build (a `--release` sign-off of run 12's build with commit 68d443a's configuration passed every bar); the mutant survivors in `nco` and `sincos` (`doc/verification.rst`).
+Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitching and the shift simulation, the clock tree with the chain register's own branch, routing to GDS, the ECO stage, timing in both modes at every corner, the block's share of static drop (0.85% against the 1.5% planned), the hand-off views with their stand-alone constraints read back at every corner, the Liberty models against the routed macro, the project's own checks with their rejected inputs, coverage in CI, the recorded sign-off figures, and release 1.0.
+Open: the mutant survivors in `nco` and `sincos`, which no input within the interface exposes, and the other cases listed in `doc/verification.rst`; the hand-off SDC keeps a register clock pin of `final.v` as the mean-arrival reference of its port budgets (`doc/integration.rst`).
 The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `read_word` keeps 5.9 ps of setup at SS.
 
-The figures below come from run 12 (commit f9e44e5). Later commits add the hand-off constraints, the pin map and the read-back to `make views`, records and documents; the stages up to the final database are unchanged. `runs/index.rst` lists every run with its commit.
+The figures below come from run 13 (release 1.0, commit c50b8a7). `runs/index.rst` lists every run with its commit.
 
 ## RTL freeze
 
@@ -31,23 +33,23 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | run 12 sign-off |
-| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | run 12 sign-off |
-| register-port clock | 4 ns | met | run 12 sign-off |
-| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation | run 12 sign-off, `scripts/scan_shift.sh` |
-| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0) | bench `test=workload`, run 12 sign-off |
-| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew: hold +50.0 ps at FF, setup +310.8 ps at SS | run 12 sign-off, `scripts/flat_pair.tcl` |
-| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 12 sign-off |
-| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF | run 12, `scripts/check_clock_tree.tcl` |
-| clock slew | 60 ps at TT | 43.5 ps | run 12 sign-off |
-| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed | run 12, `scripts/check_floorplan.tcl` |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | run 12 |
-| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 12 |
-| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | run 12 sign-off |
-| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | run 12 sign-off |
-| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 12 sign-off |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner | run 12, `scripts/compare_views.tcl` |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | run 12 sign-off |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | run 13 sign-off |
+| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | run 13 sign-off |
+| register-port clock | 4 ns | met | run 13 sign-off |
+| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation | run 13 sign-off, `scripts/scan_shift.sh` |
+| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0) | bench `test=workload`, run 13 sign-off |
+| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew: hold +50.0 ps at FF, setup +310.8 ps at SS | run 13 sign-off, `scripts/flat_pair.tcl` |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 13 sign-off |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF | run 13, `scripts/check_clock_tree.tcl` |
+| clock slew | 60 ps at TT | 43.5 ps | run 13 sign-off |
+| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed | run 13, `scripts/check_floorplan.tcl` |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | run 13 |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 13 |
+| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | run 13 sign-off |
+| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | run 13 sign-off |
+| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 13 sign-off |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner | run 13, `scripts/compare_views.tcl` |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | run 13 sign-off |
 
 ## Deliverables
 
@@ -65,7 +67,7 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | reference model and testbench | `tb/` | written |
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
-The committed views come from run 12's database with the generators of the commit that adds them, and `signoff/glasseye_chn.toml` lists each under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
+The committed views were first written from run 12's database; run 13 built them again from a clean checkout of release 1.0 byte for byte, and `signoff/glasseye_chn.toml` lists each under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
 
 ## Repository
 
