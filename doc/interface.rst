@@ -262,8 +262,8 @@ A jump is counted in ``TIME_JUMPS`` and flagged in ``STATUS.TIME_JUMP`` in the s
    * - 0x000
      - ``ID``
      - RO
-     - 0x47454301
-     - block identifier
+     - 0x47454302
+     - block identifier, with the revision in bits 7:0 (0x01 release 1.0, 0x02 its ECO 1)
    * - 0x001
      - ``CTRL``
      - RW
@@ -387,8 +387,10 @@ Where requests meet
      - each window is sent in full from the ring; overlap costs nothing
    * - ``fft_ready`` low for up to 12,000 consecutive cycles
      - no overrun
-   * - a unit's words overwritten before they are read
-     - the unit is sent in full with ``fft_error`` on its last beat, and counted
+   * - a unit's words overwritten before they are read (revision 2)
+     - the unit is sent in full with ``fft_error`` on its last beat, and counted, exactly when at least one of its words was overwritten in its SRAM before it was read: symbol ring word n by the writer's word n + 1,536, ranging ring word X (time bits 31:5) by word X + 512; a write that meets the read of the word it replaces waits a cycle, so the read gets the old word
+   * - a unit's words overwritten before they are read (revision 1, release 1.0)
+     - as in revision 2, but a symbol is also flagged once 1,536 words have been written from its first word on (one word early, with the symbol still whole), and a window is also flagged when the word after its last word is overwritten while its last beat waits for room
    * - symbol completed with four symbols queued
      - the new symbol is dropped, ``SYM_DROPPED`` set, ``SYM_ERRORS`` counted
 

@@ -234,9 +234,17 @@ The queue holds four words, the head and three more, and a read is issued only w
 The head of the queue is the output register, whose D input is a 2:1 mux with ``fft_ready`` as the late select, and ``fft_ready`` reaches nothing else but the occupancy flops.
 
 Every unit is sent with its full beat count and ``fft_last``.
-If any of its words may have been overwritten before it was read, ``fft_error`` is set on its last beat and the unit is counted as an overrun.
+A ring word is overwritten when the word one ring later (1,536 words in the symbol ring, 512 in the ranging ring) is written in its place.
+If at least one of a unit's words was overwritten before it was read, ``fft_error`` is set on its last beat and the unit is counted as an overrun, and otherwise it is not.
+A capture write that meets the read of the word it replaces waits in the holding register, so that read still gets the old word.
 A window queued or being drained when a jump arrives is also sent with ``fft_error``, unless the late rule discards it when it reaches the head of the queue.
 When ``fft_error`` is clear, every sample of the unit equals the model's.
+
+The ports show neither the cycle of a read nor that of a ring write, so the testbench bounds both.
+A decimated sample leaves the halfbands 32 cycles after the bus sample that completes it is taken at ``chain_in``, and its ring word is written one or two cycles after the word's last sample, the second when the write waits.
+The bench takes a ring word as written within 40 cycles of that bus sample.
+A word of a unit is read after the beat four places ahead of the beat that first carries it has been accepted, and before that beat is accepted.
+Where the write of a word's replacement can fall on either side of the word's read within these bounds, the bench accepts either outcome, and elsewhere it expects the exact one.
 
 The engine may hold ``fft_ready`` low for up to 12,000 consecutive cycles without an overrun, at any fill of the bus.
 The binding case is a window segment behind a 4K symbol burst at a fill of 100%:

@@ -60,6 +60,29 @@ Each trial places one jump at an offset from the first ``clk`` edge that samples
 A count in the write's own cycle is lost and a flag set in that cycle stays, so the flag must survive from exactly one offset earlier than the count.
 A jump on every sample cannot show this, because the next sample counts or sets again.
 
+Revision 2
+----------
+
+ECO 1 makes ``fft_error`` exact, and its bench changes reach the tree only as ``eco/eco1-bench.patch``, which ``make eco1-src`` applies with the RTL patch to a copy under ``build/glasseye_chn_eco1/src``.
+``signoff/glasseye_chn_eco1.toml`` runs that copy, whose ``design.json`` holds a twelfth run.
+
+* The model records the cycle in which each ring word's last bus sample is taken and the cycle in which each beat is accepted, and bounds every read and write by the rule in :doc:`specification`.
+  A unit is expected with ``fft_error`` when a word's replacement is written before its read for certain, without it when that cannot happen, and either way only inside the bounds.
+  A test's own expectation may only narrow an undecided case, and a certain disagreement fails the run as a plan error.
+  The runs of release 1.0 leave no unit undecided, and their expectations agree with the rule.
+* ``test=dropped`` expects symbol 3 without ``fft_error`` (the writer stops at its first word plus 1,535) and exactly three flagged symbols, and fails as a plan error unless the writer stops there.
+* ``test=ring_edge`` stops the bus with ``fft_ready`` low, so that no write meets a read while the units drain.
+  The writer stops at symbol 0's first word plus 1,535 (sent clean), then at symbol 1's first word plus 1,536 (flagged, and symbol 2 clean).
+  The ranging ring stops at a waiting window's first word plus 511 (clean), and for a second window at plus 512 (flagged).
+  A window of 17 samples that opens in lane 1 waits for room in its last beat while the word after its last word is overwritten, and must arrive clean.
+  It takes 5.4 s, and the ``design.json`` runs together 28.7 s of the 40 s allowed.
+* ``ID`` reads 0x47454302.
+
+On the revision 1 RTL, ``test=ring_edge`` fails with ``symbol 0 arrives with fft_error`` and ``test=dropped`` with ``symbol 3 arrives with fft_error``.
+With the stop after the first failure removed, ``test=ring_edge`` on revision 1 also reports ``window 2 arrives with fft_error``, the window whose last beat waits.
+The windows at plus 511 and plus 512 pass on both revisions, since revision 1 flagged a window early only while its last beat waited.
+Copies of the revision 2 RTL with a flag one word late fail ``test=ring_edge`` (``symbol 1 arrives without the expected fft_error``, ``window 4 arrives without the expected fft_error``), and ``test=dropped`` and ``test=overrun`` pass with them, so only the new run catches that fault.
+
 Results
 -------
 
@@ -153,7 +176,9 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * Survivor in ``nco`` (``restart`` not cleared by reset). Reset clears the flag that marks a sample as seen, so the first valid sample after any reset is itself a seeding trigger. It restarts the seed and cannot load one in its own cycle, so the extra ``restart`` pulse only starts a seed that is never loaded. ``test=reset_seed`` puts jumps at the start of a reset, first samples at the release and an NCO write across a reset, and passes with this mutant in a copy of the RTL, as does every run in the mutant check. We see no input that shows it at the ports.
 * Survivor in ``sincos`` (the second valid bit not cleared by reset). The stale bit lasts one cycle, and the next valid stage is held clear in the second cycle of reset. A reset that the interface allows covers three edges, so the stale sample never leaves the sine generator, and ``test=reset_seed`` passes with this mutant too. Only a reset of a single cycle, shorter than the interface allows, would show it. An assertion bound to the internal bit does not help, because the mutant check simulates a flattened netlist without the internal names, and the gate-level runs would bind it to nothing.
 * Only ``TIME_JUMPS`` is run to 65,535. The other counters would need 65,535 symbols or windows.
-* A symbol read once a ring's worth of words has been written since its first word arrives with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``). "May have been overwritten" allows this, so the run accepts either outcome for that symbol.
+* Release 1.0 (revision 1) sends a symbol read once a ring's worth of words has been written since its first word with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``), and its bench accepts either outcome there. Revision 2 removes this.
+* Revision 2's rule gives no upper bound on when a word is read while ``fft_ready`` is low, so the two windows that ``test=ring_edge`` holds on the port are expected clean by the test's own setting, backed by a plan check that they reached the port long before their words could be replaced.
+* The model takes ranging ring word X + 512 as the only replacement of word X. After a backward time jump another word could overwrite it, and no run does that.
 * The four extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those values open.
 * The sign-off ``rtl`` check proves 9,090 of 9,107 registers' next states in runs 12 and 13; the other 17 rest on random cycles.
