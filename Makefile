@@ -58,9 +58,18 @@ gds: $(BUILD)/final.gds
 checks: $(BUILD)/final.odb views
 	scripts/checks.sh $(BUILD)
 
-signoff: $(BUILD)/final.gds views
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)); \
-	  verdict=$$?; scripts/checks.sh $(BUILD); checks=$$?; exit $$((verdict || checks))
+# `make signoff` judges release 1.0 and then its ECO 1 (revision 2, below),
+# each by its own configuration and the project's checks; any of the four
+# failing fails the target. SIGNOFF_ARGS (--record, say) go to both runs.
+SIGNOFF_ARGS ?=
+
+signoff: $(BUILD)/final.gds views eco1-views
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(BUILD)); \
+	  verdict=$$?; scripts/checks.sh $(BUILD); checks=$$?; \
+	  signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1) -D release=$(BUILD) $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(ECO1)); \
+	  eco1_verdict=$$?; RTL_DIR=$(ECO1_SRC)/rtl UNTREED=$(BUILD)/place.odb scripts/checks.sh $(ECO1); eco1_checks=$$?; \
+	  echo "release 1.0: signoff $$verdict, checks $$checks; ECO 1: signoff $$eco1_verdict, checks $$eco1_checks (0 passed)"; \
+	  exit $$((verdict || checks || eco1_verdict || eco1_checks))
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log
@@ -195,3 +204,137 @@ views: $(BUILD)/final.odb
 	  done; \
 	done
 	if [ -f $(BUILD)/final.gds ]; then cp $(BUILD)/final.gds $(BUILD)/views/; fi
+
+# ECO 1 (REVISION 2) ON RELEASE 1.0'S ROUTED DATABASE
+# The frozen tree stays as it is, so that the targets above still rebuild
+# release 1.0. The ECO's sources are a copy of the tree under its own build
+# folder with the patches of eco/ applied; synthesis uses release 1.0's
+# settings (the copy's flow/config.mk equals the tree's), and the stages of
+# eco_flow/ then take the changed logic into release 1.0's final database.
+ECO1         ?= build/$(DESIGN)_eco1
+ECO1_SRC     := $(ECO1)/src
+ECO1_PATCHES := eco/eco1-rtl.patch eco/eco1-bench.patch
+ECO1_COPY    := design.json rtl tb models flow/config.mk flow/constraints
+# Synthesis runs from inside the copy with release 1.0's settings, so that
+# the netlist's source attributes name rtl/*.v as release 1.0's do. It is a
+# new synthesis all the same: the units that the patches leave alone do not
+# all come out gate for gate as in release 1.0, so eco_flow/cones.py
+# compares logic, not names, below the changed registers.
+ECO1_ORFS    = $(MAKE) --no-print-directory -C $(ECO1_SRC) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+               WORK_HOME=$(abspath $(ECO1))/orfs NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(ECO1_SRC))/flow/constraints/flow.sdc \
+               DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(HB3_TAPS),HB3_TAPS=$(HB3_TAPS))
+ECO1_RESULTS = $(ECO1)/orfs/results/asap7/$(DESIGN)/base
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1)/design.json
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/src.stamp: FORCE
+	$(call stamp,$(ECO1_PATCHES) $(shell find $(ECO1_COPY) -type f | sort))
+
+$(ECO1_SRC)/design.json: $(ECO1)/src.stamp
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/flow
+	cp -r design.json rtl tb models $(ECO1_SRC)/
+	cp -r flow/config.mk flow/constraints $(ECO1_SRC)/flow/
+	for p in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward < $$p || exit; done
+
+$(ECO1)/synth.stamp: $(ECO1)/src.stamp FORCE
+	$(call stamp,$(ECO1)/src.stamp,DONT_USE_CELLS=$(DONT_USE_CELLS) HB3_TAPS=$(HB3_TAPS))
+
+$(ECO1)/synth.v: $(ECO1)/synth.stamp | $(ECO1_SRC)/design.json
+	rm -rf $(ECO1)/orfs
+	mkdir -p $(ECO1)/logs $(ECO1)/reports
+	$(ECO1_ORFS) $(abspath $(ECO1_RESULTS))/1_2_yosys.v 2>&1 | tee $(ECO1)/logs/synth.log
+	sed -i -E 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' $(ECO1_RESULTS)/1_2_yosys.v
+	cp $(ECO1)/orfs/reports/asap7/$(DESIGN)/base/synth_stat.txt $(ECO1)/reports/synth_stat.txt
+	cp $(ECO1_RESULTS)/1_2_yosys.v $@
+
+# The sign-off runs from the project's root, so the ECO's design file is the
+# copy's with its source paths led into the copy.
+$(ECO1)/design.json: $(ECO1_SRC)/design.json
+	$(PYTHON) -c 'import json, sys; src = sys.argv[2]; d = json.load(open(sys.argv[1])); \
+	  lead = lambda p: src + "/" + p; \
+	  d["files"] = [lead(p) for p in d["files"]]; d["inc"] = [lead(p) for p in d["inc"]]; \
+	  d["bench"]["files"] = [lead(p) for p in d["bench"]["files"]]; d["bench"]["inc"] = [lead(p) for p in d["bench"]["inc"]]; \
+	  d["model"] = lead(d["model"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO1_SRC) $@
+
+# ECO 1: PATCH, PLACEMENT AND ROUTING
+# eco_flow/cones.py writes the patch for release 1.0's final database from
+# the two syntheses. The stages of eco_flow/ apply it, place the new cells
+# with every cell of the release locked, and route the changed nets again.
+# ECO1_PATCH can name another patch file for a trial build.
+ECO1_PATCH ?= $(ECO1)/eco1.patch
+ECO1_RUN    = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO1),$(RUN))
+
+.PHONY: eco1-patch eco1-route eco1 eco1-gds eco1-views
+
+eco1-patch: $(ECO1)/eco1.patch
+eco1-route: $(ECO1)/route.odb
+
+$(ECO1)/patch.stamp: $(ECO1)/synth.v FORCE
+	$(call stamp,eco_flow/cones.py $(BUILD)/final.v $(BUILD)/synth.v $(ECO1)/synth.v)
+
+$(ECO1)/eco1.patch: $(ECO1)/patch.stamp
+	mkdir -p $(ECO1)/logs
+	source $(BUILD)/orfs.env && $(PYTHON) eco_flow/cones.py --old $(BUILD)/final.v --old-synth $(BUILD)/synth.v \
+	  --new $(ECO1)/synth.v --liberty $$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS --hold scan_en=0 --hold test_mode=0 \
+	  --dont-use '$(DONT_USE_CELLS)' --prefix eco1_ --out $@ 2>&1 | tee $(ECO1)/logs/cones.log
+
+# The patch, placement and incremental global route share one session,
+# since the router only reroutes the edits that it has seen. It writes
+# eco1_netlist.odb, eco1_place.odb and eco1_groute.odb.
+$(ECO1)/eco1_groute.stamp: $(ECO1_PATCH) FORCE
+	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl flow/load.tcl)
+
+$(ECO1)/eco1_groute.odb: $(ECO1)/eco1_groute.stamp
+	mkdir -p $(ECO1)/logs
+	export RELEASE_ODB=$(BUILD)/final.odb ECO_PATCH=$(ECO1_PATCH) && $(ECO1_RUN) eco_flow/place.tcl 2>&1 | tee $(ECO1)/logs/eco1_place.log
+
+# The release's ECO stage hashes route.stamp, so here it holds the hash of
+# the routed database itself.
+$(ECO1)/eco1_route.stamp: $(ECO1)/eco1_groute.stamp FORCE
+	$(call stamp,$(ECO1)/eco1_groute.stamp eco_flow/route.tcl)
+
+# Each round of routing is a session of its own, which writes route.odb
+# once the block is clean, or eco1_routing.odb with nets for the next round.
+ECO1_ROUNDS = 5
+
+$(ECO1)/route.odb: $(ECO1)/eco1_route.stamp | $(ECO1)/eco1_groute.odb
+	rm -f $@ $(ECO1)/eco1_routing.odb $(ECO1)/eco1_route_changes.txt $(ECO1)/logs/route_*.log
+	for round in $$(seq $(ECO1_ROUNDS)); do \
+	  $(ECO1_RUN) eco_flow/route.tcl 2>&1 | tee $(ECO1)/logs/route_$$round.log || exit; \
+	  if [ -f $@ ]; then break; fi; \
+	done
+	test -f $@ || { echo "Not routed after $(ECO1_ROUNDS) rounds."; exit 1; }
+	sha256sum $@ > $(ECO1)/route.stamp
+
+$(ECO1)/orfs.env:
+	mkdir -p $(@D)
+	cp $(BUILD)/orfs.env $@
+
+# The ECO adds no flop, so its scan chains are the release's, which the
+# project's checks shift through the ECO's netlist.
+$(ECO1)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# ECO 1: FINAL DATABASE, GDS AND VIEWS
+# The release's own rules take the routed database on: extraction and the
+# threshold-voltage swaps, the final database, the GDS and the views. The
+# sub-make spells the ECO's folder with a trailing /. so that its targets
+# differ from the ones of this section, and -o keeps it off the routed
+# database, its stamp and the settings, and so off everything before them.
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1)/. \
+            -o $(ECO1)/./route.odb -o $(ECO1)/./route.stamp -o $(ECO1)/./orfs.env
+
+eco1: $(ECO1)/route.odb $(ECO1)/orfs.env
+	$(ECO1_MAKE) final
+
+eco1-gds: eco1
+	$(ECO1_MAKE) gds
+
+eco1-views: eco1-gds $(ECO1)/scan_chains.txt
+	$(ECO1_MAKE) views

@@ -3,6 +3,10 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${1:-build/glasseye_chn}
+# An ECO's build has no RTL or placement of its own: it names its patched
+# RTL, and the release's database before the clock tree for the rejected case.
+RTL_DIR=${RTL_DIR:-rtl}
+UNTREED=${UNTREED:-$BUILD/place.odb}
 LOGS=$BUILD/checks
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -45,13 +49,13 @@ run scan_shift 0 - scripts/scan_shift.sh "$BUILD/final.v" "$BUILD/scan_chains.tx
 run scan_shift_rejects 0 - tests/scan_broken_chains/run.sh "$BUILD/final.v" "$BUILD/scan_chains.txt" "$LOGS/scan_broken_chains"
 
 # RESET STATES
-run reset_states 0 - scripts/reset_states.sh
+run reset_states 0 - scripts/reset_states.sh --rtl "$RTL_DIR"
 run reset_states_rejects 0 - tests/reset_unreset_flops/run.sh "$LOGS/reset_unreset_flops"
 
 # CLOCK TREE
 DATABASE=$BUILD/final.odb SPEF=$BUILD/final.spef run clock_tree 0 - openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 echo clk_insertion >"$LOGS/clock_tree_rejects.expect"
-DATABASE=$BUILD/place.odb run clock_tree_rejects 1 "$LOGS/clock_tree_rejects.expect" openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
+DATABASE=$UNTREED run clock_tree_rejects 1 "$LOGS/clock_tree_rejects.expect" openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 
 # FLOORPLAN, PINS, SLVT AND CHAINS
 DATABASE=$BUILD/final.odb SETTINGS=flow/config.mk run floorplan 0 - openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
