@@ -2805,7 +2805,8 @@ def main():
         args.scan_port = ["scan_out"]
     sys.setrecursionlimit(20000)
     with tempfile.TemporaryDirectory(prefix="cones_") as temporary:
-        args.scratch = args.scratch or temporary
+        # ABC runs inside its folder, so a relative --scratch is made absolute.
+        args.scratch = os.path.abspath(args.scratch or temporary)
         os.makedirs(args.scratch, exist_ok=True)
         try:
             Eco(args).run()

@@ -7,6 +7,9 @@ BUILD=${1:-build/glasseye_chn}
 # RTL, and the release's database before the clock tree for the rejected case.
 RTL_DIR=${RTL_DIR:-rtl}
 UNTREED=${UNTREED:-$BUILD/place.odb}
+# RELEASE names the release's build for an ECO's build (make signoff sets
+# it); the ECO patch's self-check then runs with its rejected cases.
+RELEASE=${RELEASE:-}
 LOGS=$BUILD/checks
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -82,6 +85,19 @@ for settings in tests/compare_views_*/settings.tcl; do
     CORNER=SS REPORTS=$LOGS/$(basename "$case") SETTINGS=$settings run "$(basename "$case")" 1 "$case/expect" \
         sta -no_init -no_splash -exit scripts/compare_views.tcl
 done
+
+# ECO PATCH
+# The patch's own proof runs each time make writes it; here the self-check
+# must reject each of the bad patches that tests/eco_cones plants.
+# The ECO's views must swap for the release's: the same LEF and pin map, and
+# Liberty models that differ only in their numbers, each within 5 ps.
+if [ -n "$RELEASE" ]; then
+    run eco_cones_rejects 0 - tests/eco_cones/run.sh "$LOGS/eco_cones" "$BUILD" "$RELEASE"
+    run views_lef_equal 0 - cmp "$RELEASE/views/glasseye_chn.lef" "$BUILD/views/glasseye_chn.lef"
+    run views_pins_equal 0 - cmp "$RELEASE/views/glasseye_chn_pins.csv" "$BUILD/views/glasseye_chn_pins.csv"
+    run views_liberty 0 - python3 scripts/compare_liberty.py "$RELEASE/views" "$BUILD/views"
+    run views_liberty_rejects 0 - tests/compare_liberty/run.sh "$LOGS/compare_liberty"
+fi
 
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

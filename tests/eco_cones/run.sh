@@ -2,8 +2,16 @@
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
+# run.sh [SCRATCH [ECO_BUILD [RELEASE_BUILD]]]
+# Each case plants one fault in eco_flow/cones.py's patch (--inject-fault),
+# and its self-check must then reject the patch.
 SCRATCH=${1:-build/eco_cones}
-source build/glasseye_chn/orfs.env
+ECO=${2:-build/glasseye_chn_eco1}
+RELEASE=${3:-build/glasseye_chn}
+for file in "$RELEASE/final.v" "$RELEASE/synth.v" "$ECO/synth.v" "$RELEASE/orfs.env"; do
+    [ -s "$file" ] || { echo "ERROR: missing $file"; exit 2; }
+done
+source "$RELEASE/orfs.env"
 rejected=0
 cases=0
 
@@ -13,8 +21,8 @@ run_case() {
     cases=$((cases + 1))
     rm -rf "$copy"
     mkdir -p "$copy"
-    python3 eco_flow/cones.py --old build/glasseye_chn/final.v --old-synth build/glasseye_chn/synth.v \
-        --new build/glasseye_chn_eco1/synth.v --liberty $WC_NLDM_LIB_FILES $ADDITIONAL_LIBS \
+    python3 eco_flow/cones.py --old "$RELEASE/final.v" --old-synth "$RELEASE/synth.v" \
+        --new "$ECO/synth.v" --liberty $WC_NLDM_LIB_FILES $ADDITIONAL_LIBS \
         --hold scan_en=0 --hold test_mode=0 --prefix eco1_ --threads 4 --scratch "$copy/z3" \
         --inject-fault "$fault" --out "$copy/eco1.patch" > "$copy/run.log" 2>&1
     local status=$?
