@@ -67,7 +67,7 @@ signoff: $(BUILD)/final.gds views eco1-views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(BUILD)); \
 	  verdict=$$?; scripts/checks.sh $(BUILD); checks=$$?; \
 	  signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1) -D release=$(BUILD) $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(ECO1)); \
-	  eco1_verdict=$$?; RTL_DIR=$(ECO1_SRC)/rtl UNTREED=$(BUILD)/place.odb scripts/checks.sh $(ECO1); eco1_checks=$$?; \
+	  eco1_verdict=$$?; RTL_DIR=$(ECO1_SRC)/rtl UNTREED=$(BUILD)/place.odb RELEASE=$(BUILD) scripts/checks.sh $(ECO1); eco1_checks=$$?; \
 	  echo "release 1.0: signoff $$verdict, checks $$checks; ECO 1: signoff $$eco1_verdict, checks $$eco1_checks (0 passed)"; \
 	  exit $$((verdict || checks || eco1_verdict || eco1_checks))
 
@@ -287,7 +287,7 @@ $(ECO1)/eco1.patch: $(ECO1)/patch.stamp
 # since the router only reroutes the edits that it has seen. It writes
 # eco1_netlist.odb, eco1_place.odb and eco1_groute.odb.
 $(ECO1)/eco1_groute.stamp: $(ECO1_PATCH) FORCE
-	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl flow/load.tcl)
+	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl eco_flow/rules.tcl flow/load.tcl)
 
 $(ECO1)/eco1_groute.odb: $(ECO1)/eco1_groute.stamp
 	mkdir -p $(ECO1)/logs
@@ -296,16 +296,22 @@ $(ECO1)/eco1_groute.odb: $(ECO1)/eco1_groute.stamp
 # The release's ECO stage hashes route.stamp, so here it holds the hash of
 # the routed database itself.
 $(ECO1)/eco1_route.stamp: $(ECO1)/eco1_groute.stamp FORCE
-	$(call stamp,$(ECO1)/eco1_groute.stamp eco_flow/route.tcl)
+	$(call stamp,$(ECO1)/eco1_groute.stamp eco_flow/route.tcl eco_flow/check.tcl eco_flow/rules.tcl)
 
-# Each round of routing is a session of its own, which writes route.odb
-# once the block is clean, or eco1_routing.odb with nets for the next round.
-ECO1_ROUNDS = 5
+# Each round of routing is two sessions: eco_flow/route.tcl routes the nets
+# without wires and writes eco1_routed.odb, and eco_flow/check.tcl runs the
+# router's rule check on it and writes route.odb once the block is clean.
+# Either writes eco1_routing.odb instead, with nets for the next round.
+ECO1_ROUNDS = 12
 
 $(ECO1)/route.odb: $(ECO1)/eco1_route.stamp | $(ECO1)/eco1_groute.odb
-	rm -f $@ $(ECO1)/eco1_routing.odb $(ECO1)/eco1_route_changes.txt $(ECO1)/logs/route_*.log
+	rm -f $@ $(ECO1)/eco1_routing.odb $(ECO1)/eco1_routed.odb $(ECO1)/eco1_route_changes.txt \
+	  $(ECO1)/eco1_routed_nets.txt $(ECO1)/logs/route_*.log $(ECO1)/logs/check_*.log
 	for round in $$(seq $(ECO1_ROUNDS)); do \
 	  $(ECO1_RUN) eco_flow/route.tcl 2>&1 | tee $(ECO1)/logs/route_$$round.log || exit; \
+	  if [ -f $(ECO1)/eco1_routed.odb ]; then \
+	    $(ECO1_RUN) eco_flow/check.tcl 2>&1 | tee $(ECO1)/logs/check_$$round.log || exit; \
+	  fi; \
 	  if [ -f $@ ]; then break; fi; \
 	done
 	test -f $@ || { echo "Not routed after $(ECO1_ROUNDS) rounds."; exit 1; }
@@ -330,7 +336,7 @@ $(ECO1)/scan_chains.txt: $(BUILD)/scan_chains.txt
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1)/. \
             -o $(ECO1)/./route.odb -o $(ECO1)/./route.stamp -o $(ECO1)/./orfs.env
 
-eco1: $(ECO1)/route.odb $(ECO1)/orfs.env
+eco1: $(ECO1)/route.odb $(ECO1)/orfs.env $(ECO1)/design.json
 	$(ECO1_MAKE) final
 
 eco1-gds: eco1
@@ -338,3 +344,4 @@ eco1-gds: eco1
 
 eco1-views: eco1-gds $(ECO1)/scan_chains.txt
 	$(ECO1_MAKE) views
+

@@ -1,45 +1,16 @@
 source [file dirname [info script]]/../flow/load.tcl
-set build $::env(BUILD_DIR)
-set reports $build/reports
+source [file dirname [info script]]/rules.tcl
 
+# ONE ROUND OF DETAILED ROUTING
 # The router keeps its own copy of the design from one run to the next in a
 # session, and does not see nets that were held (below) in one run and are
 # routed in the next (DRT-0218). Each round of routing therefore runs in a
-# session of its own, and ends with route.odb or with eco1_routing.odb and
-# more nets to route in the next round.
-set routing $build/eco1_routing.odb
-set block [open_stage [expr {[file exists $routing] ? $routing : "$build/eco1_groute.odb"}]]
-file delete $routing
-set changes [open $build/eco1_route_changes.txt a]
-
-proc wiring {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set data {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend data [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $data
-}
-
-proc take_out_wire {net reason} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts $::changes "net [$net getName] $reason"
-}
-
-proc next_round {nets reason} {
-  foreach net [lsort -unique $nets] {
-    take_out_wire $net $reason
-  }
-  close $::changes
-  write_db $::routing
-  exit
-}
+# session of its own. It routes the nets without wires and writes
+# eco1_routed.odb for check.tcl, or eco1_routing.odb with more nets to
+# route when the router leaves violations or a pin without access.
+set first_round [expr {![file exists $routing]}]
+set block [open_stage [expr {$first_round ? "$build/eco1_groute.odb" : $routing}]]
+file delete $routing $routed_db
 
 # HELD NETS
 # Given the release's wires, the router reroutes the whole block: its first
@@ -113,6 +84,16 @@ foreach net [$block getNets] {
   }
 }
 
+# The nets without wires are the ones this round routes.
+set routed_now {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend routed_now [$net getName]
+  }
+}
+write_list $routed_file [lsort -unique [concat [read_list $routed_file] $routed_now]]
+utl::info FLW 131 "[llength $routed_now] nets to route."
+
 # DETAILED ROUTING
 set held [hold_nets $block]
 # The router's write-back of access points crashed (dbITerm::setAccessPoint)
@@ -127,9 +108,12 @@ foreach point [$block getAccessPoints] {
 }
 utl::info FLW 132 "[llength $held] nets held."
 
+# A violation that the router has not cleared in this many passes is left
+# to the next round, with the held nets around it taken out.
+set end_iterations 24
 set drc_report $reports/route_drc.rpt
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::end_iterations -verbose 1} message]
 set log [utl::teeStringEnd]
 release_nets $held
 
@@ -166,7 +150,7 @@ if {$failed} {
   if {[llength $nets] == 0} {
     error $message
   }
-  next_round $nets access
+  next_round $block $nets access
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
@@ -183,11 +167,12 @@ if {$violations > 0} {
     utl::error FLW 134 "$violations violations, and none on a net that can be routed again."
   }
   utl::warn FLW 133 "$violations violations."
-  next_round $nets violation
+  next_round $block $nets violation
 }
 
 # Nets that the router rewired beyond the ones without wires.
 set rerouted 0
+set changes [open $build/eco1_route_changes.txt a]
 foreach net [$block getNets] {
   set name [$net getName]
   set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
@@ -196,48 +181,9 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+close $changes
 if {$rerouted} {
   utl::warn FLW 135 "The router rewired $rerouted held nets."
 }
 
-# ANTENNAS
-# Diodes go in with every other cell locked, and the nets they join are
-# routed in the next round.
-if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
-  set locked {}
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_antennas
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]]} {
-      puts $changes "added [$inst getName] [[$inst getMaster] getName]"
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  if {[llength $nets] == 0} {
-    utl::error FLW 136 "repair_antennas added no diode for the violations in $reports/antenna.rpt."
-  }
-  next_round $nets antenna
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-close $changes
-write_db $build/route.odb
+write_db $routed_db

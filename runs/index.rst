@@ -268,5 +268,25 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,428.0
      - :doc:`r13-release-1.0`
+   * - run 14, ECO 1 attempt 1: patch, held wires, two routing rounds
+     - 428f3fc
+     - ECO sign-off (SIGNOFF FAIL: routing, DRC and LVS in the ECO's area, record)
+     - +5.6 (sign-off)
+     - 0
+     - +1.7 (func, FF)
+     - 0
+     - 25 sign-off routing findings, 2 of them shorts
+     - 8,434.8
+     - :doc:`r14-eco1`
+   * - run 14, ECO 1 attempt 2: a rule check after each round
+     - see the record
+     - detailed routing (running)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14-eco1`
 
 The routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

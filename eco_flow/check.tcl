@@ -1,0 +1,127 @@
+source [file dirname [info script]]/../flow/load.tcl
+source [file dirname [info script]]/rules.tcl
+
+# RULE CHECK, ANTENNAS AND FILL AFTER A ROUND OF ROUTING
+# Reads eco1_routed.odb. Nets with new rule check findings or antenna
+# diodes go to the next round (eco1_routing.odb); a clean block gets its
+# fill and is written as route.odb.
+set block [open_stage $routed_db]
+
+# What the checker finds now around every net routed so far, on one of
+# those nets, and did not find before the first round, sends the nets of
+# each finding to the next round. A finding on held nets alone was there
+# before, and one outside the first round's box counts as new.
+set routed [read_list $routed_file]
+set routed_keys [dict create]
+foreach name $routed {
+  dict set routed_keys $name 1
+}
+set check_box [nets_box $block $routed $check_margin]
+if {![file exists $baseline_file]} {
+  utl::error FLW 146 "No baseline rule check in $baseline_file."
+}
+set baseline [read_list $baseline_file]
+set base_keys [dict create]
+foreach item $baseline {
+  dict set base_keys $item 1
+}
+set found [check_rules $block $check_box $reports/eco1_check.rpt]
+set nets {}
+set finding_boxes {}
+set new_findings 0
+set dbu [$block getDbUnitsPerMicron]
+foreach item $found {
+  lassign $item type layer names box
+  set ours 0
+  foreach name $names {
+    if {[dict exists $routed_keys $name]} {
+      set ours 1
+    }
+  }
+  if {!$ours || [dict exists $base_keys $item]} {
+    continue
+  }
+  incr new_findings
+  utl::warn FLW 143 "Rule check: $type on $layer between [join $names { and }] at [join $box { }] um."
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  lappend finding_boxes $box
+}
+
+# Taking out only the two nets of each finding left new findings against
+# the next held neighbour in every round (25, 15, 13, 6 and 7 in rounds 2 to
+# 6 of the first run). So the nets on the cells within a micron of each
+# finding are routed again as well, and the router then sees them all as
+# its own wires.
+set neighbour_margin [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  set other [$inst getBBox]
+  foreach box $finding_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$other xMax] > round($x0 * $dbu) - $neighbour_margin && [$other xMin] < round($x1 * $dbu) + $neighbour_margin
+        && [$other yMax] > round($y0 * $dbu) - $neighbour_margin && [$other yMin] < round($y1 * $dbu) + $neighbour_margin} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+            && [$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]]} {
+          lappend nets $net
+        }
+      }
+      break
+    }
+  }
+}
+utl::info FLW 144 "Rule check after routing: [llength $found] findings in [format {%.1f %.1f %.1f %.1f} {*}$check_box] um, $new_findings new."
+if {$new_findings > 0} {
+  if {[llength $nets] == 0} {
+    utl::error FLW 145 "$new_findings new rule check findings, and none on a net that can be routed again."
+  }
+  next_round $block $nets check
+}
+
+# ANTENNAS
+# Diodes go in with every other cell locked, and the nets they join are
+# routed in the next round.
+if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
+  set locked {}
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      set changes [open $build/eco1_route_changes.txt a]
+      puts $changes "added [$inst getName] [[$inst getMaster] getName]"
+      close $changes
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    utl::error FLW 136 "repair_antennas added no diode for the violations in $reports/antenna.rpt."
+  }
+  next_round $block $nets antenna
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $build/route.odb

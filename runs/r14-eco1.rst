@@ -1,0 +1,120 @@
+Run 14: ECO 1 (revision 2) on release 1.0's routed database
+============================================================
+
+Run 14 builds ECO 1 of release 1.0: the patches of ``eco/`` applied to a copy of the tree, synthesised with release 1.0's settings, and taken into release 1.0's ``final.odb`` by the stages of ``eco_flow/`` (``make eco1``, ``make eco1-views``).
+Release 1.0's build for it was rebuilt on this machine with ``make final gds views NUM_CORES=8`` from the tree of commit 018e863 (the ECO's files, added uncommitted, change none of release 1.0's stages), in 2 h 21 min; the views it wrote are byte for byte the committed ``views/``.
+Every figure below names the attempt that made it.
+
+Estimate before the change
+--------------------------
+
+The change is a few compares and a constant, and no register:
+
+* ``queue_overwritten`` and ``burst_overwritten`` compare the symbol's age with 1,537 words in place of 1,536: the same compare of the age's upper bits, with one more term for the low bits.
+* ``window_overwritten`` gains the ``window_all_read`` term (the window's last lane and word left), ANDed with the old condition.
+* ``ID`` bits 1 and 0 change from 01 to 10 in the register read mux.
+
+Estimate: 30 to 60 cells added, 10 to 30 removed, about 150 nets routed again, no register added.
+The targets in ``signoff/glasseye_chn_eco1.toml`` are twice that: at most 120 cells added, 60 removed and 300 nets rerouted, and no cell moved.
+
+The patch
+---------
+
+``eco_flow/cones.py`` compared release 1.0's final netlist with the new synthesis register by register (8,935 registers in both, 10,993 endpoint pairs).
+Random simulation and z3 proofs found six changed endpoints, as estimated: ``u_drain/burst_bad``, ``queue_overwritten``, ``sram_error`` and ``window_overwritten``, and ``u_reg_file/bus_rdata[0]`` and ``[1]``.
+For each, ABC's ``runeco`` computed a difference signal over the old nets, and one gate combines it with the old D input; 6,960 other endpoints that reach a changed module were proved unchanged.
+The patch adds 66 cells (all RVT, the weakest drive of each function) and 66 nets, changes the pins of 76 existing nets and removes nothing; z3 proves all six patched endpoints equal to the new synthesis (``build/glasseye_chn_eco1/eco1.patch.report.txt``), in about 70 s.
+``tests/eco_cones/run.sh`` plants four faults in the patch (an inverted cut point, a dropped gate, a skipped rewire, swapped combining gates), and the self-check rejected 4 of 4.
+
+The 66 cells were placed at the centroid of their pins and legalised by ``detailed_placement`` with every release cell locked: the largest move from the start point was 1.0 um, no release cell moved, and the new cells lie between x 90.6 and 123.6 um and y 123.8 and 213.7 um, in the drain and register file areas.
+Global routing was incremental, and the 142 changed nets (66 new, 76 with new pins) had their wires taken out.
+
+Attempt 1: held wires
+---------------------
+
+Detailed routing with the release's wires in place rerouted the whole block (a first pass of 22 minutes in an earlier trial), so ``eco_flow/route.tcl`` holds every net that keeps its wire as special wiring with the same shapes while the router runs, and gives the wires back afterwards.
+A round that ends with router violations takes the nets named in them out and routes them in a session of its own.
+Attempt 1 routed in two rounds (round 1: 142 nets, 7 violations left after 64 passes, 21 min; round 2: 5 nets, 0 violations), with no antenna violation, and the threshold-voltage ECO stage found nothing to swap (setup 5.6 ps, hold 1.8 ps in its own check).
+
+Its sign-off (``signoff run signoff/glasseye_chn_eco1.toml -j 8``, 23 min) gave SIGNOFF FAIL with 27 checks passed and four failed:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 233 s
+           fail shorts: 2 shorts: u_drain/_05538_ to u_symbol_writer/net2582, u_drain/_01241_ to u_drain/_03814_
+   FAIL  routing      3 of 7 items passed, 1102 s
+           fail rules/Corner_Spacing/M2: 14 ...
+           fail rules/Corner_Spacing/M3: 9 ...
+           fail rules/Short/M2: 2 ...
+   FAIL  drc          3 of 5 items passed, 1324 s
+           fail rule/M2.S.6: 13 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for glasseye_chn_eco1: run once with --record, and commit it
+   SIGNOFF FAIL glasseye_chn_eco1 (not signed off): 27 passed; failed: routing, drc, lvs, record
+
+Every one of the 25 routing findings lies in the ECO's area and pairs a routed net with a held one: the router judges its new wires against special wiring as it does against the power grid, and does not see corner spacing to it, nor the two shorts.
+The router's own checker (``drt::check_drc``) run on the routed database does see them: over the ECO's area it found 23 more corner spacing findings and the 2 shorts than on release 1.0's database.
+
+Everything else passed, among them ``frozen`` (ports, pins, pin order, outline, clock tree and placement unchanged), ``goals`` (66 cells added, 0 removed, 0 resized, 0 moved, 144 nets rerouted), ``equiv`` and ``rtl`` on revision 2, ``bench`` (16 of 16, with ``test=ring_edge``), ``coverage``, ``mutants``, ``gatesim``, ``slack``, ``clocks``, ``ir`` and ``rebuilt`` against the views of attempt 1.
+The project's checks on attempt 1's build passed 21 of 22; the one failure was the patch's rejected cases, which could not run because ABC was given a relative scratch folder (fixed in ``eco_flow/cones.py``, and then 4 of 4 rejected).
+
+Timing of attempt 1 against release 1.0 (run 13), worst of setup and output setup, and of hold, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, run 13
+     - setup, attempt 1
+     - hold, run 13
+     - hold, attempt 1
+   * - func SS
+     - 5.9
+     - 5.6
+     - 28.5
+     - 28.1
+   * - func TT
+     - 76.9
+     - 77.0
+     - 20.2
+     - 19.8
+   * - func FF
+     - 103.1
+     - 103.2
+     - 1.6
+     - 1.7
+   * - shift SS
+     - 658.3
+     - 658.3
+     - 28.5
+     - 28.1
+   * - shift TT
+     - 724.0
+     - 724.0
+     - 20.2
+     - 19.8
+   * - shift FF
+     - 762.1
+     - 762.1
+     - 8.4
+     - 8.4
+
+The views of attempt 1 against release 1.0's: the LEF and the pin map are the same files; the six Liberty models differ only in table numbers (1,108 to 1,138 of 1,716 tables each, at most 2.03 ps, on ``scan_out[6]`` at SS, whose driving net gained 0.26 fF of coupling to a rerouted neighbour) and in the area (19,511.986 to 19,518.744 um2), by ``scripts/compare_liberty.py``; the hand-off SDC files differ only in the register clock pin that they name as the mean-arrival reference.
+
+Attempt 2: a rule check after each round
+----------------------------------------
+
+``eco_flow/check.tcl`` now runs ``drt::check_drc`` after each round, in a session of its own, over the area of every net routed so far, and compares its findings with a baseline taken in the placement session before any net is routed (121 findings there, none the ECO's).
+A finding on a routed net that the baseline lacks sends its nets to the next round.
+The checker must not run in the routing session before the router: it loads the design into the router, which then rerouted the whole block.
+
+With only the two nets of each finding taken out, the rounds did not converge: the check found 25, 15, 13, 6, 7 and 12 new findings after rounds 2 to 7, each against the next held neighbour, with 189 nets routed by round 5.
+That run was stopped.
+The check now also takes out the signal nets on the cells within a micron of each finding, so that the router sees the neighbours as its own wires; that run, attempt 2, had not finished when this record was written.
+
+Open
+----
+
+* ECO 1's routing, DRC and LVS: attempt 2 has not finished.
+* The sign-off of ECO 1 with ``--record``, its views committed under ``views_eco1/`` from the clean build, and release 1.1's clean-checkout run.

@@ -22,6 +22,17 @@ The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `r
 
 The figures below come from run 13 (release 1.0, commit c50b8a7). `runs/index.rst` lists every run with its commit.
 
+## ECO 1 (revision 2), in progress
+
+ECO 1 makes `fft_error` exact (a unit is flagged exactly when one of its words was overwritten before it was read) and sets `ID` to 0x47454302, as a functional ECO on release 1.0's routed database; it will be release 1.1.
+The frozen `rtl/`, `tb/`, `flow/` and `signoff/glasseye_chn.toml` are untouched, so `make` still builds release 1.0.
+The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` applies them to a copy under `build/glasseye_chn_eco1/src`, `make eco1-synth` synthesises it with release 1.0's settings, `make eco1-patch` writes the gate patch (`eco_flow/cones.py`), `make eco1` places and routes it on release 1.0's `final.odb` (`eco_flow/place.tcl`, `route.tcl`, `check.tcl`) and runs the release's extraction, threshold-voltage ECO and final stages on it, and `make eco1-views` writes its GDS and views.
+`signoff/glasseye_chn_eco1.toml` signs it off with the same limits, a `[frozen]` table started from release 1.0's `final.odb` and its own goals (no cell moved, at most 120 cells added, 60 removed, 300 nets rerouted).
+
+State (run 14, `runs/r14-eco1.rst`): the patch adds 66 cells and removes none, and is proved equal to the new synthesis; on attempt 1's routed database the ECO sign-off passed 27 checks, among them `frozen`, `goals`, `equiv`, `rtl`, `bench` with the new `test=ring_edge`, `gatesim`, `slack` (+5.6 ps setup, +1.7 ps hold) and `ir`, and failed `routing`, `drc` and `lvs` on 23 corner spacing findings and 2 shorts in the ECO's area, which the router does not see against held wires, and `record`, which needs a recorded run.
+Attempt 2 adds the router's own rule check after each routing round; it had not finished at this commit.
+Open for ECO 1: a clean route, its sign-off with `--record`, `views_eco1/` from that build (the committed files are attempt 1's and not signed off), and release 1.1's clean-checkout run.
+
 ## RTL freeze
 
 The RTL was frozen at commit c735c56.
@@ -63,6 +74,7 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | constraints | `views/glasseye_chn_func.sdc`, `views/glasseye_chn_shift.sdc` | `make views`, `flow/views_sdc.tcl`, from the final database and `flow/constraints/<mode>.sdc` |
 | constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
+| ECO 1 (revision 2) views | `views_eco1/`: the same files for ECO 1 | `make eco1-views`; attempt 1 of run 14, not signed off (see ECO 1 above) |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
@@ -82,19 +94,23 @@ The committed views were first written from run 12's database; run 13 built them
 | `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, and the drop map drawing (`ir_map.py`) |
 | `tests/` | bad inputs on which the project's own checks must fail |
 | `runs/` | the runs table, run records and layout pictures |
+| `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
+| `eco_flow/` | the ECO's patch computation (`cones.py`) and its placement, routing and check stages |
+| `views_eco1/` | the hand-off views of ECO 1 |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the sign-off of this design, and Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog and KLayout.
+The project needs the machine's `signoff` command, which is the sign-off of this design, and Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog and KLayout; the ECO's patch computation also needs Z3 (`z3`), ABC (`yosys-abc`) and GNU patch.
 The project writes no copy, wrapper or test of the sign-off checks.
 
 ## Test command
 
 The test command is `.ci/run`, which CI runs on every landing.
-It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
+It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, `make eco1-src` and `signoff run signoff/glasseye_chn_eco1.toml --only lock,design,bench` (ECO 1's patches applied, and its bench on revision 2), the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
+The rest of ECO 1's sign-off (its coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and its own checks run only in `make signoff`.
 
 `make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make gds` streams the GDS and `make views` writes the hand-off views into `build/glasseye_chn/views/`: a max and a min Liberty model for each corner, the LEF abstract, the netlist, SPEF and GDS, the pin map (`glasseye_chn_pins.csv`), and one plain SDC file for each of `func` and `shift`, written from the final database and read back in OpenSTA at SS, TT and FF (`readback.txt`).
-`make signoff` builds the GDS and the views, runs `signoff run signoff/glasseye_chn.toml` and then `scripts/checks.sh`, the project's own checks with their rejected inputs.
+`make signoff` builds the GDS and the views of release 1.0 and of ECO 1, runs `signoff run signoff/glasseye_chn.toml` and `scripts/checks.sh` (the project's own checks with their rejected inputs) on release 1.0's build, then `signoff run signoff/glasseye_chn_eco1.toml` and `scripts/checks.sh` on ECO 1's build, where the checks add the patch's rejected cases and the comparison of its views with release 1.0's (`scripts/compare_liberty.py`); it fails if any of the four fails, and `SIGNOFF_ARGS=--record` passes `--record` to both sign-off runs.
 The ECO stage mends the last setup, hold and slew misses on the routed database by swapping cells between SLVT, LVT and RVT, so it routes nothing; `ECO=0` takes the routed database to the final stage without it.
 Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
 `make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
