@@ -27,9 +27,7 @@ foreach item $baseline {
 }
 set found [check_rules $block $check_box $reports/eco1_check.rpt]
 set nets {}
-set finding_boxes {}
 set new_findings 0
-set dbu [$block getDbUnitsPerMicron]
 foreach item $found {
   lassign $item type layer names box
   set ours 0
@@ -49,32 +47,8 @@ foreach item $found {
       lappend nets $net
     }
   }
-  lappend finding_boxes $box
 }
 
-# Taking out only the two nets of each finding left new findings against
-# the next held neighbour in every round (25, 15, 13, 6 and 7 in rounds 2 to
-# 6 of the first run). So the nets on the cells within a micron of each
-# finding are routed again as well, and the router then sees them all as
-# its own wires.
-set neighbour_margin [expr {round(1.0 * $dbu)}]
-foreach inst [$block getInsts] {
-  set other [$inst getBBox]
-  foreach box $finding_boxes {
-    lassign $box x0 y0 x1 y1
-    if {[$other xMax] > round($x0 * $dbu) - $neighbour_margin && [$other xMin] < round($x1 * $dbu) + $neighbour_margin
-        && [$other yMax] > round($y0 * $dbu) - $neighbour_margin && [$other yMin] < round($y1 * $dbu) + $neighbour_margin} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
-            && [$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]]} {
-          lappend nets $net
-        }
-      }
-      break
-    }
-  }
-}
 utl::info FLW 144 "Rule check after routing: [llength $found] findings in [format {%.1f %.1f %.1f %.1f} {*}$check_box] um, $new_findings new."
 if {$new_findings > 0} {
   if {[llength $nets] == 0} {

@@ -279,13 +279,13 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 8,434.8
      - :doc:`r14-eco1`
    * - run 14, ECO 1 attempt 2: a rule check after each round
-     - see the record
-     - detailed routing (running)
+     - d15905f
+     - detailed routing, stopped: new findings 25, 15, 13, 6, 7, 12 in rounds 2 to 7 (and 882 nets in round 3 with the neighbours taken out)
      -
      -
      -
      -
-     -
+     - not clean
      -
      - :doc:`r14-eco1`
 

@@ -109,12 +109,16 @@ Attempt 2: a rule check after each round
 A finding on a routed net that the baseline lacks sends its nets to the next round.
 The checker must not run in the routing session before the router: it loads the design into the router, which then rerouted the whole block.
 
-With only the two nets of each finding taken out, the rounds did not converge: the check found 25, 15, 13, 6, 7 and 12 new findings after rounds 2 to 7, each against the next held neighbour, with 189 nets routed by round 5.
-That run was stopped.
-The check now also takes out the signal nets on the cells within a micron of each finding, so that the router sees the neighbours as its own wires; that run, attempt 2, had not finished when this record was written.
+With the two nets of each finding taken out, the rounds did not converge: the check found 25, 15, 13, 6, 7 and 12 new findings after rounds 2 to 7, each time against the next held neighbour, with 189 nets routed by round 5.
+That run was stopped in round 8.
+A second run (commit d15905f) also took out the signal nets on the cells within a micron of each finding, so that the router would see the neighbours as its own wires: after the same 25 findings of round 2 it took out 882 nets for round 3, three times the goal of 300 nets rerouted, and was stopped.
+``eco_flow/check.tcl`` is back to the two nets of each finding, which is the stage as committed; the ECO is not routed clean.
+
+The next attempt keeps the release's wires as ordinary wires, where the router's checks see them, and has the router route only the nets without wires and then repair around its own violations, rather than holding the other nets as special wiring: OpenROAD's ``step_dr`` takes the router's rip-up mode for each pass.
+It has not been tried.
 
 Open
 ----
 
-* ECO 1's routing, DRC and LVS: attempt 2 has not finished.
+* ECO 1's routing, DRC and LVS: attempts 1 and 2 leave corner spacing findings between routed and held wires (attempt 1 also two shorts).
 * The sign-off of ECO 1 with ``--record``, its views committed under ``views_eco1/`` from the clean build, and release 1.1's clean-checkout run.
