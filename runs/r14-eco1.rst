@@ -114,8 +114,8 @@ That run was stopped in round 8.
 A second run (commit d15905f) also took out the signal nets on the cells within a micron of each finding, so that the router would see the neighbours as its own wires: after the same 25 findings of round 2 it took out 882 nets for round 3, three times the goal of 300 nets rerouted, and was stopped.
 ``eco_flow/check.tcl`` is back to the two nets of each finding, which is the stage as committed; the ECO is not routed clean.
 
-The next attempt keeps the release's wires as ordinary wires, where the router's checks see them, and has the router route only the nets without wires and then repair around its own violations, rather than holding the other nets as special wiring: OpenROAD's ``step_dr`` takes the router's rip-up mode for each pass.
-It has not been tried.
+The next attempt keeps the release's wires as ordinary wires, where the router's checks see them, and has the router route only the nets without wires and then repair around its own violations, rather than holding the other nets as special wiring: after ``detailed_route -single_step_dr``, OpenROAD's ``drt::step_dr`` runs one pass with a rip-up mode of its own.
+One scratch trial, not part of the flow, loaded ``eco1_groute.odb`` that way (176 s) and ran ``step_dr 7 0 3 8 0 8 0.95 3 true``: mode 3 worked through the whole block like the router's first pass (737 violations at 50% after 9 minutes), and was stopped; the other modes have not been tried.
 
 Open
 ----
