@@ -29,7 +29,7 @@ The frozen `rtl/`, `tb/`, `flow/` and `signoff/glasseye_chn.toml` are untouched,
 The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` applies them to a copy under `build/glasseye_chn_eco1/src`, `make eco1-synth` synthesises it with release 1.0's settings, `make eco1-patch` writes the gate patch (`eco_flow/cones.py`), `make eco1` places and routes it on release 1.0's `final.odb` (`eco_flow/place.tcl`, `route.tcl`, `check.tcl`) and runs the release's extraction, threshold-voltage ECO and final stages on it, and `make eco1-views` writes its GDS and views.
 `signoff/glasseye_chn_eco1.toml` signs it off with the same limits, a `[frozen]` table started from release 1.0's `final.odb` and its own goals (no cell moved, at most 120 cells added, 60 removed, 300 nets rerouted).
 
-State (run 14, `runs/r14-eco1.rst`): the patch adds 66 cells and removes none, and is proved equal to the new synthesis; on attempt 1's routed database the ECO sign-off passed 27 checks, among them `frozen`, `goals`, `equiv`, `rtl`, `bench` with the new `test=ring_edge`, `gatesim`, `slack` (+5.6 ps setup, +1.7 ps hold) and `ir`, and failed `routing`, `drc` and `lvs` on 23 corner spacing findings and 2 shorts in the ECO's area, which the router does not see against held wires, and `record`, which needs a recorded run.
+State (run 14, `runs/r14-eco1.rst`; attempt 1 was built from commit 428f3fc): the patch adds 66 cells and removes none, and is proved equal to the new synthesis; on attempt 1's routed database the ECO sign-off passed 27 checks, among them `frozen`, `goals`, `equiv`, `rtl`, `bench` with the new `test=ring_edge`, `gatesim`, `slack` (+5.6 ps setup, +1.7 ps hold) and `ir`, and failed `routing`, `drc` and `lvs` on 23 corner spacing findings and 2 shorts in the ECO's area, which the router does not see against held wires, and `record`, which needs a recorded run.
 Attempt 2 added the router's own rule check after each routing round and sent the nets of each new finding to the next round; the findings did not converge (25, 15, 13, 6, 7 and 12 after rounds 2 to 7), and taking out the neighbouring cells' nets as well took out 882 nets, beyond the 300 allowed, so both runs were stopped.
 Open for ECO 1: a clean route (next: the release's wires kept as ordinary wires, with the router ripping up only around its own violations), its sign-off with `--record`, `views_eco1/` from that build (the committed files are attempt 1's and not signed off), and release 1.1's clean-checkout run.
 
