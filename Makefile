@@ -306,7 +306,7 @@ ECO1_ROUNDS = 12
 
 $(ECO1)/route.odb: $(ECO1)/eco1_route.stamp | $(ECO1)/eco1_groute.odb
 	rm -f $@ $(ECO1)/eco1_routing.odb $(ECO1)/eco1_routed.odb $(ECO1)/eco1_route_changes.txt \
-	  $(ECO1)/eco1_routed_nets.txt $(ECO1)/logs/route_*.log $(ECO1)/logs/check_*.log
+	  $(ECO1)/eco1_routed_nets.txt $(ECO1)/eco1_keepouts.txt $(ECO1)/logs/route_*.log $(ECO1)/logs/check_*.log
 	for round in $$(seq $(ECO1_ROUNDS)); do \
 	  $(ECO1_RUN) eco_flow/route.tcl 2>&1 | tee $(ECO1)/logs/route_$$round.log || exit; \
 	  if [ -f $(ECO1)/eco1_routed.odb ]; then \

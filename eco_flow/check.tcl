@@ -2,15 +2,19 @@ source [file dirname [info script]]/../flow/load.tcl
 source [file dirname [info script]]/rules.tcl
 
 # RULE CHECK, ANTENNAS AND FILL AFTER A ROUND OF ROUTING
-# Reads eco1_routed.odb. Nets with new rule check findings or antenna
+# Reads eco1_routed.odb. Routed nets with new rule check findings, with
+# keep-outs for the held nets of those findings, or nets with antenna
 # diodes go to the next round (eco1_routing.odb); a clean block gets its
 # fill and is written as route.odb.
 set block [open_stage $routed_db]
 
 # What the checker finds now around every net routed so far, on one of
-# those nets, and did not find before the first round, sends the nets of
-# each finding to the next round. A finding on held nets alone was there
-# before, and one outside the first round's box counts as new.
+# those nets, and did not find before the first round, is new. The routed
+# nets of each new finding are taken out for the next round; a held net of
+# the finding keeps its wire and gets a keep-out (rules.tcl) over the
+# finding, but for a short, whose nets are both taken out. A finding on
+# held nets alone was there before, and one outside the first round's box
+# counts as new.
 set routed [read_list $routed_file]
 set routed_keys [dict create]
 foreach name $routed {
@@ -26,34 +30,32 @@ foreach item $baseline {
   dict set base_keys $item 1
 }
 set found [check_rules $block $check_box $reports/eco1_check.rpt]
-set nets {}
-set new_findings 0
+set new {}
 foreach item $found {
-  lassign $item type layer names box
+  lassign $item type layer names box blockage
+  if {$blockage} {
+    utl::error FLW 151 "The rule check found a blockage in a database that has none: [join $item { }]."
+  }
   set ours 0
   foreach name $names {
     if {[dict exists $routed_keys $name]} {
       set ours 1
     }
   }
-  if {!$ours || [dict exists $base_keys $item]} {
-    continue
-  }
-  incr new_findings
-  utl::warn FLW 143 "Rule check: $type on $layer between [join $names { and }] at [join $box { }] um."
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
+  if {$ours && ![dict exists $base_keys $item]} {
+    lappend new $item
+    utl::warn FLW 143 "Rule check: $type on $layer between [join $names { and }] at [join $box { }] um."
   }
 }
+set new_findings [llength $new]
+lassign [sort_findings $block $new $routed_keys [read_list $keepout_file]] nets keepouts
 
 utl::info FLW 144 "Rule check after routing: [llength $found] findings in [format {%.1f %.1f %.1f %.1f} {*}$check_box] um, $new_findings new."
 if {$new_findings > 0} {
   if {[llength $nets] == 0} {
     utl::error FLW 145 "$new_findings new rule check findings, and none on a net that can be routed again."
   }
+  write_list $keepout_file $keepouts
   next_round $block $nets check
 }
 

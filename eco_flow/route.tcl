@@ -7,7 +7,8 @@ source [file dirname [info script]]/rules.tcl
 # routed in the next (DRT-0218). Each round of routing therefore runs in a
 # session of its own. It routes the nets without wires and writes
 # eco1_routed.odb for check.tcl, or eco1_routing.odb with more nets to
-# route when the router leaves violations or a pin without access.
+# route when the router leaves violations or a pin without access. The
+# keep-outs of eco1_keepouts.txt are blockages during routing only.
 set first_round [expr {![file exists $routing]}]
 set block [open_stage [expr {$first_round ? "$build/eco1_groute.odb" : $routing}]]
 file delete $routing $routed_db
@@ -112,9 +113,27 @@ utl::info FLW 132 "[llength $held] nets held."
 # to the next round, with the held nets around it taken out.
 set end_iterations 24
 set drc_report $reports/route_drc.rpt
+# The keep-outs of earlier rounds (rules.tcl) are routing blockages while
+# the router runs.
+set dbu [$block getDbUnitsPerMicron]
+set blockages {}
+foreach line [read_list $keepout_file] {
+  lassign $line name x0 y0 x1 y1
+  set layer [[$block getTech] findLayer $name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 147 "Keep-out on unknown layer $name."
+  }
+  lappend blockages [odb::dbObstruction_create $block $layer \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+utl::info FLW 148 "[llength $blockages] keep-outs."
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::end_iterations -verbose 1} message]
 set log [utl::teeStringEnd]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 release_nets $held
 
 # A pin can lack an access point (DRT-1231), or a new wire can break a rule
@@ -154,19 +173,17 @@ if {$failed} {
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-  set nets {}
-  set handle [open $drc_report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
+  # As in check.tcl, by rules.tcl's sort_findings.
+  set routed_keys [dict create]
+  foreach name [read_list $routed_file] {
+    dict set routed_keys $name 1
   }
-  close $handle
+  lassign [sort_findings $block [read_rules $drc_report] $routed_keys [read_list $keepout_file]] nets keepouts
   if {[llength $nets] == 0} {
-    utl::error FLW 134 "$violations violations, and none on a net that can be routed again."
+    utl::error FLW 134 "$violations violations, and none on a net routed in this ECO."
   }
   utl::warn FLW 133 "$violations violations."
+  write_list $keepout_file $keepouts
   next_round $block $nets violation
 }
 

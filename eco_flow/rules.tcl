@@ -51,6 +51,24 @@ set routed_file $build/eco1_routed_nets.txt
 set baseline_file $build/eco1_check_baseline.txt
 set check_margin 2.0
 
+# KEEP-OUTS
+# A finding between a net routed in this ECO and a held net is cleared by
+# routing the ECO's net again with a routing blockage on that layer over the
+# finding's box, grown by keepout_margin on each side; the held net keeps its
+# wire. A short is the exception: the router reports it against a held wire
+# when that wire lies over the only access to a pin (attempt 3's first
+# rounds kept two such shorts with the keep-outs in place), so both nets of
+# a short are taken out. So is a held net whose keep-out lies across a
+# routed net's way to its pin (the router reports the routed net against
+# the blockage): its keep-out goes, and both nets are routed again. The router keeps every wire off the blockage, so the new corner or
+# line end ends at least that far from the held shape in x or y, which is
+# more than the 0.020 um corner spacing and the 0.031 um end-of-line
+# extension of M2 and M3. One line per keep-out in eco1_keepouts.txt:
+# layer x0 y0 x1 y1 in um and the held nets. route.tcl makes the blockages before routing and
+# removes them before it writes a database, so none is left in route.odb.
+set keepout_file $build/eco1_keepouts.txt
+set keepout_margin 0.032
+
 proc read_list {file} {
   if {![file exists $file]} {
     return {}
@@ -97,8 +115,7 @@ proc nets_box {block names margin} {
     [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $margin}]]
 }
 
-# Runs drt::check_drc on a box in um and returns its violations as
-# {type layer {net ...} {x0 y0 x1 y1}}, the nets sorted.
+# Runs drt::check_drc on a box in um and returns its violations (read_rules).
 proc check_rules {block box report} {
   set dbu [$block getDbUnitsPerMicron]
   file delete $report
@@ -109,25 +126,39 @@ proc check_rules {block box report} {
     # The checker writes no file when it finds nothing.
     return {}
   }
+  return [read_rules $report]
+}
+
+# Reads a violation report of the router or its checker and returns its
+# violations as {type layer {net ...} {x0 y0 x1 y1} blockage}, the nets
+# sorted, and blockage 1 when a routing blockage is one of the sources.
+proc read_rules {report} {
   set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
   set violations {}
   set type {}
   set nets {}
+  set blockage 0
   foreach line $lines {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set nets {}
+      set blockage 0
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
       set nets {}
+      set blockage 0
       foreach source [regexp -all -inline {\S+} $sources] {
         if {[string match net:* $source]} {
           lappend nets [string range $source 4 end]
+        } elseif {$source eq "obstruction:"} {
+          set blockage 1
+        } else {
+          utl::error FLW 149 "Unread source $source in $report."
         }
       }
       set nets [lsort -unique $nets]
     } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> a b c d layer]} {
-      lappend violations [list $type $layer $nets [list $a $b $c $d]]
+      lappend violations [list $type $layer $nets [list $a $b $c $d] $blockage]
     } elseif {[string trim $line] ne ""} {
       utl::error FLW 138 "Unread line in $report: $line"
     }
@@ -135,3 +166,63 @@ proc check_rules {block box report} {
   return $violations
 }
 
+# A keep-out line for a finding's box on its layer: layer x0 y0 x1 y1 in um
+# and the held nets it keeps the routed ones from.
+proc keepout {layer box held} {
+  lassign $box x0 y0 x1 y1
+  return [format {%s %.4f %.4f %.4f %.4f %s} $layer \
+    [expr {$x0 - $::keepout_margin}] [expr {$y0 - $::keepout_margin}] \
+    [expr {$x1 + $::keepout_margin}] [expr {$y1 + $::keepout_margin}] [lsort -unique $held]]
+}
+
+# Sorts findings (read_rules) on the nets routed in this ECO (routed_keys)
+# into the nets to take out for the next round, and updates the keep-out
+# lines:
+# - a finding against a keep-out (the router had to pass it to reach a pin)
+#   drops the keep-outs over it on its layer; their held nets are taken out
+#   with the finding's nets, and the router then sees them as its own;
+# - both nets of a short are taken out;
+# - otherwise the routed nets are taken out, and the held ones get a
+#   keep-out over the finding.
+# A finding on held nets alone is the caller's to skip. Returns
+# {nets keepouts}.
+proc sort_findings {block findings routed_keys keepouts} {
+  set nets {}
+  foreach item $findings {
+    lassign $item type layer names box blockage
+    set names_out {}
+    set held {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$blockage || $type eq "Short" || [dict exists $routed_keys $name]} {
+        lappend nets $net
+      } else {
+        lappend held $name
+      }
+    }
+    if {$blockage} {
+      lassign $box x0 y0 x1 y1
+      set kept {}
+      foreach line $keepouts {
+        lassign $line other a0 b0 a1 b1
+        if {$other eq $layer && $a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+          foreach name [lrange $line 5 end] {
+            lappend nets [$block findNet $name]
+          }
+        } else {
+          lappend kept $line
+        }
+      }
+      if {[llength $kept] == [llength $keepouts]} {
+        utl::error FLW 150 "$type on $layer at [join $box { }] um against a blockage that is no keep-out."
+      }
+      set keepouts $kept
+    } elseif {[llength $held] > 0 && $type ne "Short"} {
+      lappend keepouts [keepout $layer $box $held]
+    }
+  }
+  return [list $nets [lsort -unique $keepouts]]
+}
