@@ -285,13 +285,16 @@ $(ECO1)/eco1.patch: $(ECO1)/patch.stamp
 
 # The patch, placement and incremental global route share one session,
 # since the router only reroutes the edits that it has seen. It writes
-# eco1_netlist.odb, eco1_place.odb and eco1_groute.odb.
+# eco1_netlist.odb, eco1_place.odb and eco1_groute.odb, and the box in
+# which eco_flow/baseline.tcl then runs the baseline rule check on release
+# 1.0's database.
 $(ECO1)/eco1_groute.stamp: $(ECO1_PATCH) FORCE
-	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl eco_flow/rules.tcl flow/load.tcl)
+	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl eco_flow/baseline.tcl eco_flow/rules.tcl flow/load.tcl)
 
 $(ECO1)/eco1_groute.odb: $(ECO1)/eco1_groute.stamp
 	mkdir -p $(ECO1)/logs
 	export RELEASE_ODB=$(BUILD)/final.odb ECO_PATCH=$(ECO1_PATCH) && $(ECO1_RUN) eco_flow/place.tcl 2>&1 | tee $(ECO1)/logs/eco1_place.log
+	export RELEASE_ODB=$(BUILD)/final.odb && $(ECO1_RUN) eco_flow/baseline.tcl 2>&1 | tee $(ECO1)/logs/eco1_baseline.log
 
 # The release's ECO stage hashes route.stamp, so here it holds the hash of
 # the routed database itself.

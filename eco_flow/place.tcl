@@ -102,11 +102,10 @@ foreach name $changed_nets {
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 write_db $build/eco1_groute.odb
 
-# BASELINE RULE CHECK
-# The router's checker on the held wires around the changed nets, before any
-# is routed: what it finds here is not the ECO's (eco_flow/rules.tcl).
+# BOX OF THE RULE CHECK
+# The baseline rule check (eco_flow/baseline.tcl) runs on release 1.0's
+# database, over the changed nets' box grown by baseline_margin, so that
+# what the new cells' own shapes meet counts as the ECO's (the M2 pins of
+# two new XOR and XNOR cells lie under held M2 wires).
 source [file dirname [info script]]/rules.tcl
-set check_box [nets_box $block $changed_nets $check_margin]
-set baseline [check_rules $block $check_box $reports/eco1_check_baseline.rpt]
-write_list $baseline_file $baseline
-utl::info FLW 139 "Rule check before routing: [llength $baseline] findings in [format {%.1f %.1f %.1f %.1f} {*}$check_box] um."
+write_list $box_file [nets_box $block $changed_nets [expr {$check_margin + $baseline_margin}]]

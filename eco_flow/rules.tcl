@@ -46,10 +46,15 @@ proc next_round {block nets reason} {
 # The checker loads the database into the router when it first runs, and
 # the router then works on that copy: a check before detailed_route in one
 # session made it reroute the whole block. So the baseline is taken in the
-# placement session, and each round's check in a session of its own.
+# placement stage, in a session of its own on release 1.0's database
+# (baseline.tcl), and each round's check in a session of its own. The
+# baseline's box is the changed nets' box grown by 10 um more than the
+# rounds' 2 um, as the rounds' box grows with the nets taken out.
 set routed_file $build/eco1_routed_nets.txt
 set baseline_file $build/eco1_check_baseline.txt
+set box_file $build/eco1_check_box.txt
 set check_margin 2.0
+set baseline_margin 10.0
 
 # KEEP-OUTS
 # A finding between a net routed in this ECO and a held net is cleared by
@@ -183,7 +188,9 @@ proc keepout {layer box held} {
 #   with the finding's nets, and the router then sees them as its own;
 # - both nets of a short are taken out;
 # - otherwise the routed nets are taken out, and the held ones get a
-#   keep-out over the finding.
+#   keep-out over the finding; if that keep-out is there already, the same
+#   finding came back with it in place, and the held nets are taken out
+#   too, in place of the keep-out.
 # A finding on held nets alone is the caller's to skip. Returns
 # {nets keepouts}.
 proc sort_findings {block findings routed_keys keepouts} {
@@ -221,7 +228,18 @@ proc sort_findings {block findings routed_keys keepouts} {
       }
       set keepouts $kept
     } elseif {[llength $held] > 0 && $type ne "Short"} {
-      lappend keepouts [keepout $layer $box $held]
+      set line [keepout $layer $box $held]
+      if {$line in $keepouts} {
+        # The same finding again, with its keep-out in place: the held
+        # wire is what breaks the rule (it meets a pin of a new cell), so
+        # it is routed again and the keep-out goes.
+        set keepouts [lsearch -all -inline -not -exact $keepouts $line]
+        foreach name $held {
+          lappend nets [$block findNet $name]
+        }
+      } else {
+        lappend keepouts $line
+      }
     }
   }
   return [list $nets [lsort -unique $keepouts]]
