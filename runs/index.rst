@@ -288,5 +288,25 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - not clean
      -
      - :doc:`r14-eco1`
+   * - run 14, ECO 1 attempt 3a: keep-outs over held wires, eight rounds
+     - 246b63a
+     - ECO sign-off (SIGNOFF FAIL: routing and LVS, two M2 shorts between new cells' M2 pins and held wires)
+     - +5.7 (sign-off)
+     - 0
+     - +2.0 (func, FF)
+     - 0
+     - 2 sign-off routing findings, both shorts; sign-off DRC 0
+     - 8,434.8
+     - :doc:`r14-eco1`
+   * - run 14, ECO 1 attempt 3b: baseline on release 1.0, nine rounds
+     - 4ee295c
+     - ECO sign-off with ``--record`` (SIGNOFF PASS, 30 checks)
+     - +5.7 (sign-off)
+     - 0
+     - +2.0 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,434.8
+     - :doc:`r14-eco1`
 
 The routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

@@ -114,11 +114,150 @@ That run was stopped in round 8.
 A second run (commit d15905f) also took out the signal nets on the cells within a micron of each finding, so that the router would see the neighbours as its own wires: after the same 25 findings of round 2 it took out 882 nets for round 3, three times the goal of 300 nets rerouted, and was stopped.
 ``eco_flow/check.tcl`` is back to the two nets of each finding, which is the stage as committed; the ECO is not routed clean.
 
-The next attempt keeps the release's wires as ordinary wires, where the router's checks see them, and has the router route only the nets without wires and then repair around its own violations, rather than holding the other nets as special wiring: after ``detailed_route -single_step_dr``, OpenROAD's ``drt::step_dr`` runs one pass with a rip-up mode of its own.
-One scratch trial, not part of the flow, loaded ``eco1_groute.odb`` that way (176 s) and ran ``step_dr 7 0 3 8 0 8 0.95 3 true``: mode 3 worked through the whole block like the router's first pass (737 violations at 50% after 9 minutes), and was stopped; the other modes have not been tried.
+A third way, planned next at the time, would have kept the release's wires as ordinary wires and had the router repair only around its own violations (``detailed_route -single_step_dr`` and ``drt::step_dr`` with a rip-up mode of its own).
+One scratch trial, not part of the flow, loaded ``eco1_groute.odb`` that way (176 s) and ran ``step_dr 7 0 3 8 0 8 0.95 3 true``: its track assignment took every net of the block (409,266 wires), mode 3 worked through the whole block like the router's first pass (737 violations at 50% after 9 minutes), and it was stopped; the other modes have not been tried.
+Attempt 3 took another way.
+
+Attempt 3: keep-outs
+--------------------
+
+The rounds of attempt 2 spread because every finding released a held net, whose new wire then met the next held neighbour.
+Attempt 3 (commit 246b63a) keeps the held nets held: for a finding between a routed net and a held one, only the routed net is taken out, and the next round puts a routing blockage on the finding's layer over its box grown by 0.032 um on each side (``eco_flow/rules.tcl``, ``sort_findings``).
+The router keeps its new wire off the blockage, so the new corner or line end lies at least that far from the held shape in x or y, more than the 0.020 um corner spacing and the 0.031 um end-of-line extension of M2 and M3.
+The blockages exist only while the router runs and are removed before any database is written.
+Two findings are not cleared that way, and take the held net out too: a short, and a routed net that the router reports against a blockage, which then lay across its only way to a pin (that keep-out goes).
+
+Its first build converged in eight rounds (new findings after rounds 2, 5, 7 and 8: 25, 10, 2 and 0; 155 nets routed, 142 of the patch and 13 held nets), and the threshold-voltage stage found nothing to swap.
+Its sign-off (``signoff run signoff/glasseye_chn_eco1.toml -j 6``, 29 min) passed 28 checks, ``drc`` among them, and failed two:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 287 s
+           fail shorts: 2 shorts: u_drain/_05538_ to u_symbol_writer/net2582, u_drain/_01241_ to u_drain/_03814_
+   FAIL  routing      3 of 5 items passed, 1434 s
+           fail rules/Short/M2: 2 ...: u_drain/_01241_ and u_drain/_03814_ at 105.811 135.999 um, u_drain/_05538_ and u_symbol_writer/net2582 at 104.794 140.589 um
+   SIGNOFF FAIL glasseye_chn_eco1 (not signed off): 28 passed; failed: routing, lvs; not applicable: antenna, levels, faults, record
+
+These are the two shorts of attempt 1, and neither is a wire against a wire.
+A probe of ``eco1_groute.odb`` found the new cells ``eco1_g11`` (``XNOR2x1_ASAP7_75t_R``) and ``eco1_g19`` (``XOR2x1_ASAP7_75t_R``) placed under held M2 wires of ``u_drain/_01241_`` and ``u_symbol_writer/net2582``, and these two cells have pins on M2.
+The baseline rule check ran after the patch and placement, so it already held both shorts and took them as the release's.
+Commit 4ee295c runs the baseline on release 1.0's own database (``eco_flow/baseline.tcl``), over the changed nets' box grown by 10 um, so that what the new cells' shapes meet counts as the ECO's, and a finding that comes back with its keep-out in place takes its held net out too.
+
+Its second build, from commit 4ee295c (``make eco1-route eco1 eco1-views NUM_CORES=8``), found 179 findings on release 1.0 in the grown box, counted the two shorts as new after round 2 (27 new findings), took both pairs of nets out, and converged in nine rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - keep-outs in place
+     - result
+   * - 1
+     - 142
+     - 0
+     - 3 router violations
+   * - 2
+     - 5
+     - 0
+     - 27 new rule check findings (25 corner spacing, 2 shorts)
+   * - 3
+     - 22
+     - 25
+     - 14 router violations
+   * - 4
+     - 13
+     - 24
+     - 2 router violations
+   * - 5
+     - 4
+     - 22
+     - 10 new findings
+   * - 6
+     - 7
+     - 32
+     - 2 router violations
+   * - 7
+     - 3
+     - 31
+     - 3 new findings
+   * - 8
+     - 2
+     - 34
+     - 1 new finding
+   * - 9
+     - 2
+     - 34
+     - 0 new findings, no antenna violation
+
+158 nets were routed in all (142 of the patch and 16 held nets), the router rewired no held net, and the threshold-voltage stage found nothing to swap.
+Its sign-off (``signoff run signoff/glasseye_chn_eco1.toml -D build=build/glasseye_chn_eco1 -D release=build/glasseye_chn --record -j 7``, 30 min) passed every check:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 146 s
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed, 1497 s
+           note: the deck ran on 80 of the die's 396 windows; --seed draws others
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS glasseye_chn_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check's six items (``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``, ``placement``) each found 0 changes from release 1.0's ``final.odb``, with no ``except`` entry in the configuration.
+The goals' figures: 66 cells added (goal: at most 120), 0 removed (at most 60), 0 resized, 0 moved (0), 158 nets rerouted (at most 300); ``bench_input_msps`` 819.1 (at least 819) and ``die_area_um2`` 37,415 (at most 37,420).
+The router ended with 0 violations and the sign-off DRC with 0 in the 80 windows that it ran; wire length 385,832 um, 562,233 vias.
+
+Timing of attempt 3's second build against release 1.0 (run 13), from the sign-off's figures, worst of setup and output setup, and of hold, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, run 13
+     - setup, ECO 1
+     - hold, run 13
+     - hold, ECO 1
+   * - func SS
+     - 5.9
+     - 5.7
+     - 28.5
+     - 28.2
+   * - func TT
+     - 76.9
+     - 77.0
+     - 20.2
+     - 19.8
+   * - func FF
+     - 103.1
+     - 102.9
+     - 1.6
+     - 2.0
+   * - shift SS
+     - 658.3
+     - 658.3
+     - 28.5
+     - 28.2
+   * - shift TT
+     - 724.0
+     - 724.0
+     - 20.2
+     - 19.8
+   * - shift FF
+     - 762.1
+     - 762.1
+     - 8.4
+     - 8.4
+
+The project's checks on that build (``RTL_DIR=build/glasseye_chn_eco1/src/rtl UNTREED=build/glasseye_chn/place.odb RELEASE=build/glasseye_chn scripts/checks.sh build/glasseye_chn_eco1``) passed 22 of 22: the scan shift through all nine chains, the four-state reset run, the clock tree and port register arrivals, the floorplan, the flat pair of two abutted copies, the Liberty models against the routed macro, each with its rejected inputs, and the patch's rejected cases (4 of 4), LEF and pin map equality and the Liberty comparison with release 1.0's views (3 of 3 bad inputs rejected).
+
+Its views, committed in ``views_eco1/``, against release 1.0's ``views/``: the LEF and the pin map are the same files; the six Liberty models differ only in table numbers (1,111 to 1,137 of 1,716 tables each, at most 1.55 ps, on ``scan_out[6]`` at SS) and in the area (19,511.986 to 19,518.744 um2), by ``scripts/compare_liberty.py``; the hand-off SDC files differ only in the register clock pin that they name as the mean-arrival reference.
+The routed picture of the whole block (``build/glasseye_chn_eco1/final.png``) was not compared with release 1.0's by eye or by tool; the ECO's 66 cells lie in a box of about 36 by 93 um, and no picture is committed for this run.
+
+A second build of the same commit in a clone under ``/var/cache`` (release 1.0's stages built there from commit 978bc56, whose release inputs are the same files, then the ECO stages from 4ee295c) gave the same patch, the same ``eco1_groute.odb`` byte for byte, the same router violation counts in every pass of the nine rounds, the same routed nets and the same keep-outs, but a ``route.odb`` with other bytes: ``next_round`` sorts the nets to take out by their database handles, whose order follows memory addresses, so the wires are destroyed in another order from run to run (``eco1_route_changes.txt`` lists the same lines in another order).
+Whether the two routed databases hold the same wires was not compared.
 
 Open
 ----
 
-* ECO 1's routing, DRC and LVS: attempts 1 and 2 leave corner spacing findings between routed and held wires (attempt 1 also two shorts).
-* The sign-off of ECO 1 with ``--record``, its views committed under ``views_eco1/`` from the clean build, and release 1.1's clean-checkout run.
+* ``next_round`` in ``eco_flow/rules.tcl`` should sort the nets by name, so that the ECO's routed database repeats byte for byte.
+* Release 1.1: a clean-checkout ``make signoff NUM_CORES=8`` of the release commit, recorded with ``--record``, and ``signoff run signoff/glasseye_chn_eco1.toml --release``.

@@ -13,3 +13,17 @@ glasseye_chn,setup_slack_ns,0.005946
 glasseye_chn,synth_cells,52557
 glasseye_chn,timed_endpoints,48449
 glasseye_chn,wire_length_um,385177
+glasseye_chn_eco1,bench_input_msps,819.1
+glasseye_chn_eco1,cell_area_um2,8434.79
+glasseye_chn_eco1,core_area_um2,36578.3
+glasseye_chn_eco1,die_area_um2,37415.3
+glasseye_chn_eco1,excepted_endpoints,490
+glasseye_chn_eco1,exceptions,11
+glasseye_chn_eco1,hold_slack_ns,0.001987
+glasseye_chn_eco1,max_delays_ns,4.889
+glasseye_chn_eco1,period_ns,0.889
+glasseye_chn_eco1,power_mw,59.3988
+glasseye_chn_eco1,setup_slack_ns,0.005682
+glasseye_chn_eco1,synth_cells,52955
+glasseye_chn_eco1,timed_endpoints,48449
+glasseye_chn_eco1,wire_length_um,385832

@@ -22,16 +22,20 @@ The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `r
 
 The figures below come from run 13 (release 1.0, commit c50b8a7). `runs/index.rst` lists every run with its commit.
 
-## ECO 1 (revision 2), in progress
+## ECO 1 (revision 2): signed off, release 1.1 open
 
 ECO 1 makes `fft_error` exact (a unit is flagged exactly when one of its words was overwritten before it was read) and sets `ID` to 0x47454302, as a functional ECO on release 1.0's routed database; it will be release 1.1.
 The frozen `rtl/`, `tb/`, `flow/` and `signoff/glasseye_chn.toml` are untouched, so `make` still builds release 1.0.
-The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` applies them to a copy under `build/glasseye_chn_eco1/src`, `make eco1-synth` synthesises it with release 1.0's settings, `make eco1-patch` writes the gate patch (`eco_flow/cones.py`), `make eco1` places and routes it on release 1.0's `final.odb` (`eco_flow/place.tcl`, `route.tcl`, `check.tcl`) and runs the release's extraction, threshold-voltage ECO and final stages on it, and `make eco1-views` writes its GDS and views.
+The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` applies them to a copy under `build/glasseye_chn_eco1/src`, `make eco1-synth` synthesises it with release 1.0's settings, `make eco1-patch` writes the gate patch (`eco_flow/cones.py`), `make eco1` places and routes it on release 1.0's `final.odb` (`eco_flow/place.tcl`, `baseline.tcl`, `route.tcl`, `check.tcl`) and runs the release's extraction, threshold-voltage ECO and final stages on it, and `make eco1-views` writes its GDS and views.
 `signoff/glasseye_chn_eco1.toml` signs it off with the same limits, a `[frozen]` table started from release 1.0's `final.odb` and its own goals (no cell moved, at most 120 cells added, 60 removed, 300 nets rerouted).
 
-State (run 14, `runs/r14-eco1.rst`; attempt 1 was built from commit 428f3fc): the patch adds 66 cells and removes none, and is proved equal to the new synthesis; on attempt 1's routed database the ECO sign-off passed 27 checks, among them `frozen`, `goals`, `equiv`, `rtl`, `bench` with the new `test=ring_edge`, `gatesim`, `slack` (+5.6 ps setup, +1.7 ps hold) and `ir`, and failed `routing`, `drc` and `lvs` on 23 corner spacing findings and 2 shorts in the ECO's area, which the router does not see against held wires, and `record`, which needs a recorded run.
-Attempt 2 added the router's own rule check after each routing round and sent the nets of each new finding to the next round; the findings did not converge (25, 15, 13, 6, 7 and 12 after rounds 2 to 7), and taking out the neighbouring cells' nets as well took out 882 nets, beyond the 300 allowed, so both runs were stopped.
-Open for ECO 1: a clean route (next: the release's wires kept as ordinary wires, with the router ripping up only around its own violations), its sign-off with `--record`, `views_eco1/` from that build (the committed files are attempt 1's and not signed off), and release 1.1's clean-checkout run.
+Routing holds every release wire as it is and routes only the changed nets, in rounds: after each, the router's own rule check runs over the ECO's area against a baseline taken on release 1.0's database, and a new finding sends its routed net to the next round with a routing blockage over the held wire it met (a short, or a blockage across a net's only way to its pin, sends the held net too).
+Attempts 1 and 2 (held wires alone, then rerouting both nets of each finding) left corner spacing findings and shorts or did not converge; attempt 3 converged in nine rounds (`runs/r14-eco1.rst`).
+
+State (run 14, attempt 3's second build, commit 4ee295c): `signoff run signoff/glasseye_chn_eco1.toml --record` gave SIGNOFF PASS with 30 checks, among them `frozen` (ports, pins, pin order, outline, clock tree and placement unchanged), `goals` (66 cells added, 0 removed, 0 resized, 0 moved, 158 nets rerouted), `routing`, `drc` and `lvs`, `equiv` and `rtl` on revision 2, `bench` (16 of 16, with `test=ring_edge`), `gatesim`, `slack` (+5.7 ps setup at func SS, +2.0 ps hold at func FF) and `rebuilt` against `views_eco1/`.
+The project's checks on that build (`scripts/checks.sh` with `RELEASE` set) passed 22 of 22.
+Its views against release 1.0's: LEF and pin map equal, Liberty within 1.55 ps (`scripts/compare_liberty.py`), area +6.758 um2.
+Open for ECO 1: release 1.1's clean-checkout `make signoff` with `--record`, and `--release`.
 
 ## RTL freeze
 
@@ -74,7 +78,7 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | constraints | `views/glasseye_chn_func.sdc`, `views/glasseye_chn_shift.sdc` | `make views`, `flow/views_sdc.tcl`, from the final database and `flow/constraints/<mode>.sdc` |
 | constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
-| ECO 1 (revision 2) views | `views_eco1/`: the same files for ECO 1 | `make eco1-views`; attempt 1 of run 14, not signed off (see ECO 1 above) |
+| ECO 1 (revision 2) views | `views_eco1/`: the same files for ECO 1 | `make eco1-views`; run 14, attempt 3's second build (commit 4ee295c), signed off |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
