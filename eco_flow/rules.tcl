@@ -21,7 +21,11 @@ proc wiring {net} {
 # eco1_routing.odb, each named in eco1_route_changes.txt with the reason.
 proc next_round {block nets reason} {
   set changes [open $::build/eco1_route_changes.txt a]
-  foreach net [lsort -unique $nets] {
+  # By name: the handles' order follows memory addresses. Sorted by handle,
+  # the nets were taken out in another order in two builds of commit
+  # 4ee295c, whose routed databases then differed in their bytes.
+  foreach name [lsort -unique [lmap net $nets {$net getName}]] {
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
