@@ -254,10 +254,11 @@ Its views, committed in ``views_eco1/``, against release 1.0's ``views/``: the L
 The routed picture of the whole block (``build/glasseye_chn_eco1/final.png``) was not compared with release 1.0's by eye or by tool; the ECO's 66 cells lie in a box of about 36 by 93 um, and no picture is committed for this run.
 
 A second build of the same commit in a clone under ``/var/cache`` (release 1.0's stages built there from commit 978bc56, whose release inputs are the same files, then the ECO stages from 4ee295c) gave the same patch, the same ``eco1_groute.odb`` byte for byte, the same router violation counts in every pass of the nine rounds, the same routed nets and the same keep-outs, but a ``route.odb`` with other bytes: ``next_round`` sorts the nets to take out by their database handles, whose order follows memory addresses, so the wires are destroyed in another order from run to run (``eco1_route_changes.txt`` lists the same lines in another order).
-Whether the two routed databases hold the same wires was not compared.
+The clone's ``final.def`` is the same file as the first build's, and its eleven views are byte for byte those committed in ``views_eco1/``, so the two builds hold the same wires.
+Commit 9d30484 sorts the nets by name in ``next_round``; a build of it has not yet been compared.
 
 Open
 ----
 
-* ``next_round`` in ``eco_flow/rules.tcl`` should sort the nets by name, so that the ECO's routed database repeats byte for byte.
+* A build of commit 9d30484 or later against ``views_eco1/``, and whether its routed database repeats byte for byte.
 * Release 1.1: a clean-checkout ``make signoff NUM_CORES=8`` of the release commit, recorded with ``--record``, and ``signoff run signoff/glasseye_chn_eco1.toml --release``.
