@@ -269,7 +269,7 @@ $(ECO1)/design.json: $(ECO1_SRC)/design.json
 ECO1_PATCH ?= $(ECO1)/eco1.patch
 ECO1_RUN    = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO1),$(RUN))
 
-.PHONY: eco1-patch eco1-route eco1 eco1-gds eco1-views
+.PHONY: eco1-patch eco1-route eco1 eco1-gds eco1-views eco1-picture
 
 eco1-patch: $(ECO1)/eco1.patch
 eco1-route: $(ECO1)/route.odb
@@ -348,3 +348,7 @@ eco1-gds: eco1
 eco1-views: eco1-gds $(ECO1)/scan_chains.txt
 	$(ECO1_MAKE) views
 
+# The ECO's routed picture against release 1.0's, both written by the final
+# stage: scripts/picture_diff.py draws the pixels that changed in red.
+eco1-picture: eco1
+	$(PYTHON) scripts/picture_diff.py $(BUILD)/final.png $(ECO1)/final.png $(ECO1)/final_diff.png

@@ -251,14 +251,19 @@ Timing of attempt 3's second build against release 1.0 (run 13), from the sign-o
 The project's checks on that build (``RTL_DIR=build/glasseye_chn_eco1/src/rtl UNTREED=build/glasseye_chn/place.odb RELEASE=build/glasseye_chn scripts/checks.sh build/glasseye_chn_eco1``) passed 22 of 22: the scan shift through all nine chains, the four-state reset run, the clock tree and port register arrivals, the floorplan, the flat pair of two abutted copies, the Liberty models against the routed macro, each with its rejected inputs, and the patch's rejected cases (4 of 4), LEF and pin map equality and the Liberty comparison with release 1.0's views (3 of 3 bad inputs rejected).
 
 Its views, committed in ``views_eco1/``, against release 1.0's ``views/``: the LEF and the pin map are the same files; the six Liberty models differ only in table numbers (1,111 to 1,137 of 1,716 tables each, at most 1.55 ps, on ``scan_out[6]`` at SS) and in the area (19,511.986 to 19,518.744 um2), by ``scripts/compare_liberty.py``; the hand-off SDC files differ only in the register clock pin that they name as the mean-arrival reference.
-The routed picture of the whole block (``build/glasseye_chn_eco1/final.png``) was not compared with release 1.0's by eye or by tool; the ECO's 66 cells lie in a box of about 36 by 93 um, and no picture is committed for this run.
+The ECO's 66 cells lie in a box of 23.0 by 79.9 um (95.6 to 118.6 um in x, 128.8 to 208.7 um in y, by a query of the boxes of the cells named ``eco1_*`` in the final database).
+``eco1-final-diff.png`` shows what changed in the routed picture: ``make eco1-picture`` runs ``scripts/picture_diff.py`` on the final stage's ``final.png`` of release 1.0 and of the ECO (2,000 x 2,494 pixels each, drawn by the same ``save_image`` call) and draws release 1.0's picture in grey with the changed pixels in red, at half size.
+Of the 4,988,000 pixels, 14,997 changed by more than 12 of 255 in a colour channel, all within x 1,050 to 1,387 and y 133 to 1,110 pixels from the top left, which is the upper band above the SRAM row: the new cells and the rerouted nets, in three clusters joined by longer wires.
+Another 254,680 pixels, all over the die, changed by 12 or less, which the script counts as the renderer blending overlapping layers in another order; that reading is the script's threshold, not a comparison of shapes.
+The picture comes from the build of commit 9d30484 below, whose ``final.png`` is byte for byte that of attempt 3's second build.
 
 A second build of the same commit in a clone under ``/var/cache`` (release 1.0's stages built there from commit 978bc56, whose release inputs are the same files, then the ECO stages from 4ee295c) gave the same patch, the same ``eco1_groute.odb`` byte for byte, the same router violation counts in every pass of the nine rounds, the same routed nets and the same keep-outs, but a ``route.odb`` with other bytes: ``next_round`` sorts the nets to take out by their database handles, whose order follows memory addresses, so the wires are destroyed in another order from run to run (``eco1_route_changes.txt`` lists the same lines in another order).
 The clone's ``final.def`` is the same file as the first build's, and its eleven views are byte for byte those committed in ``views_eco1/``, so the two builds hold the same wires.
-Commit 9d30484 sorts the nets by name in ``next_round``; a build of it has not yet been compared.
+Commit 9d30484 sorts the nets by name in ``next_round``.
+A build of it in the workspace (``make eco1-views NUM_CORES=8``, from the ECO's globally routed database of the same inputs) converged in nine rounds again, and wrote the same ``final.def`` (MD5 d77eca8d461c...) and views byte for byte equal to ``views_eco1/``; whether its routed database repeats byte for byte is compared with the release run's build (run 15).
 
 Open
 ----
 
-* A build of commit 9d30484 or later against ``views_eco1/``, and whether its routed database repeats byte for byte.
+* Whether a build of commit 9d30484 or later repeats the routed database byte for byte (run 15 gives the second build).
 * Release 1.1: a clean-checkout ``make signoff NUM_CORES=8`` of the release commit, recorded with ``--record``, and ``signoff run signoff/glasseye_chn_eco1.toml --release``.
