@@ -308,5 +308,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,434.8
      - :doc:`r14-eco1`
+   * - run 15, release 1.1: ``make signoff`` from a clean checkout (release 1.0, then ECO 1), then ``--release`` on both configurations
+     - f2cd28e
+     - sign-off of both configurations with ``--record`` (SIGNOFF PASS, 29 and 30 checks), the project's checks (17 of 17, 22 of 22), and ``--release`` on both (SIGNOFF PASS, 31 and 30 checks)
+     - +5.7 (sign-off, ECO 1)
+     - 0
+     - +2.0 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,434.8
+     - :doc:`r15-release-1.1`
 
 The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

@@ -260,10 +260,10 @@ The picture comes from the build of commit 9d30484 below, whose ``final.png`` is
 A second build of the same commit in a clone under ``/var/cache`` (release 1.0's stages built there from commit 978bc56, whose release inputs are the same files, then the ECO stages from 4ee295c) gave the same patch, the same ``eco1_groute.odb`` byte for byte, the same router violation counts in every pass of the nine rounds, the same routed nets and the same keep-outs, but a ``route.odb`` with other bytes: ``next_round`` sorts the nets to take out by their database handles, whose order follows memory addresses, so the wires are destroyed in another order from run to run (``eco1_route_changes.txt`` lists the same lines in another order).
 The clone's ``final.def`` is the same file as the first build's, and its eleven views are byte for byte those committed in ``views_eco1/``, so the two builds hold the same wires.
 Commit 9d30484 sorts the nets by name in ``next_round``.
-A build of it in the workspace (``make eco1-views NUM_CORES=8``, from the ECO's globally routed database of the same inputs) converged in nine rounds again, and wrote the same ``final.def`` (MD5 d77eca8d461c...) and views byte for byte equal to ``views_eco1/``; whether its routed database repeats byte for byte is compared with the release run's build (run 15).
+A build of it in the workspace (``make eco1-views NUM_CORES=8``, from the ECO's globally routed database of the same inputs) converged in nine rounds again, and wrote the same ``final.def`` (MD5 d77eca8d461c...) and views byte for byte equal to ``views_eco1/``.
+The release run's build of commit f2cd28e, whose ECO inputs are the same files (run 15), then wrote the same ``eco1_groute.odb``, the same ``route.odb`` (MD5 ebb06c1dd1f5...) and the same ``final.def``, ``final.png`` and views as this build, so with the nets sorted by name the routed database repeats byte for byte.
 
 Open
 ----
 
-* Whether a build of commit 9d30484 or later repeats the routed database byte for byte (run 15 gives the second build).
-* Release 1.1: a clean-checkout ``make signoff NUM_CORES=8`` of the release commit, recorded with ``--record``, and ``signoff run signoff/glasseye_chn_eco1.toml --release``.
+Nothing for ECO 1 itself: release 1.1's clean-checkout run and its release sign-off are run 15 (:doc:`r15-release-1.1`).

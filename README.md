@@ -20,11 +20,20 @@ Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitch
 Open: the mutant survivors in `nco` and `sincos`, which no input within the interface exposes, and the other cases listed in `doc/verification.rst`; the hand-off SDC keeps a register clock pin of `final.v` as the mean-arrival reference of its port budgets (`doc/integration.rst`).
 The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `read_word` keeps 5.9 ps of setup at SS.
 
-The figures below come from run 13 (release 1.0, commit c50b8a7). `runs/index.rst` lists every run with its commit.
+## Release 1.1
 
-## ECO 1 (revision 2): signed off, release 1.1 open
+Release 1.1 is ECO 1 (revision 2) of release 1.0, at commit f2cd28e.
+It is **signed off** by run 15: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of that commit, with `build` linked to an empty folder, rebuilt release 1.0 and then ECO 1 from release 1.0's `final.odb`, and gave SIGNOFF PASS on both configurations (`signoff/glasseye_chn.toml`: 29 checks passed; `signoff/glasseye_chn_eco1.toml`: 30 checks passed, among them `frozen`, `goals`, `rebuilt` against `views_eco1/`, `routing`, `drc` and `lvs`), with the project's checks passing on both final databases (17 of 17 and 22 of 22).
+`signoff run --release` on that build then gave SIGNOFF PASS for both: 31 checks for `signoff/glasseye_chn_eco1.toml` and 30 for `signoff/glasseye_chn.toml`, every release bar met, the lock compared and `record` matching 16 of 16 figures in each, so release 1.0 stays signed off from the same checkout.
+Release 1.0's stages and views came out as run 13's, and ECO 1's routed database, final DEF and views byte for byte as the workspace build of the same ECO inputs; the recorded figures equal the committed `runs/signoff.csv`.
+See `runs/r15-release-1.1.rst`.
 
-ECO 1 makes `fft_error` exact (a unit is flagged exactly when one of its words was overwritten before it was read) and sets `ID` to 0x47454302, as a functional ECO on release 1.0's routed database; it will be release 1.1.
+Closed for ECO 1: the exact overrun flag and `ID` 0x47454302 in the RTL and documents (`eco/eco1-rtl.patch`), the bench's new run `test=ring_edge` and the changed `test=dropped` (`eco/eco1-bench.patch`), the gate patch, placement and routing on release 1.0's database with nothing moved, timing at every corner, the views in `views_eco1/`, and release 1.1.
+Open: the items listed for release 1.0 above, which ECO 1 leaves as they were; ECO 1 lists no new one. Release 1.1's hold margin at FF on the chain inputs is 2.0 ps, and the select path into `read_word` keeps 5.7 ps of setup at SS.
+
+## ECO 1 (revision 2)
+
+ECO 1 makes `fft_error` exact (a unit is flagged exactly when one of its words was overwritten before it was read) and sets `ID` to 0x47454302, as a functional ECO on release 1.0's routed database; it is release 1.1.
 The frozen `rtl/`, `tb/`, `flow/` and `signoff/glasseye_chn.toml` are untouched, so `make` still builds release 1.0.
 The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` applies them to a copy under `build/glasseye_chn_eco1/src`, `make eco1-synth` synthesises it with release 1.0's settings, `make eco1-patch` writes the gate patch (`eco_flow/cones.py`), `make eco1` places and routes it on release 1.0's `final.odb` (`eco_flow/place.tcl`, `baseline.tcl`, `route.tcl`, `check.tcl`) and runs the release's extraction, threshold-voltage ECO and final stages on it, and `make eco1-views` writes its GDS and views.
 `signoff/glasseye_chn_eco1.toml` signs it off with the same limits, a `[frozen]` table started from release 1.0's `final.odb` and its own goals (no cell moved, at most 120 cells added, 60 removed, 300 nets rerouted).
@@ -32,10 +41,9 @@ The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` a
 Routing holds every release wire as it is and routes only the changed nets, in rounds: after each, the router's own rule check runs over the ECO's area against a baseline taken on release 1.0's database, and a new finding sends its routed net to the next round with a routing blockage over the held wire it met (a short, or a blockage across a net's only way to its pin, sends the held net too).
 Attempts 1 and 2 (held wires alone, then rerouting both nets of each finding) left corner spacing findings and shorts or did not converge; attempt 3 converged in nine rounds (`runs/r14-eco1.rst`).
 
-State (run 14, attempt 3's second build, commit 4ee295c): `signoff run signoff/glasseye_chn_eco1.toml --record` gave SIGNOFF PASS with 30 checks, among them `frozen` (ports, pins, pin order, outline, clock tree and placement unchanged), `goals` (66 cells added, 0 removed, 0 resized, 0 moved, 158 nets rerouted), `routing`, `drc` and `lvs`, `equiv` and `rtl` on revision 2, `bench` (16 of 16, with `test=ring_edge`), `gatesim`, `slack` (+5.7 ps setup at func SS, +2.0 ps hold at func FF) and `rebuilt` against `views_eco1/`.
-The project's checks on that build (`scripts/checks.sh` with `RELEASE` set) passed 22 of 22.
+Run 14 (attempt 3's second build, commit 4ee295c) signed it off first, and run 15 repeated it from a clean checkout: 66 cells added, 0 removed, 0 resized, 0 moved, 158 nets rerouted; `equiv` and `rtl` on revision 2, `bench` 16 of 16 with `test=ring_edge`, `gatesim`, +5.7 ps setup at func SS and +2.0 ps hold at func FF.
 Its views against release 1.0's: LEF and pin map equal, Liberty within 1.55 ps (`scripts/compare_liberty.py`), area +6.758 um2.
-Open for ECO 1: release 1.1's clean-checkout `make signoff` with `--record`, and `--release`.
+`runs/eco1-final-diff.png` draws the pixels of the routed picture that changed (`make eco1-picture`): 14,997 of 4,988,000, all in the band above the SRAM row.
 
 ## RTL freeze
 
@@ -46,25 +54,27 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 ## Targets and results
 
-| target | specification | measured | run |
+Release 1.0's figures come from run 13 (commit c50b8a7) and release 1.1's (revision 2) from run 15 (commit f2cd28e), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
+
+| target | specification | release 1.0, run 13 | release 1.1, run 15 |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | run 13 sign-off |
-| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | run 13 sign-off |
-| register-port clock | 4 ns | met | run 13 sign-off |
-| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation | run 13 sign-off, `scripts/scan_shift.sh` |
-| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0) | bench `test=workload`, run 13 sign-off |
-| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew: hold +50.0 ps at FF, setup +310.8 ps at SS | run 13 sign-off, `scripts/flat_pair.tcl` |
-| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | run 13 sign-off |
-| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF | run 13, `scripts/check_clock_tree.tcl` |
-| clock slew | 60 ps at TT | 43.5 ps | run 13 sign-off |
-| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed | run 13, `scripts/check_floorplan.tcl` |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | run 13 |
-| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | run 13 |
-| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | run 13 sign-off |
-| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | run 13 sign-off |
-| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | run 13 sign-off |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner | run 13, `scripts/compare_views.tcl` |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | run 13 sign-off |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) |
+| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF |
+| register-port clock | 4 ns | met | met |
+| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation (`scripts/scan_shift.sh`) | the same, through the ECO's netlist |
+| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0; bench `test=workload`) | 819.1 samples/us, 16 bench runs on revision 2 |
+| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +2.0 ps at FF; two abutted copies: hold +50.0 ps at FF, setup +310.8 ps at SS |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | met |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF (`scripts/check_clock_tree.tcl`) | clk 255.3 ps and 67.3 ps; port register groups within 13.2 ps of the mean |
+| clock slew | 60 ps at TT | 43.5 ps | 43.5 ps |
+| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed (`scripts/check_floorplan.tcl`) | 23.0% of 54,887 cells |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | 54.0%; outline unchanged (sign-off `frozen`) |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | M2 to M7, 0 router violations; sign-off routing, DRC and LVS pass; 158 nets rerouted, 385,832 um of wire |
+| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | 0 pins over; worst slew 284.5 ps at FF |
+| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD |
+| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | 59.4 mW, of which the SRAMs 36.7 mW |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | 49,577 logic cells in sign-off's count (52,955 at the ECO's synthesis); 54,887 standard cells routed: 66 added, none removed |
 
 ## Deliverables
 
@@ -78,12 +88,12 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 | constraints | `views/glasseye_chn_func.sdc`, `views/glasseye_chn_shift.sdc` | `make views`, `flow/views_sdc.tcl`, from the final database and `flow/constraints/<mode>.sdc` |
 | constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
-| ECO 1 (revision 2) views | `views_eco1/`: the same files for ECO 1 | `make eco1-views`; run 14, attempt 3's second build (commit 4ee295c), signed off |
+| release 1.1 (ECO 1, revision 2) views | `views_eco1/`: the same files for release 1.1; the LEF and pin map equal release 1.0's, the Liberty models differ by at most 1.55 ps and in area (+6.758 um2) | `make eco1-views`; written by run 14 (commit 4ee295c), rebuilt byte for byte by run 15 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco1.toml` |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
-The committed views were first written from run 12's database; run 13 built them again from a clean checkout of release 1.0 byte for byte, and `signoff/glasseye_chn.toml` lists each under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
+The views of `views/` are release 1.0's: first written from run 12's database, built again byte for byte by run 13 and by run 15 from clean checkouts, and listed under `[[rebuilt]]` in `signoff/glasseye_chn.toml`, so that sign-off proves them equal to a fresh build. The chip team takes release 1.1 by swapping `views/` for `views_eco1/`: the macro's name, pins and outline are the same.
 
 ## Repository
 
@@ -100,7 +110,7 @@ The committed views were first written from run 12's database; run 13 built them
 | `runs/` | the runs table, run records and layout pictures |
 | `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
 | `eco_flow/` | the ECO's patch computation (`cones.py`) and its placement, routing and check stages |
-| `views_eco1/` | the hand-off views of ECO 1 |
+| `views_eco1/` | the hand-off views of ECO 1, which is release 1.1 |
 
 ## Tools
 
