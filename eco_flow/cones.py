@@ -1,4 +1,57 @@
 #!/usr/bin/env python3
+"""Functional ECO patch from a new synthesis onto the routed netlist of release 1.0.
+
+The Makefile runs this script for $(ECO1)/eco1.patch. Its inputs are:
+  --old        flat netlist of the final database ($(BUILD)/final.v)
+  --old-synth  synthesised netlist of the release ($(BUILD)/synth.v)
+  --new        synthesised netlist with the change ($(ECO1)/synth.v)
+  --liberty    Liberty files, which give the cell functions and flop next states
+  --hold       input ports held constant in both netlists (scan_en=0, test_mode=0)
+  --dont-use   cells that the mapped difference logic may not use
+  --prefix     start of the names of added cells and nets (eco1_)
+The synthesised netlist of the release is only compared as text with the new
+one, with attributes removed, to find the modules that differ. The patch goes
+to --out as net, cell, pin and remove lines. Beside it go <out>.proofs.smt2,
+which holds the z3 queries that the patch and the self-check rest on (each
+expected unsat), and <out>.report.txt. Work files of z3 and ABC go to a
+temporary folder unless --scratch names one.
+
+Registers are paired by instance name, and a register output is one free
+variable shared by both netlists. Endpoints (flop D functions, asynchronous
+pins, inputs of clock gates, macros and latches, and output ports other than
+scan_out) are paired by name too. A clock gate copy in the old netlist
+(suffix _copyN) is paired with its original in the new one. Combinational nets
+are paired by logic instead, because the new synthesis does not reproduce the
+release gate for gate. Both netlists are simulated with 8192 random patterns,
+and each new gate in the cone of a suspect endpoint is matched to an old net
+of equal or complemented signature, ranked by name and by structure.
+
+Each match is proved with z3 on a miter of the new net against the old net.
+Proved new nets are cut points, and the old side is first expanded for 400
+gates and then over its full cone. Input ports and register outputs are free,
+and held ports are constants, so the proofs cover functional mode only. An
+endpoint counts as changed when its signatures differ, or when it reaches a
+module that differs and z3 finds an input that tells the netlists apart.
+
+For each changed endpoint, the one input pin that sets it in functional mode
+is rewired. Up to two builds are tried and the smaller is kept: a copy of the
+new cone down to the proved cut points, or the old pin net combined through
+one AND, OR or XOR gate with a difference signal from runeco in ABC
+(yosys-abc). Old combinational cells left without loads are removed. The
+patch is then applied in memory, all endpoint pairs must agree in simulation,
+and z3 must prove each changed endpoint equal to the new netlist.
+
+The script stops with "cones: FAILED" and exit code 1, writing no patch, when:
+  - a register or endpoint of the new netlist has no partner in the old one
+  - a net with loads is undriven, or a combinational loop is found
+  - an endpoint differs in simulation outside the modules that differ
+  - z3 answers unknown or runs past its time limit on a query
+  - more than --max-changed (40) endpoints change, or a changed endpoint is an
+    output port or is not set by a single pin in functional mode
+  - runeco finds no verified patch, or the difference logic disagrees with the
+    new netlist in simulation
+  - the self-check fails in simulation or in z3
+"""
 import argparse
 import fnmatch
 import gzip
