@@ -58,18 +58,14 @@ gds: $(BUILD)/final.gds
 checks: $(BUILD)/final.odb views
 	scripts/checks.sh $(BUILD)
 
-# `make signoff` judges release 1.0 and then its ECO 1 (revision 2, below),
-# each by its own configuration and the project's checks; any of the four
-# failing fails the target. SIGNOFF_ARGS (--record, say) go to both runs.
+# `make signoff` judges release 1.0, its ECO 1 (revision 2, below) and ECO 1's
+# ECO 2 (leakage recovery), each by its own configuration and the project's
+# checks (scripts/signoff_all.sh); any of the six failing fails the target.
+# SIGNOFF_ARGS (--record, say) go to the three sign-off runs.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.gds views eco1-views
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(BUILD)); \
-	  verdict=$$?; scripts/checks.sh $(BUILD); checks=$$?; \
-	  signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1) -D release=$(BUILD) $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(ECO1)); \
-	  eco1_verdict=$$?; RTL_DIR=$(ECO1_SRC)/rtl UNTREED=$(BUILD)/place.odb RELEASE=$(BUILD) scripts/checks.sh $(ECO1); eco1_checks=$$?; \
-	  echo "release 1.0: signoff $$verdict, checks $$checks; ECO 1: signoff $$eco1_verdict, checks $$eco1_checks (0 passed)"; \
-	  exit $$((verdict || checks || eco1_verdict || eco1_checks))
+signoff: $(BUILD)/final.gds views eco1-views eco2-views
+	SIGNOFF_CORES=$(NUM_CORES) scripts/signoff_all.sh $(BUILD) $(ECO1) $(ECO2) $(SIGNOFF_ARGS)
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log
@@ -118,6 +114,9 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp | $(BUILD)/floorplan.odb $(BUILD)/orfs.
 	$(RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
 # CLOCK TREE
+# The tree's stage writes the scan chain list too.
+$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
+
 $(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
 	$(call stamp,$(BUILD)/place.stamp flow/cts.tcl flow/cts_shift.tcl flow/port_hold.tcl flow/load.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_leaves.tcl)
 
@@ -181,14 +180,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # the abstract from the SS one, and the pin map. Each mode's constraints are
 # written from the final database as one plain SDC, which OpenSTA reads back
 # at every corner with the netlist and SPEF of the views folder, and the worst
-# slacks go to readback.txt. The GDS is taken when `make gds` has written it.
+# slacks go to readback.txt. The GDS is written first and copied in.
 # Views of an earlier run are removed first, so that neither a model with one
 # library per corner nor a copy of the flow's constraint files, which source
 # the sign-off helper, can be handed off beside the new ones.
 HANDOFF_CONSTRAINTS = flow/constraints/func.sdc flow/constraints/shift.sdc
 READBACK = source $(BUILD)/orfs.env && BUILD_DIR=$(BUILD) $(TIME) sta -no_init -no_splash -threads $(NUM_CORES) -exit
 
-views: $(BUILD)/final.odb
+views: $(BUILD)/final.odb | $(BUILD)/final.gds
 	mkdir -p $(BUILD)/views $(BUILD)/logs
 	rm -f $(BUILD)/views/*.lib $(BUILD)/views/*.sdc $(BUILD)/views/*.tcl $(BUILD)/views/readback.txt
 	export CORNER=SS && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
@@ -274,7 +273,7 @@ ECO1_RUN    = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO1),$(RUN))
 eco1-patch: $(ECO1)/eco1.patch
 eco1-route: $(ECO1)/route.odb
 
-$(ECO1)/patch.stamp: $(ECO1)/synth.v FORCE
+$(ECO1)/patch.stamp: $(ECO1)/synth.v FORCE | $(BUILD)/final.odb
 	$(call stamp,eco_flow/cones.py $(BUILD)/final.v $(BUILD)/synth.v $(ECO1)/synth.v)
 
 $(ECO1)/eco1.patch: $(ECO1)/patch.stamp
@@ -288,7 +287,7 @@ $(ECO1)/eco1.patch: $(ECO1)/patch.stamp
 # eco1_netlist.odb, eco1_place.odb and eco1_groute.odb, and the box in
 # which eco_flow/baseline.tcl then runs the baseline rule check on release
 # 1.0's database.
-$(ECO1)/eco1_groute.stamp: $(ECO1_PATCH) FORCE
+$(ECO1)/eco1_groute.stamp: $(ECO1_PATCH) FORCE | $(BUILD)/final.odb
 	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl eco_flow/baseline.tcl eco_flow/rules.tcl flow/load.tcl)
 
 $(ECO1)/eco1_groute.odb: $(ECO1)/eco1_groute.stamp
@@ -320,7 +319,7 @@ $(ECO1)/route.odb: $(ECO1)/eco1_route.stamp | $(ECO1)/eco1_groute.odb
 	test -f $@ || { echo "Not routed after $(ECO1_ROUNDS) rounds."; exit 1; }
 	sha256sum $@ > $(ECO1)/route.stamp
 
-$(ECO1)/orfs.env:
+$(ECO1)/orfs.env: | $(BUILD)/orfs.env
 	mkdir -p $(@D)
 	cp $(BUILD)/orfs.env $@
 
@@ -352,3 +351,58 @@ eco1-views: eco1-gds $(ECO1)/scan_chains.txt
 # stage: scripts/picture_diff.py draws the pixels that changed in red.
 eco1-picture: eco1
 	$(PYTHON) scripts/picture_diff.py $(BUILD)/final.png $(ECO1)/final.png $(ECO1)/final_diff.png
+
+# ECO 2: LEAKAGE RECOVERY ON RELEASE 1.1'S ROUTED DATABASE
+# flow/vt_recover.tcl makes cells with setup slack to spare one flavour
+# slower, round by round, in functional mode, and checks the result in shift
+# mode. Only masters change, so the database it writes stands for the routed
+# one, and the release's own rules take it on as they do ECO 1's.
+ECO2         ?= build/$(DESIGN)_eco2
+ECO2_RUN      = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO2),$(RUN))
+ECO2_RUN_SHIFT = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO2),$(RUN_SHIFT))
+
+.PHONY: eco2-recover eco2 eco2-gds eco2-views eco2-measure
+
+eco2-recover: $(ECO2)/route.odb
+
+$(ECO2)/recover.stamp: eco1 FORCE
+	$(call stamp,$(ECO1)/final.odb $(ECO1)/final.spef flow/vt_recover.tcl flow/vt_swap.tcl flow/load.tcl $(CONSTRAINTS))
+
+$(ECO2)/route.odb: $(ECO2)/recover.stamp | $(ECO2)/orfs.env
+	mkdir -p $(ECO2)/logs
+	rm -f $@ $(ECO2)/recover_func.odb
+	export RECOVER_MODE=func START_ODB=$(ECO1)/final.odb START_SPEF=$(ECO1)/final.spef && \
+	  $(ECO2_RUN) flow/vt_recover.tcl 2>&1 | tee $(ECO2)/logs/recover_func.log
+	export RECOVER_MODE=shift START_SPEF=$(ECO1)/final.spef && \
+	  $(ECO2_RUN_SHIFT) flow/vt_recover.tcl 2>&1 | tee $(ECO2)/logs/recover_shift.log
+	test -f $@
+	sha256sum $@ > $(ECO2)/route.stamp
+
+$(ECO2)/orfs.env: | $(BUILD)/orfs.env
+	mkdir -p $(@D)
+	cp $(BUILD)/orfs.env $@
+
+$(ECO2)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# ECO 2: FINAL DATABASE, GDS AND VIEWS
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2)/. \
+            -o $(ECO2)/./route.odb -o $(ECO2)/./route.stamp -o $(ECO2)/./orfs.env
+
+eco2: $(ECO2)/route.odb $(ECO2)/orfs.env
+	$(ECO2_MAKE) final
+
+eco2-gds: eco2
+	$(ECO2_MAKE) gds
+
+eco2-views: eco2-gds $(ECO2)/scan_chains.txt
+	$(ECO2_MAKE) views
+
+# Every cell's class, flavour and slacks on ECO 1's and ECO 2's final
+# databases, for the record's tables (scripts/power_tables.py).
+eco2-measure: eco2
+	export MEASURE_DIR=$(ECO2)/measure_eco1 MEASURE_ODB=$(ECO1)/final.odb MEASURE_SPEF=$(ECO1)/final.spef && \
+	  $(ECO2_RUN) eco_flow/measure.tcl 2>&1 | tee $(ECO2)/logs/measure_eco1.log
+	export MEASURE_DIR=$(ECO2)/measure_eco2 MEASURE_ODB=$(ECO2)/final.odb MEASURE_SPEF=$(ECO2)/final.spef && \
+	  $(ECO2_RUN) eco_flow/measure.tcl 2>&1 | tee $(ECO2)/logs/measure_eco2.log

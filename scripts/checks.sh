@@ -7,9 +7,13 @@ BUILD=${1:-build/glasseye_chn}
 # RTL, and the release's database before the clock tree for the rejected case.
 RTL_DIR=${RTL_DIR:-rtl}
 UNTREED=${UNTREED:-$BUILD/place.odb}
-# RELEASE names the release's build for an ECO's build (make signoff sets
-# it); the ECO patch's self-check then runs with its rejected cases.
+# RELEASE names the build that an ECO started from (make signoff sets it);
+# the ECO's views are then compared with that build's, and for an ECO with a
+# gate patch (GATE_PATCH=1) the patch's self-check runs with its rejected
+# cases. Scratch folders lie under the build's own checks folder, so that
+# several builds can be checked side by side.
 RELEASE=${RELEASE:-}
+GATE_PATCH=${GATE_PATCH:-1}
 LOGS=$BUILD/checks
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -48,11 +52,11 @@ done
 source "$BUILD/orfs.env"
 
 # SCAN SHIFT
-run scan_shift 0 - scripts/scan_shift.sh "$BUILD/final.v" "$BUILD/scan_chains.txt"
+WORK=$LOGS/scan_shift run scan_shift 0 - scripts/scan_shift.sh "$BUILD/final.v" "$BUILD/scan_chains.txt"
 run scan_shift_rejects 0 - tests/scan_broken_chains/run.sh "$BUILD/final.v" "$BUILD/scan_chains.txt" "$LOGS/scan_broken_chains"
 
 # RESET STATES
-run reset_states 0 - scripts/reset_states.sh --rtl "$RTL_DIR"
+WORK=$LOGS/reset_states run reset_states 0 - scripts/reset_states.sh --rtl "$RTL_DIR"
 run reset_states_rejects 0 - tests/reset_unreset_flops/run.sh "$LOGS/reset_unreset_flops"
 
 # CLOCK TREE
@@ -92,7 +96,11 @@ done
 # The ECO's views must swap for the release's: the same LEF and pin map, and
 # Liberty models that differ only in their numbers, each within 5 ps.
 if [ -n "$RELEASE" ]; then
-    run eco_cones_rejects 0 - tests/eco_cones/run.sh "$LOGS/eco_cones" "$BUILD" "$RELEASE"
+    if [ "$GATE_PATCH" = 1 ]; then
+        run eco_cones_rejects 0 - tests/eco_cones/run.sh "$LOGS/eco_cones" "$BUILD" "$RELEASE"
+    else
+        echo "=== eco_cones_rejects: not run, since this ECO has no gate patch (GATE_PATCH=0)"
+    fi
     run views_lef_equal 0 - cmp "$RELEASE/views/glasseye_chn.lef" "$BUILD/views/glasseye_chn.lef"
     run views_pins_equal 0 - cmp "$RELEASE/views/glasseye_chn_pins.csv" "$BUILD/views/glasseye_chn_pins.csv"
     run views_liberty 0 - python3 scripts/compare_liberty.py "$RELEASE/views" "$BUILD/views"
