@@ -12,6 +12,7 @@ import argparse
 import collections
 import csv
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -60,10 +61,13 @@ class Run:
 
 
 def unit(cell):
-    name = cell["name"]
-    if cell["class"] in ("clock_buffer", "clock_gate") and "/" not in name:
-        return "clock tree"
-    return name.split("/")[0] if "/" in name else "top level"
+    if cell["class"] == "clock_buffer":
+        return "clock tree buffers"
+    if cell["class"] == "macro":
+        return "SRAM macros"
+    # A flat name keeps its hierarchy as unescaped slashes
+    parts = re.split(r"(?<!\\)/", cell["instance"])
+    return parts[0] if len(parts) > 1 else "top level"
 
 
 def table(header, rows):
