@@ -33,6 +33,29 @@ class Run:
             if not path.is_file() or path.stat().st_size == 0:
                 sys.exit(f"power_tables: missing {path}")
         self.figures = json.loads(report.read_text())["figures"]
+        self.paths = {}
+        self.signoff_slack = {}
+        for corner, check in (("SS", "setup"), ("FF", "hold")):
+            facts = Path(signoff) / "timing" / "func" / corner / "sta.tsv"
+            if not facts.is_file():
+                sys.exit(f"power_tables: missing {facts}")
+            rows = []
+            with open(facts) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] == "slack" and fields[2] in (check, "output " + check):
+                        rows.append((float(fields[4]) * 1e3, fields[6], fields[5]))
+            if not rows:
+                sys.exit(f"power_tables: no {check} slack in {facts}")
+            self.paths[(corner, check)] = sorted(rows)[:5]
+            self.signoff_slack[(corner, check)] = {end: slack for slack, _, end in sorted(rows, reverse=True)}
+        self.session_slack = {"max": {}, "min": {}}
+        endpoints = Path(measure) / "endpoints.tsv"
+        if not endpoints.is_file():
+            sys.exit(f"power_tables: missing {endpoints}")
+        with open(endpoints) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                self.session_slack[row["check"]][row["endpoint"].replace("\\", "")] = float(row["slack_ps"])
         self.leakage = {}
         with open(instances) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
@@ -115,6 +138,33 @@ def main():
             row.append(f"{count} ({100 * count / len(logic):.1f}%)")
         rows.append(row)
     print(table(["flavour"] + labels, rows))
+
+    print("Setup and hold slack by mode and corner, ps (sign-off ``slack``):\n")
+    rows = []
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            for check in ("setup", "hold"):
+                name = f"{check}_slack_{mode}_{corner}_ns"
+                rows.append([f"{mode} {corner} {check}"] + [f"{1e3 * run.figure(name):.1f}" for run in runs])
+    print(table(["mode, corner, check"] + labels, rows))
+
+    for run in runs:
+        for (corner, check), paths in run.paths.items():
+            print(f"Worst {check} endpoints of {run.label} in func mode at {corner}:\n")
+            print(table(["slack (ps)", "from", "to"], [[f"{slack:.2f}", start, end] for slack, start, end in paths]))
+
+    print("This session's slack minus sign-off's, on the endpoints below 300 ps in the session, ps:\n")
+    rows = []
+    for run in runs:
+        for corner, check, side in (("SS", "setup", "max"), ("FF", "hold", "min")):
+            signoff = run.signoff_slack[(corner, check)]
+            differences = sorted(slack - signoff[name] for name, slack in run.session_slack[side].items() if name in signoff)
+            if not differences:
+                sys.exit(f"power_tables: {run.label}: no {check} endpoint in both lists")
+            count = len(differences)
+            rows.append([run.label, f"{check} at {corner}", count, f"{differences[0]:.2f}",
+                         f"{differences[count // 2]:.2f}", f"{differences[(999 * count) // 1000]:.2f}", f"{differences[-1]:.2f}"])
+    print(table(["run", "check", "endpoints", "least", "median", "99.9%", "most"], rows))
 
     for run in runs:
         print(f"Swappable cells of {run.label} by flavour and worst setup slack at SS, ps:\n")
