@@ -318,5 +318,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,434.8
      - :doc:`r15-release-1.1`
+   * - run 16, ECO 2 (leakage recovery) of release 1.1, attempt 3 of the stage
+     - c4bbce1
+     - sign-off of ``signoff/glasseye_chn_eco2.toml`` with ``--record`` (SIGNOFF FAIL on the leakage goal alone, 1.9189 mW against 1.3538, listed in ``signoff/pending``; 29 checks passed), the project's checks (21 of 21)
+     - +5.9 (sign-off)
+     - 0
+     - +1.9 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,434.8
+     - :doc:`r16-eco2`
 
 The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

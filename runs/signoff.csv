@@ -27,3 +27,17 @@ glasseye_chn_eco1,setup_slack_ns,0.005682
 glasseye_chn_eco1,synth_cells,52955
 glasseye_chn_eco1,timed_endpoints,48449
 glasseye_chn_eco1,wire_length_um,385832
+glasseye_chn_eco2,bench_input_msps,819.1
+glasseye_chn_eco2,cell_area_um2,8434.79
+glasseye_chn_eco2,core_area_um2,36578.3
+glasseye_chn_eco2,die_area_um2,37415.3
+glasseye_chn_eco2,excepted_endpoints,490
+glasseye_chn_eco2,exceptions,11
+glasseye_chn_eco2,hold_slack_ns,0.001902
+glasseye_chn_eco2,max_delays_ns,4.889
+glasseye_chn_eco2,period_ns,0.889
+glasseye_chn_eco2,power_mw,57.2774
+glasseye_chn_eco2,setup_slack_ns,0.005915
+glasseye_chn_eco2,synth_cells,52955
+glasseye_chn_eco2,timed_endpoints,48449
+glasseye_chn_eco2,wire_length_um,385832

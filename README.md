@@ -31,6 +31,21 @@ See `runs/r15-release-1.1.rst`.
 Closed for ECO 1: the exact overrun flag and `ID` 0x47454302 in the RTL and documents (`eco/eco1-rtl.patch`), the bench's new run `test=ring_edge` and the changed `test=dropped` (`eco/eco1-bench.patch`), the gate patch, placement and routing on release 1.0's database with nothing moved, timing at every corner, the views in `views_eco1/`, and release 1.1.
 Open: the items listed for release 1.0 above, which ECO 1 leaves as they were; ECO 1 lists no new one. Release 1.1's hold margin at FF on the chain inputs is 2.0 ps, and the select path into `read_word` keeps 5.7 ps of setup at SS.
 
+## ECO 2 (leakage recovery)
+
+ECO 2 makes cells with setup slack to spare one or two flavours slower (SLVT to LVT to RVT) on release 1.1's routed database; SLVT, LVT and RVT cells share one layout, so only masters change and no cell, wire or via moves.
+It is meant to become release 1.2, which is ECO 2 of release 1.1; release 1.2 is not yet released, since its clean-checkout run is still to come.
+`make eco2-recover` runs `flow/vt_recover.tcl` on ECO 1's `final.odb`: 13 rounds from 250 ps of slack down to a 6 ps setup reserve, most slack first, each round giving back the swaps behind any endpoint that falls below the setup reserve or the 8 ps hold reserve of a changed flop, or behind a pin over its limit.
+The clock tree's buffers and gates, the cells between the ports and the first or last flops, and the flops on the clock leaves of those flops and of the ports' mean-arrival reference register keep their flavour, so that the block's interface timing and its Liberty models stay as release 1.1's.
+`make eco2-views` then runs the release's extraction, ECO, final, GDS and view stages on it, and `signoff/glasseye_chn_eco2.toml` signs it off against revision 2, with `[frozen]` keeping ports, pins, pin order, outline, clock tree, placement, logic and every wire and via on M1 to M7.
+
+Run 16 (commit c4bbce1, attempt 3 of three) swapped 19,866 cells, 6,797 of them flops: leakage fell from 2.708 to 1.919 mW at SS and 100 C and power from 59.4 to 57.3 mW, with +5.9 ps of setup and +1.9 ps of hold, the SLVT share from 23.0% to 4.9%, and the LEF, pin map and pin capacitances equal to release 1.1's and every Liberty entry within 3.2 ps of them.
+Its sign-off passed 29 checks and failed the goal `leakage_power_mw` alone (at most 1.3538 mW, half of release 1.1's): the SRAM macros and the clock tree, which the ECO keeps by its rules, leak 1.691 mW on their own.
+The goal is listed in `signoff/pending` with the best figure, and ECO 2 is built from its best database, attempt 3's (`runs/r16-eco2.rst`).
+
+Closed for ECO 2: the measurements before the change, the stage and its three attempts, timing at every mode and corner, the views in `views_eco2/`, and the project's checks on its build (21 of 21).
+Open: the leakage goal (`signoff/pending`), with which ECO 2's sign-off is OPEN and `--release` cannot pass; release 1.2's clean-checkout run of all three configurations; and the hold spread between the stage's session and sign-off, which reached 9.5 ps on ECO 2's database against the 8 ps that the stage allows for (sign-off's hold is +1.9 ps all the same).
+
 ## ECO 1 (revision 2)
 
 ECO 1 makes `fft_error` exact (a unit is flagged exactly when one of its words was overwritten before it was read) and sets `ID` to 0x47454302, as a functional ECO on release 1.0's routed database; it is release 1.1.
@@ -54,27 +69,28 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 ## Targets and results
 
-Release 1.0's figures come from run 13 (commit c50b8a7) and release 1.1's (revision 2) from run 15 (commit f2cd28e), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
+Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e) and ECO 2's from run 16 (commit c4bbce1, a workspace build), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
 
-| target | specification | release 1.0, run 13 | release 1.1, run 15 |
-|---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) |
-| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF |
-| register-port clock | 4 ns | met | met |
-| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation (`scripts/scan_shift.sh`) | the same, through the ECO's netlist |
-| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0; bench `test=workload`) | 819.1 samples/us, 16 bench runs on revision 2 |
-| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +2.0 ps at FF; two abutted copies: hold +50.0 ps at FF, setup +310.8 ps at SS |
-| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | met |
-| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF (`scripts/check_clock_tree.tcl`) | clk 255.3 ps and 67.3 ps; port register groups within 13.2 ps of the mean |
-| clock slew | 60 ps at TT | 43.5 ps | 43.5 ps |
-| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed (`scripts/check_floorplan.tcl`) | 23.0% of 54,887 cells |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | 54.0%; outline unchanged (sign-off `frozen`) |
-| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | M2 to M7, 0 router violations; sign-off routing, DRC and LVS pass; 158 nets rerouted, 385,832 um of wire |
-| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | 0 pins over; worst slew 284.5 ps at FF |
-| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD |
-| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | 59.4 mW, of which the SRAMs 36.7 mW |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | 49,577 logic cells in sign-off's count (52,955 at the ECO's synthesis); 54,887 standard cells routed: 66 added, none removed |
+| target | specification | release 1.0, run 13 | release 1.1, run 15 | ECO 2, run 16 |
+|---|---|---|---|---|
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) | +5.9 ps (func SS, the same path) |
+| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF | +1.9 ps in func at FF (chain inputs); shift +12.9 ps at FF |
+| register-port clock | 4 ns | met | met | met |
+| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation (`scripts/scan_shift.sh`) | the same, through the ECO's netlist | the same, through ECO 2's netlist |
+| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0; bench `test=workload`) | 819.1 samples/us, 16 bench runs on revision 2 | 819.1 samples/us, 16 bench runs on revision 2 |
+| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +2.0 ps at FF; two abutted copies: hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +1.9 ps at FF; two abutted copies: passed (`scripts/flat_pair.tcl`) |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | met | met |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF (`scripts/check_clock_tree.tcl`) | clk 255.3 ps and 67.3 ps; port register groups within 13.2 ps of the mean | passed (`scripts/check_clock_tree.tcl`; the tree keeps its cells) |
+| clock slew | 60 ps at TT | 43.5 ps | 43.5 ps | passed (sign-off `clocks`) |
+| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed (`scripts/check_floorplan.tcl`) | 23.0% of 54,887 cells | 4.9% of 54,879 cells |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | 54.0%; outline unchanged (sign-off `frozen`) | unchanged (sign-off `frozen`) |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | M2 to M7, 0 router violations; sign-off routing, DRC and LVS pass; 158 nets rerouted, 385,832 um of wire | every wire and via on M1 to M7 unchanged (sign-off `frozen`); routing, DRC and LVS pass |
+| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | 0 pins over; worst slew 284.5 ps at FF | 0 pins over; worst slew 301.7 ps at FF |
+| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD |
+| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | 59.4 mW, of which the SRAMs 36.7 mW | 57.3 mW, of which the SRAMs 36.7 mW |
+| leakage | not specified; ECO 2: at most half of release 1.1's | 2.708 mW at SS and 100 C (run 15's sign-off of the same database) | 2.708 mW, of which the SRAMs 1.160 mW and the clock tree 0.531 mW | 1.919 mW (goal 1.354 mW missed; see `signoff/pending`) |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) | passed (`scripts/compare_views.tcl`); within 3.2 ps of release 1.1's models |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | 49,577 logic cells in sign-off's count (52,955 at the ECO's synthesis); 54,887 standard cells routed: 66 added, none removed | the same 54,887 cells; 19,866 changed flavour, none added, removed or moved |
 
 ## Deliverables
 
@@ -89,6 +105,7 @@ Release 1.0's figures come from run 13 (commit c50b8a7) and release 1.1's (revis
 | constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
 | release 1.1 (ECO 1, revision 2) views | `views_eco1/`: the same files for release 1.1; the LEF and pin map equal release 1.0's, the Liberty models differ by at most 1.55 ps and in area (+6.758 um2) | `make eco1-views`; written by run 14 (commit 4ee295c), rebuilt byte for byte by run 15 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco1.toml` |
+| ECO 2 views | `views_eco2/`: the same files for ECO 2; the LEF, pin map and pin capacitances equal release 1.1's, the Liberty tables within 3.2 ps of them | `make eco2-views`; written by run 16 (commit c4bbce1) and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco2.toml` |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
@@ -109,8 +126,9 @@ The views of `views/` are release 1.0's: first written from run 12's database, b
 | `tests/` | bad inputs on which the project's own checks must fail |
 | `runs/` | the runs table, run records and layout pictures |
 | `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
-| `eco_flow/` | the ECO's patch computation (`cones.py`) and its placement, routing and check stages |
+| `eco_flow/` | ECO 1's patch computation (`cones.py`) and its placement, routing and check stages, and the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`) |
 | `views_eco1/` | the hand-off views of ECO 1, which is release 1.1 |
+| `views_eco2/` | the hand-off views of ECO 2 (leakage recovery) |
 
 ## Tools
 
@@ -120,11 +138,11 @@ The project writes no copy, wrapper or test of the sign-off checks.
 ## Test command
 
 The test command is `.ci/run`, which CI runs on every landing.
-It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, `make eco1-src` and `signoff run signoff/glasseye_chn_eco1.toml --only lock,design,bench` (ECO 1's patches applied, and its bench on revision 2), the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
-The rest of ECO 1's sign-off (its coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and its own checks run only in `make signoff`.
+It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, `make eco1-src` and `signoff run signoff/glasseye_chn_eco1.toml --only lock,design,bench` (ECO 1's patches applied, and its bench on revision 2), `signoff run signoff/glasseye_chn_eco2.toml --only lock,design`, the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
+The rest of ECO 1's and ECO 2's sign-off (coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and their own checks run only in `make signoff`.
 
 `make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make gds` streams the GDS and `make views` writes the hand-off views into `build/glasseye_chn/views/`: a max and a min Liberty model for each corner, the LEF abstract, the netlist, SPEF and GDS, the pin map (`glasseye_chn_pins.csv`), and one plain SDC file for each of `func` and `shift`, written from the final database and read back in OpenSTA at SS, TT and FF (`readback.txt`).
-`make signoff` builds the GDS and the views of release 1.0 and of ECO 1, runs `signoff run signoff/glasseye_chn.toml` and `scripts/checks.sh` (the project's own checks with their rejected inputs) on release 1.0's build, then `signoff run signoff/glasseye_chn_eco1.toml` and `scripts/checks.sh` on ECO 1's build, where the checks add the patch's rejected cases and the comparison of its views with release 1.0's (`scripts/compare_liberty.py`); it fails if any of the four fails, and `SIGNOFF_ARGS=--record` passes `--record` to both sign-off runs.
+`make signoff` builds the GDS and the views of release 1.0, ECO 1 and ECO 2, and `scripts/signoff_all.sh` then runs `signoff run` on `signoff/glasseye_chn.toml`, `glasseye_chn_eco1.toml` and `glasseye_chn_eco2.toml` in turn (a run with `--record` rewrites `runs/signoff.csv`), while `scripts/checks.sh` (the project's own checks with their rejected inputs) runs on the three builds side by side; on ECO 1 the checks add the patch's rejected cases, and on both ECOs the comparison of their views with those of the build they started from (`scripts/compare_liberty.py`). It fails if any of the six fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the three sign-off runs; `make -j2` builds ECO 1's synthesis beside release 1.0's stages.
 The ECO stage mends the last setup, hold and slew misses on the routed database by swapping cells between SLVT, LVT and RVT, so it routes nothing; `ECO=0` takes the routed database to the final stage without it.
 Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
 `make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
