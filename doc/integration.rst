@@ -140,6 +140,8 @@ The hand-off constraints are ``views/glasseye_chn_func.sdc`` and ``views/glassey
 They source nothing and name no file.
 Port delays count from a ``-reference_pin``, the register clock pin of ``final.v`` nearest the mean arrival at SS, TT and FF together, so the files apply with the final netlist and SPEF, and the Liberty models carry the same budgets for a chip-level run.
 ``views/readback.txt`` gives the worst setup and hold of each file read back in OpenSTA at every corner.
+Each revision's views name their own reference register (``views_eco2/`` names ``u_hb3/accumulate[0].accumulator[26]``, where ``views_eco1/`` names ``accumulator[59]``), so the constraints, netlist and SPEF of one views folder must be used together.
+ECO 2 changes only threshold-voltage flavours and keeps the cells between the ports and the first or last flops as they were, so its models differ from release 1.1's by at most 3.2 ps and its LEF, pin map and pin capacitances are the same.
 
 ``flow.sdc`` has the functional clocks and budgets with both test pins free.
 The flow then times the scan enable tree, the clock gates' test enables and the reset bypass, and repairs their hold.
