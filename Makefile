@@ -361,7 +361,7 @@ ECO2         ?= build/$(DESIGN)_eco2
 ECO2_RUN      = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO2),$(RUN))
 ECO2_RUN_SHIFT = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO2),$(RUN_SHIFT))
 
-.PHONY: eco2-recover eco2 eco2-gds eco2-views eco2-measure
+.PHONY: eco2-recover eco2 eco2-gds eco2-views eco2-measure eco2-picture
 
 eco2-recover: $(ECO2)/route.odb
 
@@ -406,3 +406,7 @@ eco2-measure: eco2
 	  $(ECO2_RUN) eco_flow/measure.tcl 2>&1 | tee $(ECO2)/logs/measure_eco1.log
 	export MEASURE_DIR=$(ECO2)/measure_eco2 MEASURE_ODB=$(ECO2)/final.odb MEASURE_SPEF=$(ECO2)/final.spef && \
 	  $(ECO2_RUN) eco_flow/measure.tcl 2>&1 | tee $(ECO2)/logs/measure_eco2.log
+
+# Flavour of every placed cell, release 1.1's beside ECO 2's
+eco2-picture: eco2
+	source $(ECO2)/orfs.env && $(PYTHON) scripts/flavour_map.py $(ECO2)/flavours.png $(ECO1)/final.def $(ECO2)/final.def

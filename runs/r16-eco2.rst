@@ -526,6 +526,8 @@ Swappable cells of ECO 2 (run 16) by flavour and worst setup slack at SS, ps:
      - 88
      - 6041
 
+``runs/eco2-flavours.png`` draws every placed cell by flavour, release 1.1 on the left and ECO 2 on the right (``make eco2-picture``, ``scripts/flavour_map.py``; SLVT red, LVT amber, RVT grey, SRAMs blue): the cells that keep SLVT or LVT lie along the paths nearest the reserve, in the chain register column at the centre and in the register port and interface logic at the top edge.
+
 The views
 ---------
 
