@@ -122,7 +122,7 @@ The views of `views/` are release 1.0's: first written from run 12's database, b
 | `tb/` | self-checking testbench and reference model |
 | `flow/` | ORFS configuration, the project's own Tcl stages, and the constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`) and the picture difference (`picture_diff.py`) |
+| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`), the picture difference (`picture_diff.py`), the flavour map (`flavour_map.py`), the power tables (`power_tables.py`) and the three sign-offs of `make signoff` (`signoff_all.sh`) |
 | `tests/` | bad inputs on which the project's own checks must fail |
 | `runs/` | the runs table, run records and layout pictures |
 | `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
