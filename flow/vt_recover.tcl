@@ -6,7 +6,7 @@ file mkdir $reports
 set mode $::env(RECOVER_MODE)
 
 # Sign-off's SS setup slack and this session's agree within 0.03 ps on every
-# register input of release 1.1 (runs/r16-eco2.rst), so the reserve is the
+# endpoint of release 1.1 below 300 ps (runs/r16-eco2.rst), so the reserve is the
 # 5 ps setup goal with that spread rounded up to the next picosecond. An
 # endpoint that starts below a reserve (this one or the hold reserve below)
 # may lose 0.1 ps to the slews that side inputs merge into its path, and
