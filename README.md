@@ -44,7 +44,8 @@ Its sign-off passed 29 checks and failed the goal `leakage_power_mw` alone (at m
 The goal is listed in `signoff/pending` with the best figure, and ECO 2 is built from its best database, attempt 3's (`runs/r16-eco2.rst`).
 
 Closed for ECO 2: the measurements before the change, the stage and its three attempts, timing at every mode and corner, the views in `views_eco2/`, and the project's checks on its build (21 of 21).
-Open: the leakage goal (`signoff/pending`), with which ECO 2's sign-off is OPEN and `--release` cannot pass; release 1.2's clean-checkout run of all three configurations; and the hold spread between the stage's session and sign-off, which reached 9.5 ps on ECO 2's database against the 8 ps that the stage allows for (sign-off's hold is +1.9 ps all the same).
+Run 17 (`runs/r17-three-configurations.rst`) rebuilt release 1.0, ECO 1 and ECO 2 in a clean clone, in two invocations (`make -j2 eco1-views` at commit 0c2c0ff, then `make -j2 signoff` at 9c790e6), in 195 min: the same databases and views byte for byte, SIGNOFF PASS for release 1.0 and ECO 1, SIGNOFF OPEN for ECO 2 on the leakage goal, the project's checks passing on all three, and `--release` on ECO 2 failing on that goal alone.
+Open: the leakage goal (`signoff/pending`), with which ECO 2's sign-off is OPEN and `--release` cannot pass; release 1.2's run as one clean-checkout `make signoff` of a single commit; and the hold spread between the stage's session and sign-off, which reached 9.5 ps on ECO 2's database against the 8 ps that the stage allows for (sign-off's hold is +1.9 ps all the same).
 
 ## ECO 1 (revision 2)
 
