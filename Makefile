@@ -60,12 +60,15 @@ checks: $(BUILD)/final.odb views
 
 # `make signoff` judges release 1.0, its ECO 1 (revision 2, below) and ECO 1's
 # ECO 2 (leakage recovery), each by its own configuration and the project's
-# checks (scripts/signoff_all.sh); any of the six failing fails the target.
+# checks (scripts/signoff_all.sh), all six side by side; any of them failing
+# fails the target.
 # SIGNOFF_ARGS (--record, say) go to the three sign-off runs.
 SIGNOFF_ARGS ?=
+# Threads of each of the three sign-off runs, which run side by side.
+SIGNOFF_CORES ?= 4
 
 signoff: $(BUILD)/final.gds views eco1-views eco2-views
-	SIGNOFF_CORES=$(NUM_CORES) scripts/signoff_all.sh $(BUILD) $(ECO1) $(ECO2) $(SIGNOFF_ARGS)
+	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh $(BUILD) $(ECO1) $(ECO2) $(SIGNOFF_ARGS)
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log

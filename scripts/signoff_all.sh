@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=$1 ECO1=$2 ECO2=$3
 shift 3
-CORES=${SIGNOFF_CORES:-8}
+CORES=${SIGNOFF_CORES:-4}
 LOGS=build/signoff_logs
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -30,8 +30,12 @@ checks eco1 RTL_DIR="$ECO1/src/rtl" UNTREED="$BUILD/place.odb" RELEASE="$BUILD" 
 checks eco2 RTL_DIR="$ECO1/src/rtl" UNTREED="$BUILD/place.odb" RELEASE="$ECO1" GATE_PATCH=0 scripts/checks.sh "$ECO2" &
 
 # SIGN-OFF
-# One configuration at a time, since a run with --record rewrites
-# runs/signoff.csv.
+# The three configurations are judged side by side, each at SIGNOFF_CORES
+# threads in its own folder, beside the checks (one thread each): three runs
+# at 4 threads and three checks fill 15 cores. A run with --record rewrites
+# runs/signoff.csv when it ends; the runs end minutes apart, and the rows of
+# each configuration are counted before and after, so that a row lost to two
+# runs writing at once fails the target.
 signoff_one() {
     local name=$1 config=$2
     shift 2
@@ -40,10 +44,15 @@ signoff_one() {
     echo $? > "$LOGS/signoff_$name.status"
     stamp "signoff $name ended, status $(cat "$LOGS/signoff_$name.status")"
 }
-signoff_one "$(basename "$BUILD")" signoff/glasseye_chn.toml -D build="$BUILD" "$@"
-signoff_one "$(basename "$ECO1")" signoff/glasseye_chn_eco1.toml -D build="$ECO1" -D release="$BUILD" "$@"
-signoff_one "$(basename "$ECO2")" signoff/glasseye_chn_eco2.toml -D build="$ECO2" -D eco1="$ECO1" "$@"
+rows() {
+    cut -d, -f1 runs/signoff.csv | sort | uniq -c
+}
+rows > "$LOGS/record_rows_before.txt"
+signoff_one "$(basename "$BUILD")" signoff/glasseye_chn.toml -D build="$BUILD" "$@" &
+signoff_one "$(basename "$ECO1")" signoff/glasseye_chn_eco1.toml -D build="$ECO1" -D release="$BUILD" "$@" &
+signoff_one "$(basename "$ECO2")" signoff/glasseye_chn_eco2.toml -D build="$ECO2" -D eco1="$ECO1" "$@" &
 wait
+rows > "$LOGS/record_rows_after.txt"
 
 # VERDICTS
 failed=0
@@ -51,6 +60,11 @@ for name in "$(basename "$BUILD")" "$(basename "$ECO1")" "$(basename "$ECO2")"; 
     tail -n 1 "$LOGS/signoff_$name.log"
     [ "$(cat "$LOGS/signoff_$name.status")" = 0 ] || failed=1
 done
+if ! cmp -s "$LOGS/record_rows_before.txt" "$LOGS/record_rows_after.txt"; then
+    echo "runs/signoff.csv: the rows of each configuration changed in number:"
+    diff "$LOGS/record_rows_before.txt" "$LOGS/record_rows_after.txt"
+    failed=1
+fi
 for name in release eco1 eco2; do
     echo "$name: $(tail -n 1 "$LOGS/checks_$name.log")"
     [ "$(cat "$LOGS/checks_$name.status" 2>/dev/null)" = 0 ] || failed=1

@@ -143,7 +143,7 @@ It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage
 The rest of ECO 1's and ECO 2's sign-off (coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and their own checks run only in `make signoff`.
 
 `make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make gds` streams the GDS and `make views` writes the hand-off views into `build/glasseye_chn/views/`: a max and a min Liberty model for each corner, the LEF abstract, the netlist, SPEF and GDS, the pin map (`glasseye_chn_pins.csv`), and one plain SDC file for each of `func` and `shift`, written from the final database and read back in OpenSTA at SS, TT and FF (`readback.txt`).
-`make signoff` builds the GDS and the views of release 1.0, ECO 1 and ECO 2, and `scripts/signoff_all.sh` then runs `signoff run` on `signoff/glasseye_chn.toml`, `glasseye_chn_eco1.toml` and `glasseye_chn_eco2.toml` in turn (a run with `--record` rewrites `runs/signoff.csv`), while `scripts/checks.sh` (the project's own checks with their rejected inputs) runs on the three builds side by side; on ECO 1 the checks add the patch's rejected cases, and on both ECOs the comparison of their views with those of the build they started from (`scripts/compare_liberty.py`). It fails if any of the six fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the three sign-off runs; `make -j2` builds ECO 1's synthesis beside release 1.0's stages.
+`make signoff` builds the GDS and the views of release 1.0, ECO 1 and ECO 2, and `scripts/signoff_all.sh` then runs `signoff run` on `signoff/glasseye_chn.toml`, `glasseye_chn_eco1.toml` and `glasseye_chn_eco2.toml` side by side, each at `SIGNOFF_CORES` threads (4 by default), while `scripts/checks.sh` (the project's own checks with their rejected inputs) runs on the three builds beside them; since a run with `--record` rewrites `runs/signoff.csv`, the script counts each configuration's rows there before and after and fails if any number changed; on ECO 1 the checks add the patch's rejected cases, and on both ECOs the comparison of their views with those of the build they started from (`scripts/compare_liberty.py`). It fails if any of the six fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the three sign-off runs; `make -j2` builds ECO 1's synthesis beside release 1.0's stages.
 The ECO stage mends the last setup, hold and slew misses on the routed database by swapping cells between SLVT, LVT and RVT, so it routes nothing; `ECO=0` takes the routed database to the final stage without it.
 Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
 `make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
