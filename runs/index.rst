@@ -338,5 +338,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,434.8
      - :doc:`r17-three-configurations`
+   * - run 18, release 1.2: one ``make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout, the three sign-offs and the project's checks side by side, then ``--release`` on all three configurations
+     - 15c4b54
+     - SIGNOFF PASS for release 1.0 and 1.1 (29, 30 checks; with ``--release`` 30, 31), SIGNOFF OPEN for ECO 2 on the leakage goal (29 checks), the project's checks 17, 22 and 21 of each, 188.8 min in all; ``--release`` on ECO 2 FAIL on the same goal
+     - +5.9 (sign-off, ECO 2)
+     - 0
+     - +1.9 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,434.8
+     - :doc:`r18-release-1.2`
 
 The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

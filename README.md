@@ -31,10 +31,20 @@ See `runs/r15-release-1.1.rst`.
 Closed for ECO 1: the exact overrun flag and `ID` 0x47454302 in the RTL and documents (`eco/eco1-rtl.patch`), the bench's new run `test=ring_edge` and the changed `test=dropped` (`eco/eco1-bench.patch`), the gate patch, placement and routing on release 1.0's database with nothing moved, timing at every corner, the views in `views_eco1/`, and release 1.1.
 Open: the items listed for release 1.0 above, which ECO 1 leaves as they were; ECO 1 lists no new one. Release 1.1's hold margin at FF on the chain inputs is 2.0 ps, and the select path into `read_word` keeps 5.7 ps of setup at SS.
 
+## Release 1.2
+
+Release 1.2 is ECO 2 (leakage recovery) of release 1.1, at commit 15c4b54, released from ECO 2's best database with its leakage goal open.
+Run 18 built it: one `make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of that commit, with `build` linked to an empty folder, rebuilt release 1.0, ECO 1 and ECO 2 in turn and ran the three sign-offs and the project's checks side by side, in 188.8 min.
+It gave SIGNOFF PASS for release 1.0 (29 checks) and release 1.1 (30), and SIGNOFF OPEN for ECO 2 (29 checks passed, among them `frozen` with 20 of 20 items, `rebuilt` against `views_eco2/`, `routing`, `drc` and `lvs`), whose one failed item, the goal `leakage_power_mw` (1.9189 mW against at most 1.3538), is listed in `signoff/pending`; the project's checks passed 17, 22 and 21 of each.
+`signoff run --release` on that build then gave SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31), so both stay signed off from the same checkout, and SIGNOFF FAIL for ECO 2 on the leakage goal alone (30 checks passed), since the release bars allow no open item.
+**Release 1.2 is therefore not signed off**: only SIGNOFF PASS is, and ECO 2 cannot reach it while the goal stands, because the SRAMs and the clock tree, which ECO 2 keeps by its rules, leak 1.691 mW on their own.
+Every view and ECO 2's final DEF came out byte for byte as run 16's and run 17's, and the recorded figures equal the committed `runs/signoff.csv`.
+See `runs/r18-release-1.2.rst`.
+
 ## ECO 2 (leakage recovery)
 
 ECO 2 makes cells with setup slack to spare one or two flavours slower (SLVT to LVT to RVT) on release 1.1's routed database; SLVT, LVT and RVT cells share one layout, so only masters change and no cell, wire or via moves.
-It is meant to become release 1.2, which is ECO 2 of release 1.1; release 1.2 is not yet released, since its clean-checkout run is still to come.
+It is release 1.2 (above).
 `make eco2-recover` runs `flow/vt_recover.tcl` on ECO 1's `final.odb`: 13 rounds from 250 ps of slack down to a 6 ps setup reserve, most slack first, each round giving back the swaps behind any endpoint that falls below the setup reserve or the 8 ps hold reserve of a changed flop, or behind a pin over its limit.
 The clock tree's buffers and gates, the cells between the ports and the first or last flops, and the flops on the clock leaves of those flops and of the ports' mean-arrival reference register keep their flavour, so that the block's interface timing and its Liberty models stay as release 1.1's.
 `make eco2-views` then runs the release's extraction, ECO, final, GDS and view stages on it, and `signoff/glasseye_chn_eco2.toml` signs it off against revision 2, with `[frozen]` keeping ports, pins, pin order, outline, clock tree, placement, logic and every wire and via on M1 to M7.
@@ -45,7 +55,8 @@ The goal is listed in `signoff/pending` with the best figure, and ECO 2 is built
 
 Closed for ECO 2: the measurements before the change, the stage and its three attempts, timing at every mode and corner, the views in `views_eco2/`, and the project's checks on its build (21 of 21).
 Run 17 (`runs/r17-three-configurations.rst`) rebuilt release 1.0, ECO 1 and ECO 2 in a clean clone, in two invocations (`make -j2 eco1-views` at commit 0c2c0ff, then `make -j2 signoff` at 9c790e6), in 195 min: the same databases and views byte for byte, SIGNOFF PASS for release 1.0 and ECO 1, SIGNOFF OPEN for ECO 2 on the leakage goal, the project's checks passing on all three, and `--release` on ECO 2 failing on that goal alone.
-Open: the leakage goal (`signoff/pending`), with which ECO 2's sign-off is OPEN and `--release` cannot pass; release 1.2's run as one clean-checkout `make signoff` of a single commit; and the hold spread between the stage's session and sign-off, which reached 9.5 ps on ECO 2's database against the 8 ps that the stage allows for (sign-off's hold is +1.9 ps all the same).
+Run 18 (`runs/r18-release-1.2.rst`) is release 1.2's run, one clean-checkout `make signoff` of commit 15c4b54.
+Open: the leakage goal (`signoff/pending`), with which ECO 2's sign-off is OPEN and `--release` cannot pass; and the hold spread between the stage's session and sign-off, which reached 9.5 ps on ECO 2's database against the 8 ps that the stage allows for (sign-off's hold is +1.9 ps all the same).
 
 ## ECO 1 (revision 2)
 
@@ -70,9 +81,9 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 ## Targets and results
 
-Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e) and ECO 2's from run 16 (commit c4bbce1, a workspace build), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
+Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e) and release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
 
-| target | specification | release 1.0, run 13 | release 1.1, run 15 | ECO 2, run 16 |
+| target | specification | release 1.0, run 13 | release 1.1, run 15 | release 1.2 (ECO 2), run 18 |
 |---|---|---|---|---|
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) | +5.9 ps (func SS, the same path) |
 | hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF | +1.9 ps in func at FF (chain inputs); shift +12.9 ps at FF |
@@ -106,12 +117,12 @@ Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision
 | constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
 | release 1.1 (ECO 1, revision 2) views | `views_eco1/`: the same files for release 1.1; the LEF and pin map equal release 1.0's, the Liberty models differ by at most 1.55 ps and in area (+6.758 um2) | `make eco1-views`; written by run 14 (commit 4ee295c), rebuilt byte for byte by run 15 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco1.toml` |
-| ECO 2 views | `views_eco2/`: the same files for ECO 2; the LEF, pin map and pin capacitances equal release 1.1's, the Liberty tables within 3.2 ps of them | `make eco2-views`; written by run 16 (commit c4bbce1) and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco2.toml` |
+| release 1.2 (ECO 2) views | `views_eco2/`: the same files for release 1.2; the LEF, pin map and pin capacitances equal release 1.1's, the Liberty tables within 3.2 ps of them | `make eco2-views`; written by run 16 (commit c4bbce1), rebuilt byte for byte by runs 17 and 18, and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco2.toml` |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
-The views of `views/` are release 1.0's: first written from run 12's database, built again byte for byte by run 13 and by run 15 from clean checkouts, and listed under `[[rebuilt]]` in `signoff/glasseye_chn.toml`, so that sign-off proves them equal to a fresh build. The chip team takes release 1.1 by swapping `views/` for `views_eco1/`: the macro's name, pins and outline are the same.
+The views of `views/` are release 1.0's: first written from run 12's database, built again byte for byte by run 13 and by run 15 from clean checkouts, and listed under `[[rebuilt]]` in `signoff/glasseye_chn.toml`, so that sign-off proves them equal to a fresh build. The chip team takes release 1.1 by swapping `views/` for `views_eco1/`, and release 1.2 by swapping in `views_eco2/`: the macro's name, pins and outline are the same.
 
 ## Repository
 
@@ -129,7 +140,7 @@ The views of `views/` are release 1.0's: first written from run 12's database, b
 | `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
 | `eco_flow/` | ECO 1's patch computation (`cones.py`) and its placement, routing and check stages, and the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`) |
 | `views_eco1/` | the hand-off views of ECO 1, which is release 1.1 |
-| `views_eco2/` | the hand-off views of ECO 2 (leakage recovery) |
+| `views_eco2/` | the hand-off views of ECO 2 (leakage recovery), which is release 1.2 |
 
 ## Tools
 
