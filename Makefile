@@ -58,17 +58,43 @@ gds: $(BUILD)/final.gds
 checks: $(BUILD)/final.odb views
 	scripts/checks.sh $(BUILD)
 
-# `make signoff` judges release 1.0, its ECO 1 (revision 2, below) and ECO 1's
-# ECO 2 (leakage recovery), each by its own configuration and the project's
-# checks (scripts/signoff_all.sh), all six side by side; any of them failing
-# fails the target.
-# SIGNOFF_ARGS (--record, say) go to the three sign-off runs.
+# `make signoff` judges release 1.0, its ECO 1 (revision 2, below), ECO 1's
+# ECO 2 (leakage recovery) and ECO 2's ECO 3 (spare cells), each by its own
+# configuration and the project's checks (scripts/signoff_all.sh). Each
+# configuration's sign-off and checks start as soon as its build is done,
+# beside the next build: with make -j2, a build stage at NUM_CORES (8)
+# threads runs beside one sign-off at SIGNOFF_CORES (4) with its checks, or
+# beside views at VIEWS_CORES (4), so that at most 14 of the 15 cores are
+# asked for. Any of the eight failing fails the target.
+# SIGNOFF_ARGS (--record, say) go to the four sign-off runs.
 SIGNOFF_ARGS ?=
-# Threads of each of the three sign-off runs, which run side by side.
 SIGNOFF_CORES ?= 4
+VIEWS_CORES ?= 4
+SIGNOFF_ALL = SIGNOFF_CORES=$(SIGNOFF_CORES) BUILD=$(BUILD) ECO1=$(ECO1) ECO2=$(ECO2) ECO3=$(ECO3) \
+              SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_all.sh
 
-signoff: $(BUILD)/final.gds views eco1-views eco2-views
-	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh $(BUILD) $(ECO1) $(ECO2) $(SIGNOFF_ARGS)
+.PHONY: signoff-begin signoff-release signoff-eco1 signoff-eco2 signoff-eco3 release-views
+
+signoff-begin:
+	$(SIGNOFF_ALL) begin
+
+release-views: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory views
+
+signoff-release: release-views | signoff-begin
+	$(SIGNOFF_ALL) one release
+
+signoff-eco1: eco1-views | signoff-begin
+	$(SIGNOFF_ALL) one eco1
+
+signoff-eco2: eco2-views | signoff-begin
+	$(SIGNOFF_ALL) one eco2
+
+signoff-eco3: eco3-views | signoff-begin
+	$(SIGNOFF_ALL) one eco3
+
+signoff: signoff-release signoff-eco1 signoff-eco2 signoff-eco3
+	$(SIGNOFF_ALL) end
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log
@@ -188,19 +214,22 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # library per corner nor a copy of the flow's constraint files, which source
 # the sign-off helper, can be handed off beside the new ones.
 HANDOFF_CONSTRAINTS = flow/constraints/func.sdc flow/constraints/shift.sdc
-READBACK = source $(BUILD)/orfs.env && BUILD_DIR=$(BUILD) $(TIME) sta -no_init -no_splash -threads $(NUM_CORES) -exit
+# The views are written at VIEWS_CORES threads, so that they can run beside
+# a build stage; their content does not depend on the thread count.
+RUN_VIEWS = $(subst -threads $(NUM_CORES),-threads $(VIEWS_CORES),$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(VIEWS_CORES),$(RUN)))
+READBACK  = source $(BUILD)/orfs.env && BUILD_DIR=$(BUILD) $(TIME) sta -no_init -no_splash -threads $(VIEWS_CORES) -exit
 
 views: $(BUILD)/final.odb | $(BUILD)/final.gds
 	mkdir -p $(BUILD)/views $(BUILD)/logs
 	rm -f $(BUILD)/views/*.lib $(BUILD)/views/*.sdc $(BUILD)/views/*.tcl $(BUILD)/views/readback.txt
-	export CORNER=SS && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
-	export CORNER=TT && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
-	export CORNER=FF && $(RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
-	$(RUN) flow/pin_map.tcl 2>&1 | tee $(BUILD)/logs/pin_map.log
+	export CORNER=SS && $(RUN_VIEWS) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
+	export CORNER=TT && $(RUN_VIEWS) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
+	export CORNER=FF && $(RUN_VIEWS) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
+	$(RUN_VIEWS) flow/pin_map.tcl 2>&1 | tee $(BUILD)/logs/pin_map.log
 	cp $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/
 	for constraints in $(HANDOFF_CONSTRAINTS); do \
 	  mode=$$(basename $$constraints .sdc); \
-	  export HANDOFF_SDC=$$constraints && $(RUN) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log || exit; \
+	  export HANDOFF_SDC=$$constraints && $(RUN_VIEWS) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log || exit; \
 	  for corner in SS TT FF; do \
 	    export MODE=$$mode CORNER=$$corner && $(READBACK) flow/readback.tcl 2>&1 | tee $(BUILD)/logs/readback_$${mode}_$$corner.log || exit; \
 	  done; \
@@ -245,7 +274,7 @@ $(ECO1_SRC)/design.json: $(ECO1)/src.stamp
 $(ECO1)/synth.stamp: $(ECO1)/src.stamp FORCE
 	$(call stamp,$(ECO1)/src.stamp,DONT_USE_CELLS=$(DONT_USE_CELLS) HB3_TAPS=$(HB3_TAPS))
 
-$(ECO1)/synth.v: $(ECO1)/synth.stamp | $(ECO1_SRC)/design.json
+$(ECO1)/synth.v: $(ECO1)/synth.stamp | $(ECO1_SRC)/design.json $(BUILD)/final.odb
 	rm -rf $(ECO1)/orfs
 	mkdir -p $(ECO1)/logs $(ECO1)/reports
 	$(ECO1_ORFS) $(abspath $(ECO1_RESULTS))/1_2_yosys.v 2>&1 | tee $(ECO1)/logs/synth.log
@@ -413,3 +442,70 @@ eco2-measure: eco2
 # Flavour of every placed cell, release 1.1's beside ECO 2's
 eco2-picture: eco2
 	source $(ECO2)/orfs.env && $(PYTHON) scripts/flavour_map.py $(ECO2)/flavours.png $(ECO1)/final.def $(ECO2)/final.def
+
+# ECO 3: SPARE CELLS IN RELEASE 1.2'S BASE
+# eco_flow/spares.tcl measures release 1.2's final database, plans the
+# clusters and places the spares and their tie cells on free sites with
+# every release cell where it is; eco_flow/spare_baseline.tcl then takes the
+# rule check's baseline on release 1.2 in each cluster's box. The tie nets
+# are routed on M2 and M3 in rounds, with every other wire held, and the
+# release's own rules take the routed database on as they do ECO 2's.
+ECO3         ?= build/$(DESIGN)_eco3
+ECO3_RUN      = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO3),$(RUN))
+ECO3_ROUNDS   = 10
+
+.PHONY: eco3-route eco3 eco3-gds eco3-views eco3-picture
+
+eco3-route: $(ECO3)/route.odb
+
+$(ECO3)/spare_place.stamp: eco2 FORCE
+	$(call stamp,$(ECO2)/final.odb eco_flow/spares.tcl eco_flow/spare_sites.tcl eco_flow/spare_recipe.tcl eco_flow/spare_baseline.tcl eco_flow/rules.tcl flow/load.tcl)
+
+$(ECO3)/spare_place.odb: $(ECO3)/spare_place.stamp | $(ECO3)/orfs.env
+	mkdir -p $(ECO3)/logs
+	export RELEASE_ODB=$(ECO2)/final.odb && $(ECO3_RUN) eco_flow/spares.tcl 2>&1 | tee $(ECO3)/logs/spares.log
+	export RELEASE_ODB=$(ECO2)/final.odb && $(ECO3_RUN) eco_flow/spare_baseline.tcl 2>&1 | tee $(ECO3)/logs/spare_baseline.log
+
+$(ECO3)/spare_route.stamp: $(ECO3)/spare_place.stamp FORCE
+	$(call stamp,$(ECO3)/spare_place.stamp eco_flow/spare_route.tcl eco_flow/spare_check.tcl)
+
+# Each round routes the tie nets without wires (spare_route.tcl) and runs
+# the rule check in the clusters' boxes (spare_check.tcl), which writes
+# route.odb once they are clean. A round that finds a cell it cannot serve
+# moves it and writes spare_routing.odb for the next.
+$(ECO3)/route.odb: $(ECO3)/spare_route.stamp | $(ECO3)/spare_place.odb
+	rm -f $@ $(ECO3)/spare_routing.odb $(ECO3)/spare_routed.odb $(ECO3)/spare_refused.txt $(ECO3)/spare_rounds.txt \
+	  $(ECO3)/logs/spare_route_*.log $(ECO3)/logs/spare_check_*.log
+	for round in $$(seq $(ECO3_ROUNDS)); do \
+	  $(ECO3_RUN) eco_flow/spare_route.tcl 2>&1 | tee $(ECO3)/logs/spare_route_$$round.log || exit; \
+	  if [ -f $(ECO3)/spare_routed.odb ]; then \
+	    $(ECO3_RUN) eco_flow/spare_check.tcl 2>&1 | tee $(ECO3)/logs/spare_check_$$round.log || exit; \
+	  fi; \
+	  if [ -f $@ ]; then break; fi; \
+	done
+	test -f $@ || { echo "Not routed after $(ECO3_ROUNDS) rounds."; exit 1; }
+	sha256sum $@ > $(ECO3)/route.stamp
+
+$(ECO3)/orfs.env: | $(BUILD)/orfs.env
+	mkdir -p $(@D)
+	cp $(BUILD)/orfs.env $@
+
+# The spares are on no chain, so the chains are the release's.
+$(ECO3)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# ECO 3: FINAL DATABASE, GDS AND VIEWS
+# The hand-off gains the spare list (eco_flow/spare_list.tcl).
+ECO3_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO3)/. \
+            -o $(ECO3)/./route.odb -o $(ECO3)/./route.stamp -o $(ECO3)/./orfs.env
+
+eco3: $(ECO3)/route.odb $(ECO3)/orfs.env
+	$(ECO3_MAKE) final
+
+eco3-gds: eco3
+	$(ECO3_MAKE) gds
+
+eco3-views: eco3-gds $(ECO3)/scan_chains.txt
+	$(ECO3_MAKE) views
+	$(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO3),$(RUN_VIEWS)) eco_flow/spare_list.tcl 2>&1 | tee $(ECO3)/logs/spare_list.log
