@@ -257,7 +257,7 @@ Of the 4,988,000 pixels, 14,997 changed by more than 12 of 255 in a colour chann
 Another 254,680 pixels, all over the die, changed by 12 or less, which the script counts as the renderer blending overlapping layers in another order; that reading is the script's threshold, not a comparison of shapes.
 The picture comes from the build of commit 9d30484 below, whose ``final.png`` is byte for byte that of attempt 3's second build.
 
-A second build of the same commit in a clone under ``/var/cache`` (release 1.0's stages built there from commit 978bc56, whose release inputs are the same files, then the ECO stages from 4ee295c) gave the same patch, the same ``eco1_groute.odb`` byte for byte, the same router violation counts in every pass of the nine rounds, the same routed nets and the same keep-outs, but a ``route.odb`` with other bytes: ``next_round`` sorts the nets to take out by their database handles, whose order follows memory addresses, so the wires are destroyed in another order from run to run (``eco1_route_changes.txt`` lists the same lines in another order).
+A second build of the same commit in a fresh clone beside the workspace (release 1.0's stages built there from commit 978bc56, whose release inputs are the same files, then the ECO stages from 4ee295c) gave the same patch, the same ``eco1_groute.odb`` byte for byte, the same router violation counts in every pass of the nine rounds, the same routed nets and the same keep-outs, but a ``route.odb`` with other bytes: ``next_round`` sorts the nets to take out by their database handles, whose order follows memory addresses, so the wires are destroyed in another order from run to run (``eco1_route_changes.txt`` lists the same lines in another order).
 The clone's ``final.def`` is the same file as the first build's, and its eleven views are byte for byte those committed in ``views_eco1/``, so the two builds hold the same wires.
 Commit 9d30484 sorts the nets by name in ``next_round``.
 A build of it in the workspace (``make eco1-views NUM_CORES=8``, from the ECO's globally routed database of the same inputs) converged in nine rounds again, and wrote the same ``final.def`` (MD5 d77eca8d461c...) and views byte for byte equal to ``views_eco1/``.

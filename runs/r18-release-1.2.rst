@@ -2,7 +2,7 @@ Run 18: release 1.2
 ===================
 
 Run 18 is the release run of commit 15c4b54, which is release 1.2: ECO 2 (leakage recovery, run 16) of release 1.1.
-It is one invocation of ``make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of that commit (``/work/rel12``) beside the project's workspace, with ``build`` linked to an empty folder, followed by ``signoff run --release`` on all three configurations of its build.
+It is one invocation of ``make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of that commit beside the project's workspace, with ``build`` linked to an empty folder, followed by ``signoff run --release`` on all three configurations of its build.
 The machine ran nothing else during ``make signoff``.
 The sign-offs ran at 4 threads each (``SIGNOFF_CORES``, the default), the builds at 8 (``NUM_CORES``), and ``make -j2`` builds two stages side by side where they do not depend on each other.
 
