@@ -509,3 +509,7 @@ eco3-gds: eco3
 eco3-views: eco3-gds $(ECO3)/scan_chains.txt
 	$(ECO3_MAKE) views
 	$(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO3),$(RUN_VIEWS)) eco_flow/spare_list.tcl 2>&1 | tee $(ECO3)/logs/spare_list.log
+
+# The spare clusters over ECO 3's placed cells, with the distance bound
+eco3-picture: eco3
+	source $(ECO3)/orfs.env && $(PYTHON) scripts/spare_map.py $(ECO3)/spares.png $(ECO3)/final.def

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../flow/load.tcl
 source [file dirname [info script]]/rules.tcl
+source [file dirname [info script]]/spare_sites.tcl
 
 # BASELINE RULE CHECK
 # The router's checker on release 1.2's database, in each cluster's box
@@ -12,7 +13,7 @@ if {[llength $boxes] == 0} {
 }
 foreach line $boxes {
   set tag [lindex $line 0]
-  lappend findings {*}[check_rules $block [lrange $line 1 4] $reports/spare_baseline_$tag.rpt]
+  lappend findings {*}[spare_check_rules $block [lrange $line 1 4] $reports/spare_baseline_$tag.rpt]
 }
 write_list $build/spare_baseline_findings.txt $findings
 file copy -force $build/spare_boxes.txt $build/spare_baseline.txt

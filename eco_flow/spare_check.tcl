@@ -70,7 +70,7 @@ dict for {tag box} [cluster_boxes $block $check_margin] {
   if {$x0 < $b0 || $y0 < $c0 || $x1 > $b1 || $y1 > $c1} {
     utl::error FLW 176 "Cluster $tag spreads to [join $box { }] um, beyond its baseline box [join [dict get $baseline $tag] { }]."
   }
-  foreach item [check_rules $block $box $reports/spare_check_$tag.rpt] {
+  foreach item [spare_check_rules $block $box $reports/spare_check_$tag.rpt] {
     incr total
     if {![dict exists $base_keys $item]} {
       lappend new $item

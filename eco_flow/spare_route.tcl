@@ -93,7 +93,7 @@ if {$failed} {
 # A violation that the router leaves moves the spare nearest to it.
 if {[drt::detailed_route_num_drvs] > 0} {
   set names {}
-  foreach item [read_rules $drc_report] {
+  foreach item [spare_read_rules $drc_report] {
     lassign $item type layer nets box blockage
     set culprit [spare_culprit $block $nets $box]
     if {$culprit eq ""} {

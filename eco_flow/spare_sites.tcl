@@ -404,6 +404,16 @@ proc spare_clear {master orient x y} {
     }
   }
 
+  # A release wire on the next M2 track that ends diagonally near an M2
+  # shape of the master breaks the corner spacing rule (the first complete
+  # run met one at a flop's obstruction).
+  foreach shape [spare_master_shapes $master $orient] {
+    lassign $shape layer a0 b0 a1 b1
+    if {$layer eq "M2" && [spare_corner $y_index [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]]} {
+      return 0
+    }
+  }
+
   # Each tied pin needs two M2 tracks across it that are free of release
   # wiring, where the router can drop a via onto it, or one where the pin
   # spans only one. With none required, the first complete run left shorts
@@ -426,6 +436,27 @@ proc spare_clear {master orient x y} {
     }
   }
   return 1
+}
+
+proc spare_corner {y_index a0 b0 a1 b1} {
+  foreach index [list [expr {$y_index - 1}] $y_index [expr {$y_index + 1}]] {
+    for {set bucket [expr {($a0 - 60) / $::spare_bucket}]} {$bucket <= ($a1 + 60) / $::spare_bucket} {incr bucket} {
+      if {![info exists ::wiring($index,$bucket)]} {
+        continue
+      }
+      foreach wire $::wiring($index,$bucket) {
+        lassign $wire other c0 d0 c1 d1
+        if {$other ne "M2" || $d0 >= $b1 + 40 || $d1 <= $b0 - 40} {
+          continue
+        }
+        set gap [expr {max($c0 - $a1, $a0 - $c1)}]
+        if {$gap > 0 && $gap < 60} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 proc spare_wired {y_index layers a0 b0 a1 b1} {
@@ -712,6 +743,11 @@ proc spare_move {block names refused_file plan_file} {
 proc spare_culprit {block names box} {
   set dbu [$block getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
+  foreach name $names {
+    if {[string match inst:$::spare_prefix* $name]} {
+      return [string range $name 5 end]
+    }
+  }
   set candidates {}
   foreach name $names {
     set net [$block findNet $name]
@@ -743,4 +779,55 @@ proc spare_culprit {block names box} {
     return ""
   }
   return $culprit
+}
+
+# RULE CHECK IN A BOX
+# As rules.tcl's check_rules, but a source may also be a cell (inst:NAME),
+# whose shapes a spare brings: it is kept among the names as inst:NAME.
+proc spare_check_rules {block box report} {
+  set dbu [$block getDbUnitsPerMicron]
+  file delete $report
+  lassign $box x0 y0 x1 y1
+  drt::check_drc -box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] -output_file $report
+  if {![file exists $report]} {
+    return {}
+  }
+  return [spare_read_rules $report]
+}
+
+proc spare_read_rules {report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set violations {}
+  set type {}
+  set names {}
+  set blockage 0
+  foreach line $lines {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set names {}
+      set blockage 0
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set names {}
+      set blockage 0
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        } elseif {[string match inst:* $source]} {
+          lappend names $source
+        } elseif {$source eq "obstruction:"} {
+          set blockage 1
+        } else {
+          utl::error FLW 189 "Unread source $source in $report."
+        }
+      }
+      set names [lsort -unique $names]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> a b c d layer]} {
+      lappend violations [list $type $layer $names [list $a $b $c $d] $blockage]
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 190 "Unread line in $report: $line"
+    }
+  }
+  return $violations
 }
