@@ -8,7 +8,7 @@ PYTHON    := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route eco final gds views checks signoff ci-place clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views checks signoff formal ci-place clean FORCE
 
 design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RTL         = $(call design_json," ".join(d["files"]))
@@ -95,6 +95,10 @@ signoff-eco3: eco3-views | signoff-begin
 
 signoff: signoff-release signoff-eco1 signoff-eco2 signoff-eco3
 	$(SIGNOFF_ALL) end
+
+# The mutant survivors of nco and sincos against the RTL, by proof
+formal:
+	formal/run.sh build/formal
 
 ci-place: place
 	$(RUN) flow/check.tcl 2>&1 | tee $(BUILD)/logs/check.log

@@ -173,8 +173,17 @@ Open weaknesses
 
 The mutant survivors and the cases that no run reaches yet are listed here until a test covers them.
 
-* Survivor in ``nco`` (``restart`` not cleared by reset). Reset clears the flag that marks a sample as seen, so the first valid sample after any reset is itself a seeding trigger. It restarts the seed and cannot load one in its own cycle, so the extra ``restart`` pulse only starts a seed that is never loaded. ``test=reset_seed`` puts jumps at the start of a reset, first samples at the release and an NCO write across a reset, and passes with this mutant in a copy of the RTL, as does every run in the mutant check. We see no input that shows it at the ports.
-* Survivor in ``sincos`` (the second valid bit not cleared by reset). The stale bit lasts one cycle, and the next valid stage is held clear in the second cycle of reset. A reset that the interface allows covers three edges, so the stale sample never leaves the sine generator, and ``test=reset_seed`` passes with this mutant too. Only a reset of a single cycle, shorter than the interface allows, would show it. An assertion bound to the internal bit does not help, because the mutant check simulates a flattened netlist without the internal names, and the gate-level runs would bind it to nothing.
+* Survivor in ``nco`` (``restart`` not cleared by reset), proved equivalent.
+  ``formal/run.sh`` shows that this copy agrees with ``nco`` at every output in every cycle, from any common start state, with the sample, ``freq``, ``phase_offset`` and ``reload`` inputs free (``nco_proof``, k-induction at depth 1), and for resets of any length (``nco_any_reset``).
+  After a reset edge the mutant's ``restart`` can carry a trigger, start a seed run and arm the seed while the RTL's stays disarmed (``nco_cover`` reaches both).
+  ``seen`` is low until the first sample, which is a trigger itself, so ``match`` stays low in both and the restart it causes reloads the seed generator in both.
+  No bench run can kill it, and it stays a survivor in the mutant figures above, as the sign-off counts it.
+* Survivor in ``sincos`` (the second valid bit not cleared by reset), a miss at the module's outputs that no port shows.
+  ``reset_sync`` delays assertion and release alike, so the three edges that the interface requires at the pin reach the module as three low edges.
+  After such a reset ``out_valid`` agrees in every cycle, and ``out_sin``, ``out_cos`` and ``out_side`` agree whenever ``out_valid`` is high (``sincos_proof``, pdr).
+  They do not agree in every cycle: if ``in_valid`` was high just before the reset, the stale bit loads the result registers at the second reset edge, and the data outputs differ from the RTL's while ``out_valid`` is low, until the next valid result (``sincos_strict`` fails as expected, with its trace in ``build/formal/sincos_strict/engine_0/trace.vcd``; in it ``out_sin`` reads 0x0 against 0x8).
+  ``u_mixer`` takes them only under ``in_valid``, and with ``sincos`` feeding a ``mixer`` as ``u_nco`` feeds ``u_mixer`` every mixer output agrees in every cycle (``sincos_mixer_proof``), so no bench run at the block's ports can kill it; it stays a survivor in the mutant figures.
+  A one-edge reset, shorter than the interface allows, shows the mutant at ``out_valid`` and at the mixer (``sincos_short_reset``, ``sincos_mixer_short_reset``).
 * Only ``TIME_JUMPS`` is run to 65,535. The other counters would need 65,535 symbols or windows.
 * Release 1.0 (revision 1) sends a symbol read once a ring's worth of words has been written since its first word with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``), and its bench accepts either outcome there. Revision 2 removes this.
 * Revision 2's rule gives no upper bound on when a word is read while ``fft_ready`` is low, so the two windows that ``test=ring_edge`` holds on the port are expected clean by the test's own setting, backed by a plan check that they reached the port long before their words could be replaced.
@@ -182,6 +191,15 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * The four extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those values open.
 * The sign-off ``rtl`` check proves 9,090 of 9,107 registers' next states in runs 12 and 13; the other 17 rest on random cycles.
+
+Formal proofs of the survivors
+------------------------------
+
+``formal/run.sh [folder]`` (``build/formal`` by default, ``make formal``) builds the two survivors and one killed ``nco`` mutant from ``rtl/`` by script (``formal/mutate.py``), runs twelve SymbiYosys checks four at a time, and exits non-zero unless every proof passes, every cover is reached, and every bad input and the ``sincos_strict`` finding fail at the expected outputs with a trace; a missing tool, a time-out or an undecided result fails it.
+Each check starts the RTL and its mutant from one arbitrary common state with ``scan_en`` low, lets every reset cover no fewer than three ``clk`` edges (``formal/reset_rule.sv``), and compares outputs from the third edge of the first reset on.
+The clock gates use the kit's gate model reduced to clock enables by ``formalff -declockgate``, which ``clock_gate_proof`` checks against a clock-enable register (an ungated register fails it).
+The bad inputs are a one-edge reset for ``sincos``, and for ``nco`` the mutant with ``seen`` not cleared by reset, which ``test=reset_seed`` kills; it fails at ``time_jump`` (``nco_seen``).
+The runner took 221 s on four cores; CI runs it.
 
 Own checks
 ----------

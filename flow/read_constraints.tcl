@@ -26,14 +26,20 @@ close $handle
 set problems {}
 set scan_endpoints 0
 set section ""
+# Spare cells (ECO 3, names starting spare_) have their flops' clock pins
+# tied low, so those are the only unclocked register pins allowed; any other
+# is a problem of its own.
 foreach line $lines {
   if {![string match " *" $line]} {
     set section $line
-    if {![string match "Warning: There are * unconstrained endpoints." $line]} {
+    if {![string match "Warning: There are * unconstrained endpoints." $line]
+        && ![string match "Warning: There are * unclocked register/latch pins." $line]} {
       lappend problems $line
     }
   } elseif {[string match "*unconstrained endpoints*" $section] && [string match */SI [string trim $line]]} {
     incr scan_endpoints
+  } elseif {[string match "*unclocked register/latch pins*" $section] && [string match spare_* [string trim $line]]} {
+    continue
   } else {
     lappend problems "$section [string trim $line]"
   }
