@@ -41,3 +41,17 @@ glasseye_chn_eco2,setup_slack_ns,0.005915
 glasseye_chn_eco2,synth_cells,52955
 glasseye_chn_eco2,timed_endpoints,48449
 glasseye_chn_eco2,wire_length_um,385832
+glasseye_chn_eco3,bench_input_msps,819.1
+glasseye_chn_eco3,cell_area_um2,8537.44
+glasseye_chn_eco3,core_area_um2,36578.3
+glasseye_chn_eco3,die_area_um2,37415.3
+glasseye_chn_eco3,excepted_endpoints,490
+glasseye_chn_eco3,exceptions,11
+glasseye_chn_eco3,hold_slack_ns,0.001683
+glasseye_chn_eco3,max_delays_ns,4.889
+glasseye_chn_eco3,period_ns,0.889
+glasseye_chn_eco3,power_mw,57.2963
+glasseye_chn_eco3,setup_slack_ns,0.005656
+glasseye_chn_eco3,synth_cells,52955
+glasseye_chn_eco3,timed_endpoints,48449
+glasseye_chn_eco3,wire_length_um,386401

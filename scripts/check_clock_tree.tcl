@@ -39,6 +39,10 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set sdc $repository/flow/constraints/flow.sdc
+set recipe_file $repository/eco_flow/spare_recipe.tcl
+if {[catch {apply {{file} {source $file; return $spare_prefix}} $recipe_file} spare_prefix] || $spare_prefix eq ""} {
+    give_up "cannot read the spare prefix from $recipe_file: $spare_prefix"
+}
 
 # Without the flow's orfs.env in the environment, the flow's own makefile names the libraries.
 if {[info exists ::env(LIB_FILES)] && [string trim $::env(LIB_FILES)] ne ""} {
@@ -291,7 +295,11 @@ foreach group [lsort [dict keys $groups]] {
 
 # CLOCK PINS REACHED
 # Every SRAM and every register takes exactly one of the two clocks.
+# A spare flop (prefix of eco_flow/spare_recipe.tcl) reached by no clock is
+# left out: it holds no state and sits on no chain, and its clock pin is tied
+# low so that it adds no clock sink.
 set problems {}
+set spare_pins 0
 foreach pin $srams {
     if {![dict exists $clocked $pin]} {
         lappend problems "$pin is reached by no clock"
@@ -299,7 +307,9 @@ foreach pin $srams {
 }
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {![dict exists $clocked $name]} {
+    if {![dict exists $clocked $name] && [string match $spare_prefix* $name]} {
+        incr spare_pins
+    } elseif {![dict exists $clocked $name]} {
         lappend problems "$name is reached by no clock"
     } elseif {[llength [dict get $clocked $name]] > 1} {
         lappend problems "$name is reached by [join [dict get $clocked $name] { and }]"
@@ -308,7 +318,7 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $problems] > 20} {
     set problems [concat [lrange $problems 0 19] [list "and [expr {[llength $problems] - 20}] more"]]
 }
-rule clock_pins $problems "([dict size $clocked] pins, [llength $srams] of them SRAMs)"
+rule clock_pins $problems "([dict size $clocked] pins, [llength $srams] of them SRAMs; $spare_pins spare clock pins left out)"
 
 # RESULT
 puts "clock tree check: $passed passed, $failed failed"

@@ -32,6 +32,10 @@ foreach name {DATABASE SETTINGS} {
 set database $::env(DATABASE)
 set settings $::env(SETTINGS)
 set platform $::env(FLOW_HOME)/platforms/asap7
+set recipe_file [file dirname [file dirname [file normalize [info script]]]]/eco_flow/spare_recipe.tcl
+if {[catch {apply {{file} {source $file; return $spare_prefix}} $recipe_file} spare_prefix] || $spare_prefix eq ""} {
+    give_up "cannot read the spare prefix from $recipe_file: $spare_prefix"
+}
 
 if {[file extension $database] eq ".odb"} {
     read_db $database
@@ -275,11 +279,19 @@ rule routing_layers $problems "($lowest to $highest)"
 
 # SCAN FLOPS
 # Every flop must be a scan flop by placement. A plain DFFHQN or DFFHQ left behind breaks its chain.
+# Spare flops, found by the prefix of eco_flow/spare_recipe.tcl, are left out
+# here and from the chains below: they hold no state, sit on no chain, and
+# their clock pins are tied low so that they add no clock sink.
 set plain {}
 set scan 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match DFF* $name]} {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        if {[regexp {^(SDF|DFF)} $name]} {
+            incr spare_flops
+        }
+    } elseif {[string match DFF* $name]} {
         dict incr plain $name
     } elseif {[string match SDF* $name]} {
         incr scan
@@ -289,7 +301,7 @@ set problems {}
 dict for {name count} $plain {
     lappend problems "$count $name left"
 }
-rule scan_flops $problems "($scan scan flops)"
+rule scan_flops $problems "($scan scan flops, $spare_flops spare flops left out)"
 
 # THRESHOLD VOLTAGES
 # Taps, fill, decaps and end caps carry no logic, so the share is taken over the other standard cells.
@@ -379,7 +391,7 @@ set clock_sources {}
 set scan_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         lappend scan_flops $inst
         if {[[$inst findITerm SI] getNet] ne "NULL"} {
             incr stitched
@@ -438,9 +450,14 @@ if {!$stitched} {
             }
         }
     }
-    set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
-    if {$missing > 0} {
-        lappend problems "scan flops on no chain: $missing of [llength $scan_flops]"
+    set unchained {}
+    foreach flop $scan_flops {
+        if {![dict exists $on_chain [$flop getName]]} {
+            lappend unchained [$flop getName]
+        }
+    }
+    if {[llength $unchained]} {
+        lappend problems "scan flops on no chain: [llength $unchained] of [llength $scan_flops], such as [lindex $unchained 0]"
     }
     rule scan_chains $problems "([join [lmap {index chain} $chains {llength $chain}] {, }] flops)"
 

@@ -54,6 +54,7 @@ source "$BUILD/orfs.env"
 # SCAN SHIFT
 WORK=$LOGS/scan_shift run scan_shift 0 - scripts/scan_shift.sh "$BUILD/final.v" "$BUILD/scan_chains.txt"
 run scan_shift_rejects 0 - tests/scan_broken_chains/run.sh "$BUILD/final.v" "$BUILD/scan_chains.txt" "$LOGS/scan_broken_chains"
+run scan_shift_rejects_foreign_flop 0 - tests/spares_foreign_scan_flop/run.sh "$BUILD/final.v" "$BUILD/scan_chains.txt" "$LOGS/spares_foreign_scan_flop"
 
 # RESET STATES
 WORK=$LOGS/reset_states run reset_states 0 - scripts/reset_states.sh --rtl "$RTL_DIR"
@@ -63,6 +64,8 @@ run reset_states_rejects 0 - tests/reset_unreset_flops/run.sh "$LOGS/reset_unres
 DATABASE=$BUILD/final.odb SPEF=$BUILD/final.spef run clock_tree 0 - openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 echo clk_insertion >"$LOGS/clock_tree_rejects.expect"
 DATABASE=$UNTREED run clock_tree_rejects 1 "$LOGS/clock_tree_rejects.expect" openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
+SPEF=$BUILD/final.spef run clock_tree_rejects_foreign_flop 0 - tests/spares_foreign_flop/run.sh "$BUILD/final.odb" "$LOGS/spares_foreign_flop_clock_tree" clock_tree
+run constraints_unclocked_flop 0 - tests/unclocked_register/run.sh "$BUILD" "$LOGS/unclocked_register"
 
 # FLOORPLAN, PINS, SLVT AND CHAINS
 DATABASE=$BUILD/final.odb SETTINGS=flow/config.mk run floorplan 0 - openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -70,6 +73,17 @@ for expect in tests/cases/*.expect; do
     case=${expect%.expect}
     DATABASE=$case.def SETTINGS=$case.mk run "floorplan_rejects_$(basename "$case")" 1 "$expect" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 done
+SETTINGS=flow/config.mk run floorplan_rejects_foreign_flop 0 - tests/spares_foreign_flop/run.sh "$BUILD/final.odb" "$LOGS/spares_foreign_flop_floorplan" floorplan
+
+# SPARE CELLS
+# Only a build with spares names their plan in SPARE_PLAN. Once it is named,
+# even empty, a missing plan fails the check and each of its bad cases.
+if [ -n "${SPARE_PLAN+set}" ]; then
+    DATABASE=$BUILD/final.odb PLAN=$SPARE_PLAN run spares 0 - openroad -no_init -no_splash -exit scripts/check_spares.tcl
+    for case in missing_cluster floating_input connected_output crossed_tie bad_plan; do
+        run "spares_rejects_$case" 0 - "tests/spares_$case/run.sh" "$BUILD/final.odb" "$SPARE_PLAN" "$LOGS/spares_$case"
+    done
+fi
 
 # TWO ABUTTED COPIES
 export NETLIST=$BUILD/final.v SPEF=$BUILD/final.spef ORFS_ENV=$BUILD/orfs.env

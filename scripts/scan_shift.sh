@@ -13,13 +13,15 @@ cannot_run() {
 }
 
 # INPUTS AND TOOLS
-for tool in yosys iverilog vvp python3; do
+for tool in yosys iverilog vvp python3 tclsh; do
     command -v "$tool" >/dev/null || cannot_run "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] || cannot_run "FLOW_HOME is not set"
-for file in "$NETLIST" "$CHAINS" tb/scan_shift_tb.sv models/icg.v models/fakeram_256x128.v models/fakeram7_64x28.v; do
+for file in "$NETLIST" "$CHAINS" tb/scan_shift_tb.sv models/icg.v models/fakeram_256x128.v models/fakeram7_64x28.v eco_flow/spare_recipe.tcl; do
     [ -s "$file" ] || cannot_run "missing $file"
 done
+spare_prefix=$(echo 'source eco_flow/spare_recipe.tcl; puts $spare_prefix' | tclsh 2>&1) && [ -n "$spare_prefix" ] \
+    || cannot_run "the spare prefix could not be read from eco_flow/spare_recipe.tcl: $spare_prefix"
 rm -rf "$WORK"
 mkdir -p "$WORK" || cannot_run "cannot create $WORK"
 
@@ -45,7 +47,10 @@ yosys -q -l "$WORK/cells.log" -p "$commands write_verilog -noattr $WORK/cells.v"
 
 # NETLIST AND CHAIN FILE
 # Writes the netlist without its physical-only cells and the bench's plusargs, or fails.
-python3 - "$NETLIST" "$CHAINS" "$WORK" models/icg.v models/fakeram_256x128.v models/fakeram7_64x28.v > "$WORK/prepare.log" 2>&1 <<'EOF'
+# Spare scan flops are left off the chain rule: they hold no state, sit on no
+# chain, and their clock pins are tied low so that they add no clock sink.
+SPARE_PREFIX=$spare_prefix python3 - "$NETLIST" "$CHAINS" "$WORK" models/icg.v models/fakeram_256x128.v models/fakeram7_64x28.v > "$WORK/prepare.log" 2>&1 <<'EOF'
+import os
 import re
 import sys
 
@@ -125,7 +130,11 @@ for chain in sorted(lengths):
         if flop in owner:
             problems.append(f"FAIL chain {chain}: {flop} is also on chain {owner[flop]}")
         owner[flop] = chain
-unchained = [name for name, cell in cells.items() if cell.startswith("SDFH") and name not in owner]
+spare_prefix = os.environ["SPARE_PREFIX"]
+spares = [name for name, cell in cells.items()
+          if cell.startswith("SDFH") and name not in owner and name.startswith(spare_prefix)]
+unchained = [name for name, cell in cells.items()
+             if cell.startswith("SDFH") and name not in owner and not name.startswith(spare_prefix)]
 if unchained:
     problems.append(f"FAIL chains: {len(unchained)} scan flops are on no chain, such as {unchained[0]}")
 
@@ -138,7 +147,7 @@ if problems:
 open(work + "/netlist.v", "w").writelines(kept)
 with open(work + "/lengths.args", "w") as out:
     out.write(" ".join(f"+length{chain}={lengths[chain]}" for chain in range(9)) + "\n")
-print(f"netlist: {len(cells)} cells, {len(owner)} scan flops on 9 chains, every cell modelled")
+print(f"netlist: {len(cells)} cells, {len(owner)} scan flops on 9 chains, {len(spares)} spare scan flops left out, every cell modelled")
 EOF
 status=$?
 cat "$WORK/prepare.log"
