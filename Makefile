@@ -73,15 +73,12 @@ VIEWS_CORES ?= 4
 SIGNOFF_ALL = SIGNOFF_CORES=$(SIGNOFF_CORES) BUILD=$(BUILD) ECO1=$(ECO1) ECO2=$(ECO2) ECO3=$(ECO3) \
               SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_all.sh
 
-.PHONY: signoff-begin signoff-release signoff-eco1 signoff-eco2 signoff-eco3 release-views
+.PHONY: signoff-begin signoff-release signoff-eco1 signoff-eco2 signoff-eco3
 
 signoff-begin:
 	$(SIGNOFF_ALL) begin
 
-release-views: $(BUILD)/final.gds
-	$(MAKE) --no-print-directory views
-
-signoff-release: release-views | signoff-begin
+signoff-release: $(BUILD)/final.gds views | signoff-begin
 	$(SIGNOFF_ALL) one release
 
 signoff-eco1: eco1-views | signoff-begin
