@@ -94,3 +94,44 @@ Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - The ``cfg_clk`` side loads write enable, address and data into holding registers without reset, only with a new request, and keeps them until ``clk`` has finished.
      - ``test=cfg_reset``
+
+ECO 3 plan review
+-----------------
+
+Rows S1 to S5 are the faults found in a reading of the ECO 3 plan (spare cells in release 1.2's base) against the sign-off's documentation and the project's flow and checks.
+Run 19 is ECO 3's build in the workspace, and run 20 the release 1.3 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop off the chains with its clock tied fails the floorplan check's ``scan_flops`` and ``scan_chains`` rules, the scan shift run (scan flops on no chain) and the clock-tree check's ``clock_pins`` rule, so the project's checks fail on ECO 3's build.
+     - high
+     - The three checks skip instances whose names carry the spare prefix, found by query, with the reason in each script.
+     - run 19: the checks pass on ECO 3's build and on releases 1.0 to 1.2, and each still rejects a flop off the chains or a register with no clock that is not a spare (``tests/spares_*``)
+   * - S2
+     - The frozen check's ``clock_tree`` counts an added flop, so spare flops fail it; wiring them to clock leaves instead adds sinks, moves the port registers' leaf arrivals and the Liberty arcs, and adds clock power.
+     - high
+     - Spare flops keep their clock pins tied, and ``[frozen]`` lists the spare prefix under ``except`` with its reason.
+     - run 19: ECO 3's ``frozen`` with every item kept and ``except`` naming only ``spare_*``
+   * - S3
+     - Flops and some XOR and XNOR sizes have M2 pins or obstructions. Placed under a release M2 wire they short, and clearing a short by routing the held release net again breaks the held wiring and can land on a frozen layer.
+     - high
+     - The site query refuses a site where release wiring meets the master's shapes on M1, V1 or M2, or leaves a tied pin without a free M2 track; masters with pins on M1 are taken where a kind offers one; a finding against a release wire moves the spare; the tie nets are fixed to M2 and M3 before routing, and ``layers`` names V3 and everything above.
+     - run 19: ``nets_rerouted`` at most the 88 tie nets
+   * - S4
+     - ECO 1's rule check covers one box around all routed nets; clusters spread over the die make that the whole die in every round. ECO 3 starts late in the release run, and four sign-offs at 4 threads with four checks ask for 20 threads on 15 cores.
+     - medium
+     - The rule check runs on a box around each cluster; each configuration's sign-off and checks start as soon as its build is done, beside the next build, under ``make -j2`` with views at 4 threads, so that at most 14 threads run side by side.
+     - run 19 times ECO 3's stage; run 20 gives the release run's step times, ending with ``--release`` within 4.5 hours
+   * - S5
+     - ``scripts/signoff_all.sh`` fails when a configuration's row count in ``runs/signoff.csv`` changes, and the first recorded sign-off of ECO 3 adds its rows.
+     - medium
+     - ECO 3's sign-off is recorded from the workspace build (run 19) and its rows are committed before the release commit.
+     - run 20: the ``record`` check for ECO 3 matching the committed rows

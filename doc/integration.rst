@@ -227,6 +227,25 @@ What the chip must do
 - Treat every figure that passes through an SRAM as an estimate: the kit has typical timing only for the macros, which the constraints derate by 10% at every corner.
 - Read each corner's timing model as a pair, ``glasseye_chn_<corner>_max.lib`` with ``read_liberty -max`` and ``glasseye_chn_<corner>_min.lib`` with ``read_liberty -min``, and set the cell derate on ``glasseye_chn`` to 1.0. The models already carry the block's 5% derates, its clock latency and both bounds of every clock-to-output delay, and they assume an ideal edge at the clock pin.
 
+Metal-only changes
+------------------
+
+From release 1.3 a late logic fix can be made without new base layers, using the spare cells described in :doc:`specification`.
+The base layers are the wells, implants, diffusion, poly, the contacts and M1 with V0, since M1 carries the cells' own pins and internal wiring.
+Every layer from V1 up is metal for such a change: V1 and M2 to M7 with their vias.
+The flavour of a cell is an implant, so a fix cannot swap an SLVT spare for an RVT one or size a release cell.
+
+A fix takes its spares from ``glasseye_chn_spares.csv`` in the hand-off, which gives for each spare its instance, master, function, flavour, place and orientation, and the tie net on each input (``pin=net``).
+The nearest cluster with the kind needed is found by place, or in the database by the name ``spare_c<cluster>_<kind>_<index>``.
+To free an input, the fix cuts that pin's branch of its tie net and connects the pin to the new driver; the output is then connected to its loads.
+Inputs that the fix does not use stay on the tie net.
+Every tie net runs on M2 and M3, so a fix that keeps to those layers around a cluster changes nothing from V3 up, and the frozen check of such a fix keeps ``base_layers``.
+
+A spare flop that a fix brings into use becomes a clock sink.
+Its clock pin is freed from the tie net and joined to a leaf net of ``clk``, which adds load to that leaf and moves the arrival at every flop on it, the port registers' among them.
+Clock insertion delay and skew must then be measured again (``scripts/check_clock_tree.tcl``), and the Liberty models written again and compared with the routed macro, before the fix is handed off.
+The scan flop ``SDFHx2`` can also be stitched into a chain by metal; a plain ``DFFHQNx1`` stays off the chains, and the faults behind it are then not covered by scan.
+
 Floorplan check
 ---------------
 

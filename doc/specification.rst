@@ -361,6 +361,56 @@ The chip joins them on M8.
 The drop limit is 3% per rail at SS, counting 1.0 mW for each 256x128 and 0.2 mW for the 64x28.
 The chip's grid adds its own drop to ours, so we design the block to 1.5% and state the measured figure in the integration notes (run 13, release 1.0: 0.85%).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 (ECO 3) the block carries spare cells, so that a late logic fix can be made by a change of metal alone.
+They are the one kind of cell in the block that serves no function yet.
+They stand in 44 clusters, each of 17 spares and two ``TIELOx1`` tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - per cluster
+     - why this flavour
+   * - inverter
+     - ``INVx2`` LVT, ``INVx4`` SLVT
+     - 2, 1
+     - the strong one for a fix on a path with a few picoseconds of slack
+   * - buffer
+     - ``BUFx2`` RVT, ``BUFx4`` SLVT
+     - 1, 1
+     - the weak one as delay for a hold fix, the strong one for setup
+   * - NAND and NOR
+     - ``NAND2x1``, ``NOR2x1`` LVT
+     - 2, 2
+     - faster than the RVT logic around them, a sixth of SLVT's leakage
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` LVT
+     - 1 each
+     - as above
+   * - XOR and XNOR
+     - ``XOR2x2``, ``XNOR2x2`` LVT
+     - 1, 1
+     - the sizes whose pins are on M1
+   * - flop
+     - ``SDFHx2`` LVT (scan), ``DFFHQNx1`` LVT
+     - 1, 1
+     - a scan flop that a fix can also stitch into a chain, and a plain flop with its pins on M1
+
+The clusters follow the logic.
+A lattice of 8 by 10 points over the core gives each standard cell its nearest point, each point that serves a cell gets a cluster at the centroid of the cells it serves, and clusters that serve few cells are dropped where every one of those cells keeps another cluster within 18 um.
+No standard cell is then farther than 17.3 um from the centre of a cluster, and the bound that the project's check holds is 20 um, which allows for the spread of a cluster around its centre.
+A fix that takes a spare from that far adds up to 20 um of M2 or M3, about 3.5 fF.
+The 836 cells are 1.5% of release 1.2's 54,887 and leak an estimated 0.018 mW at SS and 100 C, most of it in the 88 SLVT cells.
+
+Every input of a spare, the flops' clock pins included, is tied to a tie net of its own cluster, and every output is open.
+The spares are on no scan chain and add no clock sink, so the tree, the port registers' leaf arrivals and the Liberty models stay as release 1.2's.
+The tie nets run on M2 and M3 only, and the spares sit only where release 1.2's wiring clears their shapes on M1, V1 and M2, so that from V3 up the block is release 1.2's.
+Instances are named ``spare_c<cluster>_<kind>_<index>``, tie cells ``spare_c<cluster>_tielo_<index>`` and tie nets after their tie cell, and ``glasseye_chn_spares.csv`` in the hand-off lists each one (see :doc:`integration`).
+
 Timing budgets
 --------------
 

@@ -190,6 +190,9 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * The model takes ranging ring word X + 512 as the only replacement of word X. After a backward time jump another word could overwrite it, and no run does that.
 * The four extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those values open.
+* The floorplan, scan shift and clock-tree checks and the flow's constraint read leave out spares by their name prefix alone, so a working flop named ``spare_*`` would pass them; only ``scripts/check_spares.tcl`` shows that the cells with that prefix are tied and open, and it runs only where ``SPARE_PLAN`` names a plan.
+* ``tests/spares_missing_cluster`` fails the distance rule only because the cluster it removes, the busiest, leaves cells beyond 20 um; the other two rules it names fail whichever cluster is removed.
+* ``scripts/check_spares.tcl`` does not compare the spares' places with the plan, since the routing rounds move spares on purpose, and a fix that takes a spare must update the plan or the check fails.
 * The sign-off ``rtl`` check proves 9,090 of 9,107 registers' next states in runs 12 and 13; the other 17 rest on random cycles.
 
 Formal proofs of the survivors
@@ -216,23 +219,31 @@ Each has bad inputs that it must reject, and ``scripts/checks.sh`` runs them all
      - result
    * - ``scripts/scan_shift.sh``
      - shifts ``LENGTH`` + 200 random bits through all nine chains at once in test mode (Icarus, cell models from the SS Liberty, own clock gate model) and checks every bit at ``scan_out`` with the chain's inversion parity
-     - ``tests/scan_broken_chains/run.sh``: two scan inputs swapped, one cut, one flop listed on the wrong chain, a header one flop too long
-     - the placed and the clock tree databases of run 4 (fill added to the second) pass all nine chains in 2 to 4 minutes, and the final netlist of runs 12 and 13 passes them too; the four broken copies fail
+     - ``tests/scan_broken_chains/run.sh``: two scan inputs swapped, one cut, one flop listed on the wrong chain, a header one flop too long; ``tests/spares_foreign_scan_flop/run.sh``: a scan flop that is not a spare, on no chain
+     - the placed and the clock tree databases of run 4 (fill added to the second) pass all nine chains in 2 to 4 minutes, and the final netlist of runs 12 and 13 passes them too; the four broken copies fail; releases 1.0, 1.1 and 1.2 pass, and ECO 3's final netlist passes with its 44 spare scan flops left out (run 19); the foreign flop fails
    * - ``scripts/reset_states.sh``
      - four-state RTL run through a power-up reset, traffic, ``rst_n`` alone with an access in flight and ``cfg_rst_n`` alone; every control output must be known from the cycle the interface defines it
      - ``tests/reset_unreset_flops/run.sh``: the reset taken out of the FFT head valid and of the descriptor queue count
      - 14 outputs pass in about 15 s; both copies fail; in CI
    * - ``scripts/check_clock_tree.tcl``
-     - clock insertion from the port's loads and skew over every register and SRAM clock pin at SS, per clock, and each port register group against the mean arrival at SS and FF (listed, not judged)
-     - the placed database, whose clock nets are unbuffered
-     - run 13 (release 1.0), as run 12: 255.2 ps and 67.3 ps for ``clk``, port registers within 13.4 ps of the mean; the placed database fails
+     - clock insertion from the port's loads and skew over every register and SRAM clock pin at SS, per clock, and each port register group against the mean arrival at SS and FF (listed, not judged); every clock pin takes exactly one clock, except the tied-low clock pins of spares, which are left out
+     - the placed database, whose clock nets are unbuffered; ``tests/spares_foreign_flop/run.sh``: a scan flop and a plain flop, not spares, with their clock pins tied low
+     - run 13 (release 1.0), as run 12: 255.2 ps and 67.3 ps for ``clk``, port registers within 13.4 ps of the mean; the placed database fails; releases 1.0, 1.1 and 1.2 and ECO 3 pass (8,944 clock pins, and 88 spare clock pins left out on ECO 3, run 19); the two foreign flops fail
    * - ``scripts/check_floorplan.tcl``
-     - utilization, outline and aspect, pin edges and chain partners, macros, channels, routing layers, scan flops, SLVT share and the scan chains
-     - ``tests/cases/``: swapped chain partners, a wide SLVT share, broken chains
-     - in CI on the placed database
+     - utilization, outline and aspect, pin edges and chain partners, macros, channels, routing layers, scan flops, SLVT share and the scan chains; spare flops are left out of the scan flop and chain rules
+     - ``tests/cases/``: swapped chain partners, a wide SLVT share, broken chains; ``tests/spares_foreign_flop/run.sh``: a plain flop and a scan flop that are not spares, on no chain
+     - in CI on the placed database; releases 1.0, 1.1 and 1.2 and ECO 3 pass (88 spare flops left out on ECO 3, run 19); the foreign flops fail as one plain flop and one scan flop on no chain
    * - ``scripts/flat_pair.tcl``
      - flat timing of two abutted copies with their SPEF, 80 ps of skew either way, at SS and FF
      - ``tests/flat_pair_long_abutment``, ``tests/flat_pair_wide_skew``
      - run 4 missed hold at FF by 4.1 ps (R3); runs 12 and 13 hold by 50.0 ps at FF with 310.8 ps of setup at SS; both bad settings fail
+   * - ``scripts/check_spares.tcl``
+     - ECO 3's spares against ``spare_plan.txt`` and ``eco_flow/spare_recipe.tcl``: every planned cell and tie net present, of its master and placed; each cluster exactly the recipe and its two tie cells; every spare input on a tie net of its own cluster that reaches nothing outside it; every spare output open; every logic cell within ``spare_bound`` (20 um) of the centroid of a cluster; run when ``SPARE_PLAN`` is set
+     - ``tests/spares_missing_cluster``, ``tests/spares_floating_input``, ``tests/spares_connected_output``, ``tests/spares_crossed_tie``, ``tests/spares_bad_plan`` (a garbled line, an empty plan, a missing plan)
+     - run 19: ECO 3's final database passes in about 6 s with 44 clusters, 836 cells, 1,628 tied inputs, 748 open outputs and a largest distance of 17.26 um; without the busiest cluster 514 cells lie more than 20 um from one (up to 25.1 um); every bad input fails
+   * - ``tests/unclocked_register/run.sh``
+     - the flow's constraint read (``flow/read_constraints.tcl``), which allows unclocked register pins on spare cells only, passes on the build as it is
+     - the same build with a flop that is not a spare, its clock pin tied low
+     - run 19: ECO 3's final database reads cleanly with its 88 tied spare clocks, and ``extra_flop/CLK`` is rejected
 
 The four-state run showed that the register request level in ``cfg_clk`` is unknown until ``cfg_rst_n`` is first asserted, so :doc:`interface` now requires both resets at power-up with ``cfg_rst_n`` released first.

@@ -348,5 +348,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,434.8
      - :doc:`r18-release-1.2`
+   * - run 19, ECO 3 (spare cells) in the workspace: ``make eco3-route`` on run 18's release 1.2, the release's stages and views, ``signoff run --record`` and the project's checks
+     - 891aec7, bbf4657
+     - SIGNOFF PASS (30 checks), 836 cells added and 88 tie nets routed in five rounds (21 cells moved), the project's checks on ECO 3 and on releases 1.0 to 1.2
+     - +5.7 (sign-off)
+     - 0
+     - +1.7 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,537.4
+     - :doc:`r19-eco3`
 
-The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.
+The spare clusters of ECO 3 are drawn in ``eco3-spares.png`` (``make eco3-picture``, :doc:`r19-eco3`). The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

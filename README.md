@@ -41,6 +41,20 @@ It gave SIGNOFF PASS for release 1.0 (29 checks) and release 1.1 (30), and SIGNO
 Every view and ECO 2's final DEF came out byte for byte as run 16's and run 17's, and the recorded figures equal the committed `runs/signoff.csv`.
 See `runs/r18-release-1.2.rst`.
 
+## ECO 3 (spare cells) and release 1.3
+
+Release 1.3 will be ECO 3 of release 1.2: 44 clusters of 17 spare cells and two tie cells each, placed on free sites of release 1.2's routed database with no release cell moved, so that a later logic fix can be a change of metal alone (the specification's floorplan section, and `doc/integration.rst` on metal-only changes).
+**It is not released yet**: the release run, a clean-checkout `make signoff` of the release commit with `--record` and then `--release` on ECO 3, has not been made.
+
+Run 19 (commits 891aec7 and bbf4657, `runs/r19-eco3.rst`) built ECO 3 in the workspace from run 18's release 1.2: `make eco3-route` (`eco_flow/spares.tcl` places the clusters where the release's wiring clears each master's shapes, and the tie nets are routed on M2 and M3 in rounds with every other wire held, five rounds and 21 cells moved, 26 min), then the release's extraction, ECO, final, GDS and view stages.
+`signoff run signoff/glasseye_chn_eco3.toml --record` gave **SIGNOFF PASS** (30 checks passed, among them `frozen` with 16 of 16 items against release 1.2's `final.odb` with only `spare_*` excepted, `goals` 11 of 11, `rebuilt` against `views_eco3/`, `routing`, `drc` and `lvs`), and its 14 recorded figures are ECO 3's rows of `runs/signoff.csv`.
+It added 836 cells and routed 88 tie nets (570 um on M2 and M3); nothing was removed, moved or resized, and V3 and M4 to M7 are release 1.2's.
+Leakage rose from 1.9189 to 1.9366 mW against the 18.0 uW estimated, power from 57.277 to 57.296 mW, and setup and hold moved from +5.9 to +5.7 ps and from +1.9 to +1.7 ps (goals +5.0 and +1.6 ps).
+`make eco3-picture` draws the clusters (`runs/eco3-spares.png`).
+
+Closed for ECO 3: the measurements and plan, the spares, their placement and tie-net routing, timing, power and drop, the sign-off in the workspace, the views in `views_eco3/` with the spare list, and the project's checks on its build (31 of 31, among them the spare check with its five rejected inputs, and the scan, floorplan and clock-tree checks leaving the spares out while rejecting foreign flops).
+Open: the release run of release 1.3 (run 20), and with it the timing of a four-configuration `make signoff`; the hold margin over ECO 3's goal is 0.08 ps.
+
 ## ECO 2 (leakage recovery)
 
 ECO 2 makes cells with setup slack to spare one or two flavours slower (SLVT to LVT to RVT) on release 1.1's routed database; SLVT, LVT and RVT cells share one layout, so only masters change and no cell, wire or via moves.
@@ -81,28 +95,32 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 ## Targets and results
 
-Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e) and release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
+Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e), release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), and ECO 3's from run 19 (commits 891aec7 and bbf4657, the workspace build), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
 
-| target | specification | release 1.0, run 13 | release 1.1, run 15 | release 1.2 (ECO 2), run 18 |
-|---|---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) | +5.9 ps (func SS, the same path) |
-| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF | +1.9 ps in func at FF (chain inputs); shift +12.9 ps at FF |
-| register-port clock | 4 ns | met | met | met |
-| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation (`scripts/scan_shift.sh`) | the same, through the ECO's netlist | the same, through ECO 2's netlist |
-| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0; bench `test=workload`) | 819.1 samples/us, 16 bench runs on revision 2 | 819.1 samples/us, 16 bench runs on revision 2 |
-| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +2.0 ps at FF; two abutted copies: hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +1.9 ps at FF; two abutted copies: passed (`scripts/flat_pair.tcl`) |
-| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | met | met |
-| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF (`scripts/check_clock_tree.tcl`) | clk 255.3 ps and 67.3 ps; port register groups within 13.2 ps of the mean | passed (`scripts/check_clock_tree.tcl`; the tree keeps its cells) |
-| clock slew | 60 ps at TT | 43.5 ps | 43.5 ps | passed (sign-off `clocks`) |
-| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed (`scripts/check_floorplan.tcl`) | 23.0% of 54,887 cells | 4.9% of 54,879 cells |
-| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | 54.0%; outline unchanged (sign-off `frozen`) | unchanged (sign-off `frozen`) |
-| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | M2 to M7, 0 router violations; sign-off routing, DRC and LVS pass; 158 nets rerouted, 385,832 um of wire | every wire and via on M1 to M7 unchanged (sign-off `frozen`); routing, DRC and LVS pass |
-| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | 0 pins over; worst slew 284.5 ps at FF | 0 pins over; worst slew 301.7 ps at FF |
-| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD |
-| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | 59.4 mW, of which the SRAMs 36.7 mW | 57.3 mW, of which the SRAMs 36.7 mW |
-| leakage | not specified; ECO 2: at most half of release 1.1's | 2.708 mW at SS and 100 C (run 15's sign-off of the same database) | 2.708 mW, of which the SRAMs 1.160 mW and the clock tree 0.531 mW | 1.919 mW (goal 1.354 mW missed; see `signoff/pending`) |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) | passed (`scripts/compare_views.tcl`); within 3.2 ps of release 1.1's models |
-| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | 49,577 logic cells in sign-off's count (52,955 at the ECO's synthesis); 54,887 standard cells routed: 66 added, none removed | the same 54,887 cells; 19,866 changed flavour, none added, removed or moved |
+| target | specification | release 1.0, run 13 | release 1.1, run 15 | release 1.2 (ECO 2), run 18 | ECO 3 (release 1.3 candidate), run 19 |
+|---|---|---|---|---|---|
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) | +5.9 ps (func SS, the same path) | +5.7 ps (func SS, the same path) |
+| hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF | +1.9 ps in func at FF (chain inputs); shift +12.9 ps at FF | +1.7 ps in func at FF (chain inputs); shift +12.9 ps at FF |
+| register-port clock | 4 ns | met | met | met | met (sign-off `slack`) |
+| scan shift | 10 ns | setup and hold met; all nine chains shift in simulation (`scripts/scan_shift.sh`) | the same, through the ECO's netlist | the same, through ECO 2's netlist | all nine chains shift through ECO 3's netlist, 44 spare scan flops left out (`scripts/scan_shift.sh`) |
+| throughput | 819.2 Msps | 819.1 samples/us accepted, every output checked (goal 819.0; bench `test=workload`) | 819.1 samples/us, 16 bench runs on revision 2 | 819.1 samples/us, 16 bench runs on revision 2 | 819.1 samples/us, 16 bench runs on revision 2 |
+| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +1.6 ps at FF against the 45 ps budget, output setup met; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +2.0 ps at FF; two abutted copies: hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +1.9 ps at FF; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS | block alone: hold +1.7 ps at FF; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +50.0 ps at FF, setup +310.8 ps at SS |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met | met | met | met (sign-off `slack`) |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 255.2 ps and 67.3 ps over every register and SRAM clock pin at SS; every port register group within 13.4 ps of the mean at SS and FF (`scripts/check_clock_tree.tcl`) | clk 255.3 ps and 67.3 ps; port register groups within 13.2 ps of the mean | clk 255.3 ps and 67.2 ps; port register groups within 13.3 ps of the mean (`scripts/check_clock_tree.tcl`) | clk 255.3 ps and 67.2 ps; port register groups within 13.3 ps of the mean, the 88 tied spare clock pins left out (`scripts/check_clock_tree.tcl`) |
+| clock slew | 60 ps at TT | 43.5 ps | 43.5 ps | 43.5 ps (sign-off `clocks`) | 43.5 ps (sign-off `clocks`) |
+| SLVT share | at most 35% of cells | 23.0% of 54,821 cells, routed (`scripts/check_floorplan.tcl`) | 23.0% of 54,887 cells | 4.9% of 54,879 cells | 5.0% of 55,723 cells (`scripts/check_floorplan.tcl`) |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.0% routed, 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) | 54.0%; outline unchanged (sign-off `frozen`) | unchanged (sign-off `frozen`) | 54.5% (sign-off); outline unchanged (sign-off `frozen`) |
+| routing layers | M1 to M7 | routed on M2 to M7 with M1 pin access, no overflow, 0 router violations; sign-off routing, DRC and LVS pass | M2 to M7, 0 router violations; sign-off routing, DRC and LVS pass; 158 nets rerouted, 385,832 um of wire | every wire and via on M1 to M7 unchanged (sign-off `frozen`); routing, DRC and LVS pass | tie nets on M2 and M3 only (570 um, 88 nets rerouted, goal at most 88); V3 and M4 to M7 unchanged (sign-off `frozen`); routing, DRC and LVS pass |
+| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 284.5 ps against 320 at FF | 0 pins over; worst slew 284.5 ps at FF | 0 pins over; worst slew 301.7 ps at FF | 0 pins over (sign-off `electrical`) |
+| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD | 0.85% (5.4 mV) on VSS (sign-off `ir`) |
+| power | not specified | 59.4 mW in the workload at SS, of which the SRAMs 36.7 mW | 59.4 mW, of which the SRAMs 36.7 mW | 57.3 mW, of which the SRAMs 36.7 mW | 57.3 mW in the workload at SS (+0.019 mW), goal at most 57.313 |
+| leakage | not specified; ECO 2: at most half of release 1.1's | 2.708 mW at SS and 100 C (run 15's sign-off of the same database) | 2.708 mW, of which the SRAMs 1.160 mW and the clock tree 0.531 mW | 1.919 mW (goal 1.354 mW missed; see `signoff/pending`) | 1.937 mW (+17.7 uW for the spares, estimate 18.0 uW), goal at most 1.955 |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) (`scripts/compare_views.tcl`); within 3.2 ps of release 1.1's models | within 8.3 ps (SS), 4.4 ps (TT) and 3.4 ps (FF) (`scripts/compare_views.tcl`); within 0.41 ps of release 1.2's models (`scripts/compare_liberty.py`) |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,195 logic cells in sign-off's count (52,557 at synthesis, held by sign-off's size check to 1.5 times the locked basis of 100,000); 54,821 standard cells routed other than taps, fill, decaps and end caps (`scripts/check_floorplan.tcl`), with `HB3_TAPS = 43` | 49,577 logic cells in sign-off's count (52,955 at the ECO's synthesis); 54,887 standard cells routed: 66 added, none removed | the same 54,887 cells; 19,866 changed flavour, none added, removed or moved | 55,723 standard cells: release 1.2's 54,887 and 836 spare and tie cells |
+| spare cells | about 1 to 2% of the standard cells (ECO 3) | none | none | none | 836 (748 spares and 88 tie cells), 1.52% of 54,887 (`scripts/check_spares.tcl`) |
+| spare clusters | logic cells within a set distance of a cluster | | | | 44 clusters of 17 spares and 2 tie cells |
+| largest distance to a cluster | 20 um, set in `eco_flow/spare_recipe.tcl` | | | | 17.26 um (`scripts/check_spares.tcl`) |
+| leakage of the spares | twice the estimate allowed | | | | 17.7 uW measured against 18.0 uW estimated at SS and 100 C (sign-off, `reports/spare_leakage.txt`) |
 
 ## Deliverables
 
@@ -118,6 +136,8 @@ Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
 | release 1.1 (ECO 1, revision 2) views | `views_eco1/`: the same files for release 1.1; the LEF and pin map equal release 1.0's, the Liberty models differ by at most 1.55 ps and in area (+6.758 um2) | `make eco1-views`; written by run 14 (commit 4ee295c), rebuilt byte for byte by run 15 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco1.toml` |
 | release 1.2 (ECO 2) views | `views_eco2/`: the same files for release 1.2; the LEF, pin map and pin capacitances equal release 1.1's, the Liberty tables within 3.2 ps of them | `make eco2-views`; written by run 16 (commit c4bbce1), rebuilt byte for byte by runs 17 and 18, and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco2.toml` |
+| ECO 3 views (release 1.3 candidate) | `views_eco3/`: the same files for ECO 3; the LEF and pin map equal release 1.2's, the Liberty tables within 0.41 ps of them, the area 102.7 um2 larger | `make eco3-views`; written by run 19 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco3.toml` |
+| spare list | `views_eco3/glasseye_chn_spares.csv`: each spare and tie cell with its master, function, flavour, place, orientation and the tie net of each input | `make eco3-views`, `eco_flow/spare_list.tcl`; listed under `[[rebuilt]]` |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
@@ -134,27 +154,29 @@ The views of `views/` are release 1.0's: first written from run 12's database, b
 | `tb/` | self-checking testbench and reference model |
 | `flow/` | ORFS configuration, the project's own Tcl stages, and the constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`), the picture difference (`picture_diff.py`), the flavour map (`flavour_map.py`), the power tables (`power_tables.py`) and the three sign-offs of `make signoff` (`signoff_all.sh`) |
+| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`), the picture difference (`picture_diff.py`), the flavour map (`flavour_map.py`), the power tables (`power_tables.py`), the spare check and cluster picture (`check_spares.tcl`, `spare_map.py`) and the four sign-offs of `make signoff` (`signoff_all.sh`) |
 | `tests/` | bad inputs on which the project's own checks must fail |
 | `runs/` | the runs table, run records and layout pictures |
 | `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
-| `eco_flow/` | ECO 1's patch computation (`cones.py`) and its placement, routing and check stages, and the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`) |
+| `eco_flow/` | ECO 1's patch computation (`cones.py`) and its placement, routing and check stages, the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`), and ECO 3's spare recipe, placement, tie-net routing rounds and spare list (`spare_*.tcl`, `spares.tcl`) |
+| `formal/` | the proofs of the `nco` and `sincos` mutant survivors against the RTL (`run.sh`) |
 | `views_eco1/` | the hand-off views of ECO 1, which is release 1.1 |
 | `views_eco2/` | the hand-off views of ECO 2 (leakage recovery), which is release 1.2 |
+| `views_eco3/` | the hand-off views of ECO 3 (spare cells) with the spare list |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the sign-off of this design, and Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog and KLayout; the ECO's patch computation also needs Z3 (`z3`), ABC (`yosys-abc`) and GNU patch.
+The project needs the machine's `signoff` command, which is the sign-off of this design, and Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and tclsh; the ECO's patch computation also needs Z3 (`z3`), ABC (`yosys-abc`) and GNU patch, and the mutant proofs SymbiYosys (`sby`) with `yosys-smtbmc` and Yices.
 The project writes no copy, wrapper or test of the sign-off checks.
 
 ## Test command
 
 The test command is `.ci/run`, which CI runs on every landing.
-It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, `make eco1-src` and `signoff run signoff/glasseye_chn_eco1.toml --only lock,design,bench` (ECO 1's patches applied, and its bench on revision 2), `signoff run signoff/glasseye_chn_eco2.toml --only lock,design`, the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
-The rest of ECO 1's and ECO 2's sign-off (coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and their own checks run only in `make signoff`.
+It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, `make eco1-src` and `signoff run signoff/glasseye_chn_eco1.toml --only lock,design,bench` (ECO 1's patches applied, and its bench on revision 2), `signoff run signoff/glasseye_chn_eco2.toml --only lock,design` and the same for `glasseye_chn_eco3.toml`, the mutant proofs (`formal/run.sh`), the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
+The rest of ECO 1's, ECO 2's and ECO 3's sign-off (coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and their own checks run only in `make signoff`.
 
 `make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make gds` streams the GDS and `make views` writes the hand-off views into `build/glasseye_chn/views/`: a max and a min Liberty model for each corner, the LEF abstract, the netlist, SPEF and GDS, the pin map (`glasseye_chn_pins.csv`), and one plain SDC file for each of `func` and `shift`, written from the final database and read back in OpenSTA at SS, TT and FF (`readback.txt`).
-`make signoff` builds the GDS and the views of release 1.0, ECO 1 and ECO 2, and `scripts/signoff_all.sh` then runs `signoff run` on `signoff/glasseye_chn.toml`, `glasseye_chn_eco1.toml` and `glasseye_chn_eco2.toml` side by side, each at `SIGNOFF_CORES` threads (4 by default), while `scripts/checks.sh` (the project's own checks with their rejected inputs) runs on the three builds beside them; since a run with `--record` rewrites `runs/signoff.csv`, the script counts each configuration's rows there before and after and fails if any number changed; on ECO 1 the checks add the patch's rejected cases, and on both ECOs the comparison of their views with those of the build they started from (`scripts/compare_liberty.py`). It fails if any of the six fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the three sign-off runs; `make -j2` builds ECO 1's synthesis beside release 1.0's stages.
+`make -j2 signoff` builds release 1.0, ECO 1, ECO 2 and ECO 3 in turn, with their GDS and views, and starts each configuration's sign-off (`signoff run` at `SIGNOFF_CORES` threads, 4 by default) and the project's checks (`scripts/checks.sh`, with their rejected inputs) as soon as its build is done, beside the next build (`scripts/signoff_all.sh one NAME`). A build stage runs at `NUM_CORES` (8) beside one sign-off with its checks or beside views at `VIEWS_CORES` (4), so at most 14 threads run side by side; the views come out the same at 4 threads as at 8. On the ECOs the checks add the comparison of their views with those of the build they started from (`scripts/compare_liberty.py`), on ECO 1 the patch's rejected cases, and on ECO 3 the spare check. Since a run with `--record` rewrites `runs/signoff.csv`, the rows of each configuration are counted before the first sign-off and after the last, and the target fails if any number changed; it also fails if any of the eight runs fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the four sign-off runs.
 The ECO stage mends the last setup, hold and slew misses on the routed database by swapping cells between SLVT, LVT and RVT, so it routes nothing; `ECO=0` takes the routed database to the final stage without it.
 Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
 `make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
