@@ -274,7 +274,7 @@ The first complete try left a corner spacing finding at a flop's M2 obstruction,
 
 The release's constraint read (``flow/read_constraints.tcl``) then stopped the extraction stage on 88 unclocked register pins, the spare flops' tied clocks.
 It now allows unclocked pins on instances named ``spare_*`` only, and ``tests/unclocked_register/run.sh`` shows it still rejects a flop that is not a spare with a tied clock.
-The file is an input of release 1.0's placement stage, so a fresh build of release 1.0 from commit bbf4657 runs in a clone beside the workspace to show that its stages come out as before; its result is in the next record that names it.
+The file is an input of release 1.0's placement stage, so ``make final NUM_CORES=8`` of commit bbf4657 ran in a fresh clone beside the workspace with ``build`` linked to an empty folder (85 min, synthesis to the final database): its ``route.odb``, ``final.odb`` (42e1d06a6c08, run 18's), ``final.def``, ``final.v`` and scan chain list came out byte for byte as the workspace's, and its SPEF differs only in the ``*DATE`` line, so release 1.0 and the ECOs built on it stand as they were.
 
 The release's ECO stage made no swap (``ECO func: 0 swaps for slew, 0 for setup, 0 for hold``, ``ECO shift: 0 swaps for hold``).
 
