@@ -49,8 +49,10 @@ Release 1.3 will be ECO 3 of release 1.2: 44 clusters of 17 spare cells and two 
 Run 19 (commits 891aec7 and bbf4657, `runs/r19-eco3.rst`) built ECO 3 in the workspace from run 18's release 1.2: `make eco3-route` (`eco_flow/spares.tcl` places the clusters where the release's wiring clears each master's shapes, and the tie nets are routed on M2 and M3 in rounds with every other wire held, five rounds and 21 cells moved, 26 min), then the release's extraction, ECO, final, GDS and view stages.
 `signoff run signoff/glasseye_chn_eco3.toml --record` gave **SIGNOFF PASS** (30 checks passed, among them `frozen` with 16 of 16 items against release 1.2's `final.odb` with only `spare_*` excepted, `goals` 11 of 11, `rebuilt` against `views_eco3/`, `routing`, `drc` and `lvs`), and its 14 recorded figures are ECO 3's rows of `runs/signoff.csv`.
 It added 836 cells and routed 88 tie nets (570 um on M2 and M3); nothing was removed, moved or resized, and V3 and M4 to M7 are release 1.2's.
-Leakage rose from 1.9189 to 1.9366 mW against the 18.0 uW estimated, power from 57.277 to 57.296 mW, and setup and hold moved from +5.9 to +5.7 ps and from +1.9 to +1.7 ps (goals +5.0 and +1.6 ps).
+Leakage rose by 17.7 uW, from 1.9189 to 1.9366 mW, against the 18.0 uW estimated for the spares, power from 57.277 to 57.296 mW, and setup and hold moved from +5.9 to +5.7 ps and from +1.9 to +1.7 ps (goals +5.0 and +1.6 ps).
 `make eco3-picture` draws the clusters (`runs/eco3-spares.png`).
+
+The two mutant survivors open since release 1.0 now rest on proofs against the RTL (`formal/run.sh`, `make formal`, in CI; `doc/verification.rst`): `nco`'s is equivalent at every output for resets of any length, and `sincos`'s agrees at `out_valid` and at every mixer output after the three-edge reset that the interface allows, but its data outputs differ while `out_valid` is low, which is listed as a miss with its trace; a one-edge reset exposes it, and both stay survivors in the sign-off's mutant figures.
 
 Closed for ECO 3: the measurements and plan, the spares, their placement and tie-net routing, timing, power and drop, the sign-off in the workspace, the views in `views_eco3/` with the spare list, and the project's checks on its build (31 of 31, among them the spare check with its five rejected inputs, and the scan, floorplan and clock-tree checks leaving the spares out while rejecting foreign flops).
 Open: the release run of release 1.3 (run 20), and with it the timing of a four-configuration `make signoff`; the hold margin over ECO 3's goal is 0.08 ps.
