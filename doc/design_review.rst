@@ -99,7 +99,7 @@ ECO 3 plan review
 -----------------
 
 Rows S1 to S5 are the faults found in a reading of the ECO 3 plan (spare cells in release 1.2's base) against the sign-off's documentation and the project's flow and checks.
-Run 19 is ECO 3's build in the workspace, and run 20 the release 1.3 run.
+Run 19 is ECO 3's build in the workspace, and run 20 the release 1.3 run (``runs/r20-release-1.3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +129,9 @@ Run 19 is ECO 3's build in the workspace, and run 20 the release 1.3 run.
      - ECO 1's rule check covers one box around all routed nets; clusters spread over the die make that the whole die in every round. ECO 3 starts late in the release run, and four sign-offs at 4 threads with four checks ask for 20 threads on 15 cores.
      - medium
      - The rule check runs on a box around each cluster; each configuration's sign-off and checks start as soon as its build is done, beside the next build, under ``make -j2`` with views at 4 threads, so that at most 14 threads run side by side.
-     - run 19 times ECO 3's stage; run 20 gives the release run's step times, ending with ``--release`` within 4.5 hours
+     - run 19 times ECO 3's stage (26 min alone); run 20 gives the release run's step times: ``make -j2 signoff`` 236 min with at most 14 threads, each sign-off and its checks started as its build was done, and with ``--release`` 259 min, within the 4.5 hours
    * - S5
      - ``scripts/signoff_all.sh`` fails when a configuration's row count in ``runs/signoff.csv`` changes, and the first recorded sign-off of ECO 3 adds its rows.
      - medium
      - ECO 3's sign-off is recorded from the workspace build (run 19) and its rows are committed before the release commit.
-     - run 20: the ``record`` check for ECO 3 matching the committed rows
+     - run 20: ECO 3's ``record`` check with ``--release`` matching 16 of 16 figures against the committed rows, and the row counts before and after the four recorded sign-offs equal (14 each)

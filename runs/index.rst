@@ -358,5 +358,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,537.4
      - :doc:`r19-eco3`
+   * - run 20, release 1.3: one ``make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout building four configurations, each sign-off and its checks started as its build was done, then ``--release`` on ECO 3 and releases 1.0 and 1.1
+     - 9daaada
+     - SIGNOFF PASS for releases 1.0, 1.1 and ECO 3 (29, 30, 30 checks; with ``--release`` 30, 31, 31), SIGNOFF OPEN for ECO 2 on the leakage goal, the project's checks 21, 26, 25 and 31 of each, 236 min, 259 with ``--release``
+     - +5.7 (sign-off, ECO 3)
+     - 0
+     - +1.7 (func, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,537.4
+     - :doc:`r20-release-1.3`
 
 The spare clusters of ECO 3 are drawn in ``eco3-spares.png`` (``make eco3-picture``, :doc:`r19-eco3`). The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

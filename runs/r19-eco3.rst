@@ -394,5 +394,5 @@ The same ``scripts/checks.sh`` passed on the workspace builds of releases 1.0, 1
 Not done here
 -------------
 
-Release 1.3 needs the clean-checkout ``make signoff`` of the release commit with ``--record``, then ``--release`` on ECO 3; that run (run 20) has not been made.
+Release 1.3 needs the clean-checkout ``make signoff`` of the release commit with ``--record``, then ``--release`` on ECO 3; that run (run 20) had not been made when this record was written, and :doc:`r20-release-1.3` gives it.
 ``make signoff`` now builds four configurations, and ECO 3's stage was timed here at 26 min for the routing and about 35 min for the release's stages and views, so the release run is expected at about 4 hours with ``--release``.

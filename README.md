@@ -43,8 +43,11 @@ See `runs/r18-release-1.2.rst`.
 
 ## ECO 3 (spare cells) and release 1.3
 
-Release 1.3 will be ECO 3 of release 1.2: 44 clusters of 17 spare cells and two tie cells each, placed on free sites of release 1.2's routed database with no release cell moved, so that a later logic fix can be a change of metal alone (the specification's floorplan section, and `doc/integration.rst` on metal-only changes).
-**It is not released yet**: the release run, a clean-checkout `make signoff` of the release commit with `--record` and then `--release` on ECO 3, has not been made.
+Release 1.3 is ECO 3 of release 1.2, at commit 9daaada: 44 clusters of 17 spare cells and two tie cells each, placed on free sites of release 1.2's routed database with no release cell moved, so that a later logic fix can be a change of metal alone (the specification's floorplan section, and `doc/integration.rst` on metal-only changes).
+It is **signed off** by run 20 (`runs/r20-release-1.3.rst`): one `make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of that commit, with `build` linked to an empty folder, rebuilt release 1.0, ECO 1, ECO 2 and ECO 3 in turn, starting each configuration's sign-off and checks as soon as its build was done, in 236 min.
+It gave SIGNOFF PASS for release 1.0 (29 checks), release 1.1 (30) and ECO 3 (30), SIGNOFF OPEN for ECO 2 on its leakage goal as in run 18, and the project's checks passed 21, 26, 25 and 31 of each; the recorded figures equal the committed `runs/signoff.csv`.
+`signoff run --release` on that build then gave SIGNOFF PASS for ECO 3 (31 checks, `record` 16 of 16 against its committed rows, `goals` 11 of 11, `frozen` 16 of 16) and for releases 1.0 (30) and 1.1 (31), which stay signed off from the same checkout; with it the release run took 259 min.
+Every view under `views/` to `views_eco3/` and every final DEF came out byte for byte as the workspace's (run 19).
 
 Run 19 (commits 891aec7 and bbf4657, `runs/r19-eco3.rst`) built ECO 3 in the workspace from run 18's release 1.2: `make eco3-route` (`eco_flow/spares.tcl` places the clusters where the release's wiring clears each master's shapes, and the tie nets are routed on M2 and M3 in rounds with every other wire held, five rounds and 21 cells moved, 26 min), then the release's extraction, ECO, final, GDS and view stages.
 `signoff run signoff/glasseye_chn_eco3.toml --record` gave **SIGNOFF PASS** (30 checks passed, among them `frozen` with 16 of 16 items against release 1.2's `final.odb` with only `spare_*` excepted, `goals` 11 of 11, `rebuilt` against `views_eco3/`, `routing`, `drc` and `lvs`), and its 14 recorded figures are ECO 3's rows of `runs/signoff.csv`.
@@ -55,7 +58,8 @@ Leakage rose by 17.7 uW, from 1.9189 to 1.9366 mW, against the 18.0 uW estimated
 The two mutant survivors open since release 1.0 now rest on proofs against the RTL (`formal/run.sh`, `make formal`, in CI; `doc/verification.rst`): `nco`'s is equivalent at every output for resets of any length, and `sincos`'s agrees at `out_valid` and at every mixer output after the three-edge reset that the interface allows, but its data outputs differ while `out_valid` is low, which is listed as a miss with its trace; a one-edge reset exposes it, and both stay survivors in the sign-off's mutant figures.
 
 Closed for ECO 3: the measurements and plan, the spares, their placement and tie-net routing, timing, power and drop, the sign-off in the workspace, the views in `views_eco3/` with the spare list, and the project's checks on its build (31 of 31, among them the spare check with its five rejected inputs, and the scan, floorplan and clock-tree checks leaving the spares out while rejecting foreign flops).
-Open: the release run of release 1.3 (run 20), and with it the timing of a four-configuration `make signoff`; the hold margin over ECO 3's goal is 0.08 ps.
+Closed with run 20: release 1.3, and the timing of a four-configuration `make signoff` (236 min, 259 with `--release`).
+Open: the hold margin over ECO 3's goal is 0.08 ps; the checks find the spares by their prefix alone; `eco_flow/spare_sites.tcl` repeats ECO 1's hold-net and rule-reading procedures rather than sharing them, since sharing would change ECO 1's stage inputs and rebuild it; the `.odb` files of a clean build do not match the workspace's byte for byte (the DEFs, netlists and views do), and the cause is not traced.
 
 ## ECO 2 (leakage recovery)
 
@@ -97,9 +101,9 @@ The floorplan derives the die from 53% utilization of the scan netlist with its 
 
 ## Targets and results
 
-Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e), release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), and ECO 3's from run 19 (commits 891aec7 and bbf4657, the workspace build), each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
+Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e), release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), and release 1.3's (ECO 3) from run 19 (commits 891aec7 and bbf4657, the workspace build), whose recorded figures run 20 (commit 9daaada, the release run) matched, each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
 
-| target | specification | release 1.0, run 13 | release 1.1, run 15 | release 1.2 (ECO 2), run 18 | ECO 3 (release 1.3 candidate), run 19 |
+| target | specification | release 1.0, run 13 | release 1.1, run 15 | release 1.2 (ECO 2), run 18 | release 1.3 (ECO 3), runs 19 and 20 |
 |---|---|---|---|---|---|
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps worst setup slack over both modes and every corner, extracted | +5.7 ps (func SS, `u_drain/sram_macro[1]` into `read_word[86]`) | +5.9 ps (func SS, the same path) | +5.7 ps (func SS, the same path) |
 | hold | every mode and corner | +1.6 ps in func at FF (chain inputs); shift +8.4 ps at FF | +2.0 ps in func at FF (chain inputs); shift +8.4 ps at FF | +1.9 ps in func at FF (chain inputs); shift +12.9 ps at FF | +1.7 ps in func at FF (chain inputs); shift +12.9 ps at FF |
@@ -138,13 +142,13 @@ Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision
 | pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
 | release 1.1 (ECO 1, revision 2) views | `views_eco1/`: the same files for release 1.1; the LEF and pin map equal release 1.0's, the Liberty models differ by at most 1.55 ps and in area (+6.758 um2) | `make eco1-views`; written by run 14 (commit 4ee295c), rebuilt byte for byte by run 15 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco1.toml` |
 | release 1.2 (ECO 2) views | `views_eco2/`: the same files for release 1.2; the LEF, pin map and pin capacitances equal release 1.1's, the Liberty tables within 3.2 ps of them | `make eco2-views`; written by run 16 (commit c4bbce1), rebuilt byte for byte by runs 17 and 18, and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco2.toml` |
-| ECO 3 views (release 1.3 candidate) | `views_eco3/`: the same files for ECO 3; the LEF and pin map equal release 1.2's, the Liberty tables within 0.41 ps of them, the area 102.7 um2 larger | `make eco3-views`; written by run 19 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco3.toml` |
+| release 1.3 (ECO 3) views | `views_eco3/`: the same files for ECO 3; the LEF and pin map equal release 1.2's, the Liberty tables within 0.41 ps of them, the area 102.7 um2 larger | `make eco3-views`; written by run 19, rebuilt byte for byte by run 20, and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco3.toml` |
 | spare list | `views_eco3/glasseye_chn_spares.csv`: each spare and tie cell with its master, function, flavour, place, orientation and the tie net of each input | `make eco3-views`, `eco_flow/spare_list.tcl`; listed under `[[rebuilt]]` |
 | specification, interface, integration notes | `doc/` | written |
 | reference model and testbench | `tb/` | written |
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
-The views of `views/` are release 1.0's: first written from run 12's database, built again byte for byte by run 13 and by run 15 from clean checkouts, and listed under `[[rebuilt]]` in `signoff/glasseye_chn.toml`, so that sign-off proves them equal to a fresh build. The chip team takes release 1.1 by swapping `views/` for `views_eco1/`, and release 1.2 by swapping in `views_eco2/`: the macro's name, pins and outline are the same.
+The views of `views/` are release 1.0's: first written from run 12's database, built again byte for byte by run 13 and by run 15 from clean checkouts, and listed under `[[rebuilt]]` in `signoff/glasseye_chn.toml`, so that sign-off proves them equal to a fresh build. The chip team takes release 1.1 by swapping `views/` for `views_eco1/`, release 1.2 by swapping in `views_eco2/`, and release 1.3 by swapping in `views_eco3/`: the macro's name, pins and outline are the same.
 
 ## Repository
 
