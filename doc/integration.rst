@@ -219,7 +219,7 @@ What the chip must do
 
 - Abut the copies with no gap, so that each ``chain_out_*`` pin lands on the next copy's ``chain_in_*`` pin.
 - Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, and run 13, release 1.0, holds by 50.0 ps at FF with 310.8 ps of setup at SS.
-- Assert both resets at power-up and release ``cfg_rst_n`` no later than ``rst_n``.
+- Assert and release the resets at power-up in the order given under Resets in :doc:`interface`.
 - Hold ``test_mode`` and ``scan_en`` low in functional operation, and set ``test_mode`` before the clocks start.
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
 - Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 13, release 1.0, measured 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD in the workload at SS with the supplies fed at the M7 pins, worst at the context table SRAM, so the chip's grid has 2.15% left under this block.

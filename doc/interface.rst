@@ -203,6 +203,7 @@ Descriptor port
 
 A descriptor is transferred on a rising edge at which ``desc_valid`` and ``desc_ready`` are both high.
 ``desc_ready`` is high while the four-entry queue has room, ``CTRL.RNG_EN`` is set and the block is out of reset.
+The window at the head holds its entry until its last beat enters the output queue.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +250,7 @@ Addresses select 32-bit words.
 Reads of bits that the table does not list return zero, and writes to them are ignored.
 An address not in the table reads as zero, ignores writes and is acknowledged as usual.
 Counters are 16 bits, stop at 65,535, and clear on any write.
+A unit that is sent is counted, and its sticky bit set, when its last beat enters the output queue, up to four beats before that beat is transferred.
 A jump is counted in ``TIME_JUMPS`` and flagged in ``STATUS.TIME_JUMP`` in the same cycle.
 
 .. list-table::
@@ -348,6 +350,8 @@ The requester then drops ``cfg_req``, and the block drops ``cfg_ack``.
 A write has taken effect in ``clk`` before ``cfg_ack`` rises.
 A write to any register but ``CONTEXT[n]`` takes effect a fixed number of ``clk`` cycles after its request leaves the synchronizer.
 The acknowledge rises about five ``cfg_clk`` cycles after ``cfg_req``, and a whole four-phase cycle takes about nine, so the port serves about 28 million accesses a second.
+``cfg_clk`` may stop at any time.
+An access then finishes when it runs again, and nothing in ``clk`` waits for it.
 
 Where requests meet
 -------------------
@@ -384,9 +388,9 @@ Where requests meet
    * - window whose opening is still ahead
      - waits for its samples, for up to 2^31 bus samples
    * - back-to-back or overlapping windows, any advances
-     - each window is sent in full from the ring; overlap costs nothing
-   * - ``fft_ready`` low for up to 12,000 consecutive cycles
-     - no overrun
+     - back-to-back windows are each sent in full from the ring; an overlapping window is sent in full if it reaches the head of the queue less than 1,792 decimated samples after its opening
+   * - ``fft_ready`` low for up to 12,000 consecutive cycles, with every window taken before its opening and opening no more than 128 decimated samples before the end of the window ahead of it
+     - no overrun and no late window
    * - a unit's words overwritten before they are read (revision 2)
      - the unit is sent in full with ``fft_error`` on its last beat, and counted, exactly when at least one of its words was overwritten in its SRAM before it was read: symbol ring word n by the writer's word n + 1,536, ranging ring word X (time bits 31:5) by word X + 512; a write that meets the read of the word it replaces waits a cycle, so the read gets the old word
    * - a unit's words overwritten before they are read (revision 1, release 1.0)
@@ -399,9 +403,10 @@ Resets
 
 Each reset is sampled by two flops in its own domain, for assertion and release.
 The domain is in reset from the second rising edge of its clock at which its reset pin is sampled low, to the second edge at which it is sampled high.
+A transfer at the edge where the domain enters reset is still made, and is then lost with the queues.
 A reset pulse must cover at least three edges of its clock.
-At power-up both resets must be asserted, and ``cfg_rst_n`` must be released no later than ``rst_n``.
-The register request level in ``cfg_clk`` has no defined value before its first reset, so a ``clk`` domain released first can see a request that was never made.
+At power-up both resets must be asserted, and ``cfg_rst_n`` must be released at least two ``clk`` cycles before ``rst_n``.
+The register request level in ``cfg_clk`` has no defined value before its first reset, so a ``clk`` domain released earlier can see a request that was never made.
 
 .. list-table::
    :header-rows: 1

@@ -178,7 +178,7 @@ The symbol grid is set by ``SYM_START`` (low three bits ignored), the FFT size N
 Symbol m spans the decimated samples from SYM_START + 8 m (N + CP) on, N + CP of them, and its first CP samples are dropped.
 The writer copies these settings when ``CTRL.SYM_EN`` rises and then waits.
 If the first decimated sample it sees has time equal to SYM_START it starts symbol 0 there.
-If that time is already past SYM_START, it sets ``STATUS.SYM_LATE`` and stays idle until ``SYM_EN`` is cleared and set again.
+If the first decimated sample it sees, or a later one while it waits, is past SYM_START, it sets ``STATUS.SYM_LATE`` and stays idle until ``SYM_EN`` is cleared and set again.
 
 The body samples are packed four to a word and written to the symbol ring, 1,536 words on six macros, at consecutive ring words modulo 1,536.
 Word w of the ring is in macro w mod 6, at address w div 6.
@@ -205,9 +205,11 @@ Window sample n leaves as
 
 with the mixer and sine generator above.
 Windows are plain address ranges in the ring, so any number of them can overlap, in any order of opening.
+A window's samples at times that the bus has not carried since the last jump are not specified, and a window taken after the jump gets ``fft_error`` from the overwrite rule alone.
 
 Windows are drained one at a time in descriptor order.
 When a window reaches the head of the queue and the newest decimated sample is 1,792 or more samples past O, the window is discarded as late, counted and flagged.
+Until the first decimated sample after ``rst_n``, no window is late.
 A window whose opening is still ahead waits for its samples.
 
 Drain and FFT port
@@ -227,7 +229,8 @@ The engine joins a window's segments by kind and tag.
 Reads never stall a burst.
 Ring words are interleaved across each ring's macros, and a capture write that meets a read on the same macro waits one cycle in a holding register.
 A symbol burst therefore has ``fft_valid`` high on every cycle while ``fft_ready`` is high.
-A window segment goes out at one beat every four cycles or faster, since its samples pass one a cycle through the rotator.
+A window segment goes out at one beat every four cycles or faster while ``fft_ready`` stays high, since its samples pass one a cycle through the rotator.
+After ``fft_ready`` has been low, the four beats held in the output queue go out first, and the next beat follows at most 12 cycles after the fourth while the rotator refills.
 
 Reads run SRAM, read register, output queue.
 The queue holds four words, the head and three more, and a read is issued only while the registered occupancy plus the reads in flight is below four.
@@ -246,10 +249,15 @@ The bench takes a ring word as written within 40 cycles of that bus sample.
 A word of a unit is read after the beat four places ahead of the beat that first carries it has been accepted, and before that beat is accepted.
 Where the write of a word's replacement can fall on either side of the word's read within these bounds, the bench accepts either outcome, and elsewhere it expects the exact one.
 
-The engine may hold ``fft_ready`` low for up to 12,000 consecutive cycles without an overrun, at any fill of the bus.
-The binding case is a window segment behind a 4K symbol burst at a fill of 100%:
-the segment's first word is overwritten 449 words (14,368 cycles) after the segment becomes ready, less 1,024 cycles for the burst and 256 for the segment itself, which leaves 13,088 cycles.
+The engine may hold ``fft_ready`` low for up to 12,000 consecutive cycles without an overrun or a late window, at any fill of the bus, for windows that are taken before their opening and open no more than 128 samples before the end of the window ahead of them.
+The binding case is a window behind another window at a fill of 100%.
+A hold of H cycles from the write of the last ring word of the window ahead, with a 4K symbol burst and that window's last segment still to send, brings the window behind to the head about (H + 1,024 + 256) / 8 samples after that end, which is 1,660 samples for H = 12,000.
+A window that opens V samples before the end is then V + 1,660 samples past its opening, and the late rule discards it at 1,792, which leaves V below 132.
+We state 128 to cover the latencies of the rotator, the output queue and the head check.
+A window segment behind a 4K symbol burst has more room.
+Its first word is overwritten 449 words (14,368 cycles) after the segment becomes ready, less 1,024 cycles for the burst and 256 for the segment itself, which leaves 13,088 cycles.
 A 4K symbol with no CP leaves 15,104 cycles (512 words of the free part, less its own burst and one segment), and 2K symbols leave 32,000.
+Windows taken after their opening are left out, because a window's first word is overwritten 2,048 samples after its opening, however late it was taken.
 
 Register port
 ~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
    * - ``test=dropped``
      - a symbol abandoned after three words, so that later 2K symbols start at ring word 3, two of them end on macro 0 and one wraps the ring, then six 2K symbols with ``fft_ready`` low, of which the first three are sent with ``fft_error``, the sixth is dropped and counted, and the fifth is checked
    * - ``test=ready_hold``
-     - the binding hold, with ``fft_ready`` low for 12,000 cycles from the completion of a 4K symbol at 100% fill and a full window segment ready behind it, both sent without ``fft_error``
+     - ``fft_ready`` low for 12,000 cycles from the completion of a 4K symbol at 100% fill, with a full window segment ready behind it, both sent without ``fft_error``
    * - ``test=jumps``
      - a one-sample gap after which the halfband rule skips a decimated time, with the writer armed for that time (``SYM_LATE``), single jumps swept across writes of ``TIME_JUMPS`` and clears of ``STATUS.TIME_JUMP``, and a jump on every sample until ``TIME_JUMPS`` stops at 65,535, then a write and a clear while it still counts
    * - ``test=reset_seed``
@@ -165,7 +165,7 @@ Each new check was also seen to fail on a bad input, using copies of the RTL out
      - ``seen`` in ``nco`` not cleared by reset
      - ``TIME_JUMP`` set and ``TIME_JUMPS`` reads 1 after a reset
 
-In a copy of the bench with the hold length as a plusarg, the binding case passes up to 13,400 cycles and fails at 13,600, counted from the symbol's completion as the model sees it, with the segment ready 56 cycles later.
+In a copy of the bench with the hold length as a plusarg, the case of ``test=ready_hold`` passes up to 13,400 cycles and fails at 13,600, counted from the symbol's completion as the model sees it, with the segment ready 56 cycles later.
 The specification leaves 13,088 cycles from the segment becoming ready.
 
 Open weaknesses
@@ -246,4 +246,4 @@ Each has bad inputs that it must reject, and ``scripts/checks.sh`` runs them all
      - the same build with a flop that is not a spare, its clock pin tied low
      - run 19: ECO 3's final database reads cleanly with its 88 tied spare clocks, and ``extra_flop/CLK`` is rejected
 
-The four-state run showed that the register request level in ``cfg_clk`` is unknown until ``cfg_rst_n`` is first asserted, so :doc:`interface` now requires both resets at power-up with ``cfg_rst_n`` released first.
+The four-state run showed that the register request level in ``cfg_clk`` is unknown until ``cfg_rst_n`` is first asserted, which is the reason for the power-up order under Resets in :doc:`interface`.
