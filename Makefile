@@ -1,7 +1,6 @@
 DESIGN    := glasseye_chn
 BUILD     ?= build/$(DESIGN)
 NUM_CORES ?= 8
-CONFIG    := flow/config.mk
 SDC       ?= flow/constraints/flow.sdc
 PYTHON    := $(or $(PYTHON_EXE),python3)
 
@@ -10,9 +9,20 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts groute route eco final gds views checks signoff formal ci-place clean FORCE
 
-design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+# SOURCES
+# The tree's RTL and bench are release 1.0's and stay frozen. Release 2.0 is
+# revision 3: a copy of the tree under SOURCE with the patches of eco/
+# applied, from which the flow synthesises. SOURCE=. takes the tree itself,
+# which is release 1.0.
+SOURCE      ?= build/source
+PATCHES     := eco/eco1-rtl.patch eco/eco1-bench.patch eco/eco4-rtl.patch eco/eco4-bench.patch
+SOURCE_COPY := design.json rtl tb models flow/config.mk flow/constraints
+CONFIG      := $(SOURCE)/flow/config.mk
+
+# RTL and INCLUDES are relative to SOURCE
+design_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(SOURCE)/design.json")); print($(1))')
 RTL         = $(call design_json," ".join(d["files"]))
-INCLUDES    = $(wildcard $(addsuffix /*.vh,$(call design_json," ".join(d["inc"]))))
+INCLUDES    = $(patsubst $(SOURCE)/%,%,$(wildcard $(addsuffix /*.vh,$(addprefix $(SOURCE)/,$(call design_json," ".join(d["inc"]))))))
 CONSTRAINTS = $(SDC) $(filter-out $(SDC),$(wildcard flow/constraints/*.sdc flow/constraints/*.tcl))
 
 ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG)
@@ -42,6 +52,14 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The same with the files named relative to folder $(1), so that a build
+# from the copy hashes them under the tree's names.
+define stamp_in
+@mkdir -p $(@D)
+@{ cd $(1) && sha256sum $(2) && echo '$(3)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -53,44 +71,29 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # SIGN-OFF
-# The sign-off command judges the final database and GDS; the project's own
-# checks follow even when it fails, and either failing fails the target.
-checks: $(BUILD)/final.odb views
-	scripts/checks.sh $(BUILD)
+# The project's own checks on the hand-off
+checks: handoff
+	RTL_DIR=$(SOURCE)/rtl UNTREED=$(BUILD)/place.odb SPARE_PLAN=$(SPARES)/spare_plan.txt scripts/checks.sh $(SPARES)
 
-# `make signoff` judges release 1.0, its ECO 1 (revision 2, below), ECO 1's
-# ECO 2 (leakage recovery) and ECO 2's ECO 3 (spare cells), each by its own
-# configuration and the project's checks (scripts/signoff_all.sh). Each
-# configuration's sign-off and checks start as soon as its build is done,
-# beside the next build: with make -j2, a build stage at NUM_CORES (8)
-# threads runs beside one sign-off at SIGNOFF_CORES (4) with its checks, or
-# beside views at VIEWS_CORES (4), so that at most 14 of the 15 cores are
-# asked for. Any of the eight failing fails the target.
-# SIGNOFF_ARGS (--record, say) go to the four sign-off runs.
+# `make signoff` builds the hand-off and judges it by its configuration and
+# the project's checks (scripts/signoff_all.sh). The sign-off runs at
+# SIGNOFF_CORES (4) threads beside the checks on one; SIGNOFF_ARGS (--record,
+# say) go to the sign-off run, and either failing fails the target.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 4
 VIEWS_CORES ?= 4
-SIGNOFF_ALL = SIGNOFF_CORES=$(SIGNOFF_CORES) BUILD=$(BUILD) ECO1=$(ECO1) ECO2=$(ECO2) ECO3=$(ECO3) \
+SIGNOFF_ALL = SIGNOFF_CORES=$(SIGNOFF_CORES) SOURCE=$(SOURCE) BUILD=$(BUILD) SPARES=$(SPARES) \
               SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_all.sh
 
-.PHONY: signoff-begin signoff-release signoff-eco1 signoff-eco2 signoff-eco3
+.PHONY: signoff-begin signoff-handoff
 
 signoff-begin:
 	$(SIGNOFF_ALL) begin
 
-signoff-release: $(BUILD)/final.gds views | signoff-begin
-	$(SIGNOFF_ALL) one release
+signoff-handoff: handoff | signoff-begin
+	$(SIGNOFF_ALL) one handoff
 
-signoff-eco1: eco1-views | signoff-begin
-	$(SIGNOFF_ALL) one eco1
-
-signoff-eco2: eco2-views | signoff-begin
-	$(SIGNOFF_ALL) one eco2
-
-signoff-eco3: eco3-views | signoff-begin
-	$(SIGNOFF_ALL) one eco3
-
-signoff: signoff-release signoff-eco1 signoff-eco2 signoff-eco3
+signoff: signoff-handoff
 	$(SIGNOFF_ALL) end
 
 # The mutant survivors of nco and sincos against the RTL, by proof
@@ -104,9 +107,37 @@ ci-place: place
 clean:
 	rm -rf $(BUILD)
 
+# SOURCE COPY
+# The copy is made again from the tree and the patches whenever their content
+# changes. The sign-off runs from the project's root, so it reads the copy's
+# design file with its source paths led into the copy ($(SOURCE).json).
+.PHONY: source
+
+source: $(SOURCE).json
+
+ifneq ($(SOURCE),.)
+$(SOURCE).stamp: FORCE
+	$(call stamp,$(PATCHES) $(shell find $(SOURCE_COPY) -type f | sort))
+
+$(SOURCE)/design.json: $(SOURCE).stamp
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)/flow
+	cp -r design.json rtl tb models $(SOURCE)/
+	cp -r flow/config.mk flow/constraints $(SOURCE)/flow/
+	for p in $(PATCHES); do patch -d $(SOURCE) -p1 --no-backup-if-mismatch --forward < $$p || exit; done
+
+$(SOURCE).json: $(SOURCE)/design.json
+	$(PYTHON) -c 'import json, sys; src = sys.argv[2]; d = json.load(open(sys.argv[1])); \
+	  lead = lambda p: src + "/" + p; \
+	  d["files"] = [lead(p) for p in d["files"]]; d["inc"] = [lead(p) for p in d["inc"]]; \
+	  d["bench"]["files"] = [lead(p) for p in d["bench"]["files"]]; d["bench"]["inc"] = [lead(p) for p in d["bench"]["inc"]]; \
+	  d["model"] = lead(d["model"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(SOURCE) $@
+endif
+
 # SYNTHESIS
-$(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(CONFIG) design.json $(RTL) $(INCLUDES),DONT_USE_CELLS=$(DONT_USE_CELLS) HB3_TAPS=$(HB3_TAPS))
+$(BUILD)/synth.stamp: FORCE | $(SOURCE)/design.json
+	$(call stamp_in,$(SOURCE),flow/config.mk design.json $(RTL) $(INCLUDES),DONT_USE_CELLS=$(DONT_USE_CELLS) HB3_TAPS=$(HB3_TAPS))
 
 # OpenSTA does not read the signed port declarations that hierarchical
 # synthesis writes, so the keyword is taken out before the netlist is loaded.
@@ -237,280 +268,127 @@ views: $(BUILD)/final.odb | $(BUILD)/final.gds
 	done
 	if [ -f $(BUILD)/final.gds ]; then cp $(BUILD)/final.gds $(BUILD)/views/; fi
 
-# ECO 1 (REVISION 2) ON RELEASE 1.0'S ROUTED DATABASE
-# The frozen tree stays as it is, so that the targets above still rebuild
-# release 1.0. The ECO's sources are a copy of the tree under its own build
-# folder with the patches of eco/ applied; synthesis uses release 1.0's
-# settings (the copy's flow/config.mk equals the tree's), and the stages of
-# eco_flow/ then take the changed logic into release 1.0's final database.
-ECO1         ?= build/$(DESIGN)_eco1
-ECO1_SRC     := $(ECO1)/src
-ECO1_PATCHES := eco/eco1-rtl.patch eco/eco1-bench.patch
-ECO1_COPY    := design.json rtl tb models flow/config.mk flow/constraints
-# Synthesis runs from inside the copy with release 1.0's settings, so that
-# the netlist's source attributes name rtl/*.v as release 1.0's do. It is a
-# new synthesis all the same: the units that the patches leave alone do not
-# all come out gate for gate as in release 1.0, so eco_flow/cones.py
-# compares logic, not names, below the changed registers.
-ECO1_ORFS    = $(MAKE) --no-print-directory -C $(ECO1_SRC) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-               WORK_HOME=$(abspath $(ECO1))/orfs NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(ECO1_SRC))/flow/constraints/flow.sdc \
-               DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(HB3_TAPS),HB3_TAPS=$(HB3_TAPS))
-ECO1_RESULTS = $(ECO1)/orfs/results/asap7/$(DESIGN)/base
-
-.PHONY: eco1-src eco1-synth
-
-eco1-src: $(ECO1)/design.json
-eco1-synth: $(ECO1)/synth.v
-
-$(ECO1)/src.stamp: FORCE
-	$(call stamp,$(ECO1_PATCHES) $(shell find $(ECO1_COPY) -type f | sort))
-
-$(ECO1_SRC)/design.json: $(ECO1)/src.stamp
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/flow
-	cp -r design.json rtl tb models $(ECO1_SRC)/
-	cp -r flow/config.mk flow/constraints $(ECO1_SRC)/flow/
-	for p in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward < $$p || exit; done
-
-$(ECO1)/synth.stamp: $(ECO1)/src.stamp FORCE
-	$(call stamp,$(ECO1)/src.stamp,DONT_USE_CELLS=$(DONT_USE_CELLS) HB3_TAPS=$(HB3_TAPS))
-
-$(ECO1)/synth.v: $(ECO1)/synth.stamp | $(ECO1_SRC)/design.json $(BUILD)/final.odb
-	rm -rf $(ECO1)/orfs
-	mkdir -p $(ECO1)/logs $(ECO1)/reports
-	$(ECO1_ORFS) $(abspath $(ECO1_RESULTS))/1_2_yosys.v 2>&1 | tee $(ECO1)/logs/synth.log
-	sed -i -E 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' $(ECO1_RESULTS)/1_2_yosys.v
-	cp $(ECO1)/orfs/reports/asap7/$(DESIGN)/base/synth_stat.txt $(ECO1)/reports/synth_stat.txt
-	cp $(ECO1_RESULTS)/1_2_yosys.v $@
-
-# The sign-off runs from the project's root, so the ECO's design file is the
-# copy's with its source paths led into the copy.
-$(ECO1)/design.json: $(ECO1_SRC)/design.json
-	$(PYTHON) -c 'import json, sys; src = sys.argv[2]; d = json.load(open(sys.argv[1])); \
-	  lead = lambda p: src + "/" + p; \
-	  d["files"] = [lead(p) for p in d["files"]]; d["inc"] = [lead(p) for p in d["inc"]]; \
-	  d["bench"]["files"] = [lead(p) for p in d["bench"]["files"]]; d["bench"]["inc"] = [lead(p) for p in d["bench"]["inc"]]; \
-	  d["model"] = lead(d["model"]); \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO1_SRC) $@
-
-# ECO 1: PATCH, PLACEMENT AND ROUTING
-# eco_flow/cones.py writes the patch for release 1.0's final database from
-# the two syntheses. The stages of eco_flow/ apply it, place the new cells
-# with every cell of the release locked, and route the changed nets again.
-# ECO1_PATCH can name another patch file for a trial build.
-ECO1_PATCH ?= $(ECO1)/eco1.patch
-ECO1_RUN    = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO1),$(RUN))
-
-.PHONY: eco1-patch eco1-route eco1 eco1-gds eco1-views eco1-picture
-
-eco1-patch: $(ECO1)/eco1.patch
-eco1-route: $(ECO1)/route.odb
-
-$(ECO1)/patch.stamp: $(ECO1)/synth.v FORCE | $(BUILD)/final.odb
-	$(call stamp,eco_flow/cones.py $(BUILD)/final.v $(BUILD)/synth.v $(ECO1)/synth.v)
-
-$(ECO1)/eco1.patch: $(ECO1)/patch.stamp
-	mkdir -p $(ECO1)/logs
-	source $(BUILD)/orfs.env && $(PYTHON) eco_flow/cones.py --old $(BUILD)/final.v --old-synth $(BUILD)/synth.v \
-	  --new $(ECO1)/synth.v --liberty $$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS --hold scan_en=0 --hold test_mode=0 \
-	  --dont-use '$(DONT_USE_CELLS)' --prefix eco1_ --out $@ 2>&1 | tee $(ECO1)/logs/cones.log
-
-# The patch, placement and incremental global route share one session,
-# since the router only reroutes the edits that it has seen. It writes
-# eco1_netlist.odb, eco1_place.odb and eco1_groute.odb, and the box in
-# which eco_flow/baseline.tcl then runs the baseline rule check on release
-# 1.0's database.
-$(ECO1)/eco1_groute.stamp: $(ECO1_PATCH) FORCE | $(BUILD)/final.odb
-	$(call stamp,$(ECO1_PATCH) $(BUILD)/final.odb eco_flow/netlist.tcl eco_flow/place.tcl eco_flow/baseline.tcl eco_flow/rules.tcl flow/load.tcl)
-
-$(ECO1)/eco1_groute.odb: $(ECO1)/eco1_groute.stamp
-	mkdir -p $(ECO1)/logs
-	export RELEASE_ODB=$(BUILD)/final.odb ECO_PATCH=$(ECO1_PATCH) && $(ECO1_RUN) eco_flow/place.tcl 2>&1 | tee $(ECO1)/logs/eco1_place.log
-	export RELEASE_ODB=$(BUILD)/final.odb && $(ECO1_RUN) eco_flow/baseline.tcl 2>&1 | tee $(ECO1)/logs/eco1_baseline.log
-
-# The release's ECO stage hashes route.stamp, so here it holds the hash of
-# the routed database itself.
-$(ECO1)/eco1_route.stamp: $(ECO1)/eco1_groute.stamp FORCE
-	$(call stamp,$(ECO1)/eco1_groute.stamp eco_flow/route.tcl eco_flow/check.tcl eco_flow/rules.tcl)
-
-# Each round of routing is two sessions: eco_flow/route.tcl routes the nets
-# without wires and writes eco1_routed.odb, and eco_flow/check.tcl runs the
-# router's rule check on it and writes route.odb once the block is clean.
-# Either writes eco1_routing.odb instead, with nets for the next round.
-ECO1_ROUNDS = 12
-
-$(ECO1)/route.odb: $(ECO1)/eco1_route.stamp | $(ECO1)/eco1_groute.odb
-	rm -f $@ $(ECO1)/eco1_routing.odb $(ECO1)/eco1_routed.odb $(ECO1)/eco1_route_changes.txt \
-	  $(ECO1)/eco1_routed_nets.txt $(ECO1)/eco1_keepouts.txt $(ECO1)/logs/route_*.log $(ECO1)/logs/check_*.log
-	for round in $$(seq $(ECO1_ROUNDS)); do \
-	  $(ECO1_RUN) eco_flow/route.tcl 2>&1 | tee $(ECO1)/logs/route_$$round.log || exit; \
-	  if [ -f $(ECO1)/eco1_routed.odb ]; then \
-	    $(ECO1_RUN) eco_flow/check.tcl 2>&1 | tee $(ECO1)/logs/check_$$round.log || exit; \
-	  fi; \
-	  if [ -f $@ ]; then break; fi; \
-	done
-	test -f $@ || { echo "Not routed after $(ECO1_ROUNDS) rounds."; exit 1; }
-	sha256sum $@ > $(ECO1)/route.stamp
-
-$(ECO1)/orfs.env: | $(BUILD)/orfs.env
-	mkdir -p $(@D)
-	cp $(BUILD)/orfs.env $@
-
-# The ECO adds no flop, so its scan chains are the release's, which the
-# project's checks shift through the ECO's netlist.
-$(ECO1)/scan_chains.txt: $(BUILD)/scan_chains.txt
-	mkdir -p $(@D)
-	cp $< $@
-
-# ECO 1: FINAL DATABASE, GDS AND VIEWS
-# The release's own rules take the routed database on: extraction and the
-# threshold-voltage swaps, the final database, the GDS and the views. The
-# sub-make spells the ECO's folder with a trailing /. so that its targets
-# differ from the ones of this section, and -o keeps it off the routed
-# database, its stamp and the settings, and so off everything before them.
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1)/. \
-            -o $(ECO1)/./route.odb -o $(ECO1)/./route.stamp -o $(ECO1)/./orfs.env
-
-eco1: $(ECO1)/route.odb $(ECO1)/orfs.env $(ECO1)/design.json
-	$(ECO1_MAKE) final
-
-eco1-gds: eco1
-	$(ECO1_MAKE) gds
-
-eco1-views: eco1-gds $(ECO1)/scan_chains.txt
-	$(ECO1_MAKE) views
-
-# The ECO's routed picture against release 1.0's, both written by the final
-# stage: scripts/picture_diff.py draws the pixels that changed in red.
-eco1-picture: eco1
-	$(PYTHON) scripts/picture_diff.py $(BUILD)/final.png $(ECO1)/final.png $(ECO1)/final_diff.png
-
-# ECO 2: LEAKAGE RECOVERY ON RELEASE 1.1'S ROUTED DATABASE
+# LEAKAGE RECOVERY ON THE ROUTED DATABASE
 # flow/vt_recover.tcl makes cells with setup slack to spare one flavour
 # slower, round by round, in functional mode, and checks the result in shift
 # mode. Only masters change, so the database it writes stands for the routed
-# one, and the release's own rules take it on as they do ECO 1's.
-ECO2         ?= build/$(DESIGN)_eco2
-ECO2_RUN      = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO2),$(RUN))
-ECO2_RUN_SHIFT = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO2),$(RUN_SHIFT))
+# one, and the stages above take it on through a sub-make in its own folder:
+# extraction and the threshold-voltage swaps, and the final database. The
+# sub-make spells the folder with a trailing /. so that its targets differ
+# from the ones of this section, and -o keeps it off the routed database,
+# its stamp and the settings, and so off everything before them.
+RECOVER          ?= build/$(DESIGN)_recover
+RECOVER_RUN       = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(RECOVER),$(RUN))
+RECOVER_RUN_SHIFT = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(RECOVER),$(RUN_SHIFT))
 
-.PHONY: eco2-recover eco2 eco2-gds eco2-views eco2-measure eco2-picture
+.PHONY: recover-route recover recover-measure recover-picture
 
-eco2-recover: $(ECO2)/route.odb
+recover-route: $(RECOVER)/route.odb
 
-$(ECO2)/recover.stamp: eco1 FORCE
-	$(call stamp,$(ECO1)/final.odb $(ECO1)/final.spef flow/vt_recover.tcl flow/vt_swap.tcl flow/load.tcl $(CONSTRAINTS))
+$(RECOVER)/recover.stamp: $(BUILD)/final.stamp FORCE | $(BUILD)/final.odb
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.spef flow/vt_recover.tcl flow/vt_swap.tcl flow/load.tcl $(CONSTRAINTS))
 
-$(ECO2)/route.odb: $(ECO2)/recover.stamp | $(ECO2)/orfs.env
-	mkdir -p $(ECO2)/logs
-	rm -f $@ $(ECO2)/recover_func.odb
-	export RECOVER_MODE=func START_ODB=$(ECO1)/final.odb START_SPEF=$(ECO1)/final.spef && \
-	  $(ECO2_RUN) flow/vt_recover.tcl 2>&1 | tee $(ECO2)/logs/recover_func.log
-	export RECOVER_MODE=shift START_SPEF=$(ECO1)/final.spef && \
-	  $(ECO2_RUN_SHIFT) flow/vt_recover.tcl 2>&1 | tee $(ECO2)/logs/recover_shift.log
+$(RECOVER)/route.odb: $(RECOVER)/recover.stamp | $(RECOVER)/orfs.env
+	mkdir -p $(RECOVER)/logs
+	rm -f $@ $(RECOVER)/recover_func.odb
+	export RECOVER_MODE=func START_ODB=$(BUILD)/final.odb START_SPEF=$(BUILD)/final.spef && \
+	  $(RECOVER_RUN) flow/vt_recover.tcl 2>&1 | tee $(RECOVER)/logs/recover_func.log
+	export RECOVER_MODE=shift START_SPEF=$(BUILD)/final.spef && \
+	  $(RECOVER_RUN_SHIFT) flow/vt_recover.tcl 2>&1 | tee $(RECOVER)/logs/recover_shift.log
 	test -f $@
-	sha256sum $@ > $(ECO2)/route.stamp
+	sha256sum $@ > $(RECOVER)/route.stamp
 
-$(ECO2)/orfs.env: | $(BUILD)/orfs.env
+$(RECOVER)/orfs.env: | $(BUILD)/orfs.env
 	mkdir -p $(@D)
 	cp $(BUILD)/orfs.env $@
 
-$(ECO2)/scan_chains.txt: $(BUILD)/scan_chains.txt
-	mkdir -p $(@D)
-	cp $< $@
+RECOVER_MAKE = $(MAKE) --no-print-directory BUILD=$(RECOVER)/. \
+               -o $(RECOVER)/./route.odb -o $(RECOVER)/./route.stamp -o $(RECOVER)/./orfs.env
 
-# ECO 2: FINAL DATABASE, GDS AND VIEWS
-ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2)/. \
-            -o $(ECO2)/./route.odb -o $(ECO2)/./route.stamp -o $(ECO2)/./orfs.env
+recover: $(RECOVER)/route.odb $(RECOVER)/orfs.env
+	$(RECOVER_MAKE) final
 
-eco2: $(ECO2)/route.odb $(ECO2)/orfs.env
-	$(ECO2_MAKE) final
+# Every cell's class, flavour and slacks before and after the recovery, for
+# the record's tables (scripts/power_tables.py).
+recover-measure: recover
+	export MEASURE_DIR=$(RECOVER)/measure_before MEASURE_ODB=$(BUILD)/final.odb MEASURE_SPEF=$(BUILD)/final.spef && \
+	  $(RECOVER_RUN) eco_flow/measure.tcl 2>&1 | tee $(RECOVER)/logs/measure_before.log
+	export MEASURE_DIR=$(RECOVER)/measure_after MEASURE_ODB=$(RECOVER)/final.odb MEASURE_SPEF=$(RECOVER)/final.spef && \
+	  $(RECOVER_RUN) eco_flow/measure.tcl 2>&1 | tee $(RECOVER)/logs/measure_after.log
 
-eco2-gds: eco2
-	$(ECO2_MAKE) gds
+# Flavour of every placed cell, before and after the recovery
+recover-picture: recover
+	source $(RECOVER)/orfs.env && $(PYTHON) scripts/flavour_map.py $(RECOVER)/flavours.png $(BUILD)/final.def $(RECOVER)/final.def
 
-eco2-views: eco2-gds $(ECO2)/scan_chains.txt
-	$(ECO2_MAKE) views
-
-# Every cell's class, flavour and slacks on ECO 1's and ECO 2's final
-# databases, for the record's tables (scripts/power_tables.py).
-eco2-measure: eco2
-	export MEASURE_DIR=$(ECO2)/measure_eco1 MEASURE_ODB=$(ECO1)/final.odb MEASURE_SPEF=$(ECO1)/final.spef && \
-	  $(ECO2_RUN) eco_flow/measure.tcl 2>&1 | tee $(ECO2)/logs/measure_eco1.log
-	export MEASURE_DIR=$(ECO2)/measure_eco2 MEASURE_ODB=$(ECO2)/final.odb MEASURE_SPEF=$(ECO2)/final.spef && \
-	  $(ECO2_RUN) eco_flow/measure.tcl 2>&1 | tee $(ECO2)/logs/measure_eco2.log
-
-# Flavour of every placed cell, release 1.1's beside ECO 2's
-eco2-picture: eco2
-	source $(ECO2)/orfs.env && $(PYTHON) scripts/flavour_map.py $(ECO2)/flavours.png $(ECO1)/final.def $(ECO2)/final.def
-
-# ECO 3: SPARE CELLS IN RELEASE 1.2'S BASE
-# eco_flow/spares.tcl measures release 1.2's final database, plans the
+# SPARE CELLS
+# eco_flow/spares.tcl measures the recovered final database, plans the
 # clusters and places the spares and their tie cells on free sites with
-# every release cell where it is; eco_flow/spare_baseline.tcl then takes the
-# rule check's baseline on release 1.2 in each cluster's box. The tie nets
-# are routed on M2 and M3 in rounds, with every other wire held, and the
-# release's own rules take the routed database on as they do ECO 2's.
-ECO3         ?= build/$(DESIGN)_eco3
-ECO3_RUN      = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO3),$(RUN))
-ECO3_ROUNDS   = 10
+# every other cell where it is; eco_flow/spare_baseline.tcl then takes the
+# rule check's baseline in each cluster's box. The tie nets are routed on M2
+# and M3 in rounds, with every other wire held, and the stages above take
+# the routed database on as they do the recovered one. This build is the
+# hand-off.
+SPARES        ?= build/$(DESIGN)_spares
+SPARES_RUN     = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(SPARES),$(RUN))
+SPARES_ROUNDS  = 10
 
-.PHONY: eco3-route eco3 eco3-gds eco3-views eco3-picture
+.PHONY: spares-route spares spares-gds handoff spares-picture
 
-eco3-route: $(ECO3)/route.odb
+spares-route: $(SPARES)/route.odb
 
-$(ECO3)/spare_place.stamp: eco2 FORCE
-	$(call stamp,$(ECO2)/final.odb eco_flow/spares.tcl eco_flow/spare_sites.tcl eco_flow/spare_recipe.tcl eco_flow/spare_baseline.tcl eco_flow/rules.tcl flow/load.tcl)
+$(SPARES)/spare_place.stamp: recover FORCE
+	$(call stamp,$(RECOVER)/final.odb eco_flow/spares.tcl eco_flow/spare_sites.tcl eco_flow/spare_recipe.tcl eco_flow/spare_baseline.tcl eco_flow/rules.tcl flow/load.tcl)
 
-$(ECO3)/spare_place.odb: $(ECO3)/spare_place.stamp | $(ECO3)/orfs.env
-	mkdir -p $(ECO3)/logs
-	export RELEASE_ODB=$(ECO2)/final.odb && $(ECO3_RUN) eco_flow/spares.tcl 2>&1 | tee $(ECO3)/logs/spares.log
-	export RELEASE_ODB=$(ECO2)/final.odb && $(ECO3_RUN) eco_flow/spare_baseline.tcl 2>&1 | tee $(ECO3)/logs/spare_baseline.log
+$(SPARES)/spare_place.odb: $(SPARES)/spare_place.stamp | $(SPARES)/orfs.env
+	mkdir -p $(SPARES)/logs
+	export RELEASE_ODB=$(RECOVER)/final.odb && $(SPARES_RUN) eco_flow/spares.tcl 2>&1 | tee $(SPARES)/logs/spares.log
+	export RELEASE_ODB=$(RECOVER)/final.odb && $(SPARES_RUN) eco_flow/spare_baseline.tcl 2>&1 | tee $(SPARES)/logs/spare_baseline.log
 
-$(ECO3)/spare_route.stamp: $(ECO3)/spare_place.stamp FORCE
-	$(call stamp,$(ECO3)/spare_place.stamp eco_flow/spare_route.tcl eco_flow/spare_check.tcl)
+$(SPARES)/spare_route.stamp: $(SPARES)/spare_place.stamp FORCE
+	$(call stamp,$(SPARES)/spare_place.stamp eco_flow/spare_route.tcl eco_flow/spare_check.tcl)
 
 # Each round routes the tie nets without wires (spare_route.tcl) and runs
 # the rule check in the clusters' boxes (spare_check.tcl), which writes
 # route.odb once they are clean. A round that finds a cell it cannot serve
 # moves it and writes spare_routing.odb for the next.
-$(ECO3)/route.odb: $(ECO3)/spare_route.stamp | $(ECO3)/spare_place.odb
-	rm -f $@ $(ECO3)/spare_routing.odb $(ECO3)/spare_routed.odb $(ECO3)/spare_refused.txt $(ECO3)/spare_rounds.txt \
-	  $(ECO3)/logs/spare_route_*.log $(ECO3)/logs/spare_check_*.log
-	for round in $$(seq $(ECO3_ROUNDS)); do \
-	  $(ECO3_RUN) eco_flow/spare_route.tcl 2>&1 | tee $(ECO3)/logs/spare_route_$$round.log || exit; \
-	  if [ -f $(ECO3)/spare_routed.odb ]; then \
-	    $(ECO3_RUN) eco_flow/spare_check.tcl 2>&1 | tee $(ECO3)/logs/spare_check_$$round.log || exit; \
+$(SPARES)/route.odb: $(SPARES)/spare_route.stamp | $(SPARES)/spare_place.odb
+	rm -f $@ $(SPARES)/spare_routing.odb $(SPARES)/spare_routed.odb $(SPARES)/spare_refused.txt $(SPARES)/spare_rounds.txt \
+	  $(SPARES)/logs/spare_route_*.log $(SPARES)/logs/spare_check_*.log
+	for round in $$(seq $(SPARES_ROUNDS)); do \
+	  $(SPARES_RUN) eco_flow/spare_route.tcl 2>&1 | tee $(SPARES)/logs/spare_route_$$round.log || exit; \
+	  if [ -f $(SPARES)/spare_routed.odb ]; then \
+	    $(SPARES_RUN) eco_flow/spare_check.tcl 2>&1 | tee $(SPARES)/logs/spare_check_$$round.log || exit; \
 	  fi; \
 	  if [ -f $@ ]; then break; fi; \
 	done
-	test -f $@ || { echo "Not routed after $(ECO3_ROUNDS) rounds."; exit 1; }
-	sha256sum $@ > $(ECO3)/route.stamp
+	test -f $@ || { echo "Not routed after $(SPARES_ROUNDS) rounds."; exit 1; }
+	sha256sum $@ > $(SPARES)/route.stamp
 
-$(ECO3)/orfs.env: | $(BUILD)/orfs.env
+$(SPARES)/orfs.env: | $(BUILD)/orfs.env
 	mkdir -p $(@D)
 	cp $(BUILD)/orfs.env $@
 
-# The spares are on no chain, so the chains are the release's.
-$(ECO3)/scan_chains.txt: $(BUILD)/scan_chains.txt
+# The spares are on no chain, so the chains are those of the tree stage.
+$(SPARES)/scan_chains.txt: $(BUILD)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-# ECO 3: FINAL DATABASE, GDS AND VIEWS
-# The hand-off gains the spare list (eco_flow/spare_list.tcl).
-ECO3_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO3)/. \
-            -o $(ECO3)/./route.odb -o $(ECO3)/./route.stamp -o $(ECO3)/./orfs.env
+# HAND-OFF
+# The final database, GDS and views of the spares' build, with the spare
+# list (eco_flow/spare_list.tcl).
+SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES)/. \
+              -o $(SPARES)/./route.odb -o $(SPARES)/./route.stamp -o $(SPARES)/./orfs.env
 
-eco3: $(ECO3)/route.odb $(ECO3)/orfs.env
-	$(ECO3_MAKE) final
+spares: $(SPARES)/route.odb $(SPARES)/orfs.env
+	$(SPARES_MAKE) final
 
-eco3-gds: eco3
-	$(ECO3_MAKE) gds
+spares-gds: spares
+	$(SPARES_MAKE) gds
 
-eco3-views: eco3-gds $(ECO3)/scan_chains.txt
-	$(ECO3_MAKE) views
-	$(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(ECO3),$(RUN_VIEWS)) eco_flow/spare_list.tcl 2>&1 | tee $(ECO3)/logs/spare_list.log
+handoff: spares-gds $(SPARES)/scan_chains.txt
+	$(SPARES_MAKE) views
+	$(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(SPARES),$(RUN_VIEWS)) eco_flow/spare_list.tcl 2>&1 | tee $(SPARES)/logs/spare_list.log
 
-# The spare clusters over ECO 3's placed cells, with the distance bound
-eco3-picture: eco3
-	source $(ECO3)/orfs.env && $(PYTHON) scripts/spare_map.py $(ECO3)/spares.png $(ECO3)/final.def
+# The spare clusters over the placed cells, with the distance bound
+spares-picture: spares
+	source $(SPARES)/orfs.env && $(PYTHON) scripts/spare_map.py $(SPARES)/spares.png $(SPARES)/final.def

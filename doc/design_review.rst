@@ -135,3 +135,29 @@ Run 19 is ECO 3's build in the workspace, and run 20 the release 1.3 run (``runs
      - medium
      - ECO 3's sign-off is recorded from the workspace build (run 19) and its rows are committed before the release commit.
      - run 20: ECO 3's ``record`` check with ``--release`` matching 16 of 16 figures against the committed rows, and the row counts before and after the four recorded sign-offs equal (14 each)
+
+Revision 3
+----------
+
+Rows F1 and F2 are faults of revision 2's logic (releases 1.1 to 1.3) against :doc:`specification` and :doc:`interface`, each with the input that shows it.
+Revision 3 mends both, and release 2.0 is its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - At 100% fill with the ranging ring full and ``fft_ready`` low, a 1,024-sample window that opens 1,300 decimated samples back shows its first beat, and the bus then jumps back by 1,000,000 to 2,000,000 samples. Segment 0 is sent and the port then holds for about J - 1,900 cycles, since a segment counts as ready only when the newest ring write's stamp is at or past its last word. Every later window waits, and a jump back by up to 2^31 samples stops ranging for up to 2.6 s.
+     - high
+     - A second stamp that only moves forward, the furthest ring word written since reset. A window flagged by a jump counts a segment as ready against it as well as against the newest write, so it is sent from the words already written. A window taken after a backward jump is not flagged and waits for its samples to be carried again, and a window queued at a forward jump still waits for words not yet written.
+     - ``test=jump_hold``: all 256 beats within 1,200 cycles of ``fft_ready`` rising with ``fft_error`` on the last, a second window queued behind it, a window taken after the jump sent clean, and a window queued at a forward jump waiting for its words
+   * - F2
+     - A symbol is open and one bus sample repeats a time or steps back by up to six, so the decimated times still step by eight. ``TIME_JUMP`` is set and counted, but ``STATUS`` reads 0x00000301 and the symbol is later sent in full without ``fft_error`` with repeated samples in it, where :doc:`interface` abandons it.
+     - medium
+     - A counted jump is held until the next decimated sample reaches the symbol writer, which then abandons a running symbol as a step other than eight does.
+     - ``test=jump_symbol``: steps 0 to -6, each reading ``SYM_ABANDONED`` set and ``SYM_ACTIVE`` clear with no beat sent, then a jump just after a symbol's end where either outcome is allowed

@@ -264,8 +264,8 @@ A jump is counted in ``TIME_JUMPS`` and flagged in ``STATUS.TIME_JUMP`` in the s
    * - 0x000
      - ``ID``
      - RO
-     - 0x47454302
-     - block identifier, with the revision in bits 7:0 (0x01 release 1.0, 0x02 its ECO 1)
+     - 0x47454303
+     - block identifier, with the revision in bits 7:0 (0x01 release 1.0, 0x02 releases 1.1 to 1.3, 0x03 release 2.0)
    * - 0x001
      - ``CTRL``
      - RW
@@ -380,7 +380,7 @@ Where requests meet
    * - write to a counter in the cycle it counts
      - the counter reads zero afterwards
    * - timestamp jump
-     - ``TIME_JUMP`` set and counted; the open symbol is abandoned (``SYM_ABANDONED``); the NCO relocks; decimated samples within 512 bus samples of the jump are not specified; every window queued or being sent at the jump is sent with ``fft_error``, unless it reaches the head of the queue after the jump and is then discarded as late
+     - ``TIME_JUMP`` set and counted; the open symbol is abandoned (``SYM_ABANDONED``); the NCO relocks; decimated samples within 512 bus samples of the jump are not specified; every window queued or being sent at the jump is sent with ``fft_error``, unless it reaches the head of the queue after the jump and is then discarded as late, and after a backward jump it waits only for words not written since reset; a symbol whose last samples are still in the halfbands may be sent or abandoned
    * - timestamp wrap from 0xFFFFFFFF to 0
      - not a jump; every comparison is a signed difference
    * - window reaching the head of the queue 1,792 or more decimated samples after its opening
@@ -391,10 +391,8 @@ Where requests meet
      - back-to-back windows are each sent in full from the ring; an overlapping window is sent in full if it reaches the head of the queue less than 1,792 decimated samples after its opening
    * - ``fft_ready`` low for up to 12,000 consecutive cycles, with every window taken before its opening and opening no more than 128 decimated samples before the end of the window ahead of it
      - no overrun and no late window
-   * - a unit's words overwritten before they are read (revision 2)
+   * - a unit's words overwritten before they are read
      - the unit is sent in full with ``fft_error`` on its last beat, and counted, exactly when at least one of its words was overwritten in its SRAM before it was read: symbol ring word n by the writer's word n + 1,536, ranging ring word X (time bits 31:5) by word X + 512; a write that meets the read of the word it replaces waits a cycle, so the read gets the old word
-   * - a unit's words overwritten before they are read (revision 1, release 1.0)
-     - as in revision 2, but a symbol is also flagged once 1,536 words have been written from its first word on (one word early, with the symbol still whole), and a window is also flagged when the word after its last word is overwritten while its last beat waits for room
    * - symbol completed with four symbols queued
      - the new symbol is dropped, ``SYM_DROPPED`` set, ``SYM_ERRORS`` counted
 

@@ -185,7 +185,9 @@ Word w of the ring is in macro w mod 6, at address w div 6.
 A symbol is queued for draining when its last word is written, with the tag m mod 256.
 A symbol queue holds four symbols besides the one being sent, and a symbol that completes with the queue full is dropped and counted.
 
-A decimated sample whose time is not the previous one's plus eight abandons the symbol being written (it is never queued), sets ``STATUS.SYM_ABANDONED`` and leaves the writer idle until it is enabled again.
+A jump, or a decimated sample whose time is not the previous one's plus eight, abandons the symbol being written (it is never queued), sets ``STATUS.SYM_ABANDONED`` and leaves the writer idle until it is enabled again.
+A symbol whose last samples are still in the halfbands when the jump arrives may be sent or abandoned.
+A jump between two symbols also sets ``SYM_ABANDONED`` and leaves the writer idle, and a jump while the writer waits for ``SYM_START`` abandons nothing.
 Clearing ``SYM_EN`` also abandons an open symbol, without a flag.
 
 Ranging windows
@@ -218,6 +220,12 @@ Drain and FFT port
 A unit is a symbol or a window.
 A symbol is sent as one burst of N/4 beats once its last word is written.
 A window is sent in segments of at most 64 beats, segment g holding beats 64 g to 64 g + 63, as soon as the ring word holding the segment's last sample is written.
+Around a jump a segment goes as follows:
+
+- A segment whose last words a forward jump skipped is ready once a later time has been written, and a window queued at that jump is sent with ``fft_error``.
+- A window queued or being sent when a backward jump arrives is sent from the words already written, with ``fft_error``, and waits only for words not written since reset.
+- A window taken after a backward jump waits until the bus has carried its samples again.
+
 At each unit boundary (no burst or segment in progress) a ready window segment goes ahead of a waiting symbol.
 Symbols leave in their order, and windows in descriptor order.
 

@@ -12,7 +12,7 @@ Runs
 ----
 
 Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
-``signoff run signoff/glasseye_chn.toml --only bench`` runs the first eleven with the clock at 889 ps.
+``signoff run signoff/glasseye_chn.toml --only bench`` runs the first twelve with the clock at 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,12 @@ Each run ends in ``BENCH PASS`` or fails, and has a watchdog.
      - a one-sample gap after which the halfband rule skips a decimated time, with the writer armed for that time (``SYM_LATE``), single jumps swept across writes of ``TIME_JUMPS`` and clears of ``STATUS.TIME_JUMP``, and a jump on every sample until ``TIME_JUMPS`` stops at 65,535, then a write and a clear while it still counts
    * - ``test=reset_seed``
      - ``rst_n`` meeting a jump at five edges around its start, the first sample after a pause at four edges around the release, and an NCO write held over a reset, after each of which the NCO locks, ``TIME_JUMPS`` reads zero and a window is exact
+   * - ``test=jump_hold``
+     - a window queued at a forward jump waits for its words; at 100% fill a held 1,024-sample window that opens 1,300 samples back is sent in full within 1,200 cycles of ``fft_ready`` rising after a backward jump of 1,000,000 to 2,000,000 samples, with ``fft_error`` on its last beat, then the same with a second window queued behind it, and a window taken after the jump waits for its samples and is sent clean
+   * - ``test=jump_symbol``
+     - steps of 0 to -6 bus samples in an open symbol, each abandoning it (``SYM_ABANDONED`` set, ``SYM_ACTIVE`` clear, no beat), then a jump just after a symbol's end, where either outcome is allowed
 
-The last four runs are listed under ``[[extra_bench]]`` in ``signoff/glasseye_chn.toml``, since the bench in ``design.json`` may hold at most twelve.
+The last six runs are listed under ``[[extra_bench]]`` in ``signoff/glasseye_chn.toml``, since the bench in ``design.json`` may hold at most twelve.
 The sign-off's coverage and mutant checks run them, and with no mutant on each must pass.
 Its bench check does not run them, and a release counts only the runs in ``design.json``.
 
@@ -60,11 +64,14 @@ Each trial places one jump at an offset from the first ``clk`` edge that samples
 A count in the write's own cycle is lost and a flag set in that cycle stays, so the flag must survive from exactly one offset earlier than the count.
 A jump on every sample cannot show this, because the next sample counts or sets again.
 
-Revision 2
-----------
+Revisions 2 and 3
+-----------------
 
-ECO 1 makes ``fft_error`` exact, and its bench changes reach the tree only as ``eco/eco1-bench.patch``, which ``make eco1-src`` applies with the RTL patch to a copy under ``build/glasseye_chn_eco1/src``.
-``signoff/glasseye_chn_eco1.toml`` runs that copy, whose ``design.json`` holds a twelfth run.
+The tree's RTL and bench are release 1.0's (revision 1), and the bench is locked.
+Revision 2 makes ``fft_error`` exact, and revision 3 mends the segment wait after a backward jump and the symbol left open by a jump (rows F1 and F2 of :doc:`design_review`).
+Their changes reach the tree only as the patches of ``eco/``, which ``make source`` applies in turn to a copy under ``build/source``, and ``signoff/glasseye_chn.toml`` runs that copy, whose ``design.json`` holds a twelfth run.
+
+Revision 2 changes the bench as follows.
 
 * The model records the cycle in which each ring word's last bus sample is taken and the cycle in which each beat is accepted, and bounds every read and write by the rule in :doc:`specification`.
   A unit is expected with ``fft_error`` when a word's replacement is written before its read for certain, without it when that cannot happen, and either way only inside the bounds.
@@ -82,6 +89,15 @@ On the revision 1 RTL, ``test=ring_edge`` fails with ``symbol 0 arrives with fft
 With the stop after the first failure removed, ``test=ring_edge`` on revision 1 also reports ``window 2 arrives with fft_error``, the window whose last beat waits.
 The windows at plus 511 and plus 512 pass on both revisions, since revision 1 flagged a window early only while its last beat waited.
 Copies of the revision 2 RTL with a flag one word late fail ``test=ring_edge`` (``symbol 1 arrives without the expected fft_error``, ``window 4 arrives without the expected fft_error``), and ``test=dropped`` and ``test=overrun`` pass with them, so only the new run catches that fault.
+
+Revision 3 changes the bench as follows.
+
+* A counted jump abandons the symbol being written in the model too. A symbol that the model completed at most 48 bus samples before the jump, or that has at most (SETTLE + 16) / 8 samples left, may be sent, with its data unchecked, or may never come.
+* Each jump that abandons a symbol leaves six symbol ring words of the model's count undecided.
+* No window segment may leave before the ring word holding its last sample is written. For a window flagged by a jump, a word counts as written when it is at or behind the furthest time written since reset.
+* Window samples carried before the latest jump are unspecified in the model, as :doc:`specification` states.
+* ``ID`` reads 0x47454303, so ``test=workload``, ``test=ready_random``, ``test=registers`` and ``test=core_reset`` fail on the revision 2 RTL on that read alone.
+* On the revision 2 RTL, ``test=jump_hold`` fails with ``window 2 is not sent within 1200 cycles`` and ``test=jump_symbol`` reads ``STATUS`` 0x00000301 after the first step. On revision 3, ``test=jump_hold`` measured 1,053 cycles for the first window and 1,075 and 2,128 for the pair, and 111 cycles from the last word of the window taken after the jump to its last beat.
 
 Results
 -------

@@ -1,22 +1,22 @@
 #!/usr/bin/env bash
-# Usage: signoff_all.sh begin | one release|eco1|eco2|eco3 | end
-# BUILD, ECO1, ECO2 and ECO3 name the four builds, SIGNOFF_ARGS the
+# Usage: signoff_all.sh begin | one handoff | end
+# SOURCE names the patched copy, BUILD the build of the stages up to the
+# final database and SPARES the hand-off's build; SIGNOFF_ARGS are the
 # sign-off's extra arguments and SIGNOFF_CORES its threads.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 CORES=${SIGNOFF_CORES:-4}
 LOGS=build/signoff_logs
-NAMES="release eco1 eco2 eco3"
+NAMES="handoff"
 
 stamp() {
     echo "$(( ($(date +%s) - $(cat "$LOGS/start")) / 60 )) min: $*" | tee -a "$LOGS/steps.txt"
 }
 
-# A --record run rewrites runs/signoff.csv when it ends, and the four runs
-# end minutes apart: the rows of each configuration are counted before the
-# first starts and after the last ends, so that a row lost to two runs
-# writing at once, or a configuration recorded for the first time, fails.
+# A --record run rewrites runs/signoff.csv when it ends: the rows of each
+# configuration are counted before it starts and after it ends, so that a
+# lost row, or a configuration recorded for the first time, fails.
 rows() {
     cut -d, -f1 runs/signoff.csv | sort | uniq -c
 }
@@ -37,23 +37,10 @@ one)
     name=$2
     read -r -a extra <<< "${SIGNOFF_ARGS:-}"
     case $name in
-    release)
+    handoff)
         config=signoff/glasseye_chn.toml
-        defines=(-D build="$BUILD")
-        checks=(scripts/checks.sh "$BUILD") ;;
-    eco1)
-        config=signoff/glasseye_chn_eco1.toml
-        defines=(-D build="$ECO1" -D release="$BUILD")
-        checks=(env RTL_DIR="$ECO1/src/rtl" UNTREED="$BUILD/place.odb" RELEASE="$BUILD" scripts/checks.sh "$ECO1") ;;
-    eco2)
-        config=signoff/glasseye_chn_eco2.toml
-        defines=(-D build="$ECO2" -D eco1="$ECO1")
-        checks=(env RTL_DIR="$ECO1/src/rtl" UNTREED="$BUILD/place.odb" RELEASE="$ECO1" GATE_PATCH=0 scripts/checks.sh "$ECO2") ;;
-    eco3)
-        config=signoff/glasseye_chn_eco3.toml
-        defines=(-D build="$ECO3" -D eco1="$ECO1" -D eco2="$ECO2")
-        checks=(env RTL_DIR="$ECO1/src/rtl" UNTREED="$BUILD/place.odb" RELEASE="$ECO2" GATE_PATCH=0 \
-                SPARE_PLAN="$ECO3/spare_plan.txt" scripts/checks.sh "$ECO3") ;;
+        defines=(-D source="$SOURCE" -D build="$SPARES" -D base="$BUILD")
+        checks=(env RTL_DIR="$SOURCE/rtl" UNTREED="$BUILD/place.odb" SPARE_PLAN="$SPARES/spare_plan.txt" scripts/checks.sh "$SPARES") ;;
     *)
         echo "signoff_all.sh: no configuration $name"
         exit 2 ;;
@@ -97,6 +84,6 @@ end)
     ;;
 
 *)
-    echo "Usage: signoff_all.sh begin | one release|eco1|eco2|eco3 | end"
+    echo "Usage: signoff_all.sh begin | one handoff | end"
     exit 2 ;;
 esac

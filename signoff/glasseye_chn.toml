@@ -1,11 +1,17 @@
 include = "signoff/glasseye_chn.limits.toml"
-design = "design.json"
+design = "build/source.json"
 
+# Release 2.0 (revision 3). The design file is that of the tree's copy with
+# the patches of eco/ applied (make source). The hand-off is the spares'
+# build, which follows the stages up to the final database (base) and the
+# leakage recovery; its netlist is the base's synthesis.
 [vars]
-build = "build/glasseye_chn"
+source = "build/source"
+build = "build/glasseye_chn_spares"
+base = "build/glasseye_chn"
 
 [files]
-synth = "$build/synth.v"
+synth = "$base/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
@@ -89,9 +95,9 @@ workload = "test=workload"
 # BENCH RUNS BEYOND DESIGN.JSON
 [[extra_bench]]
 top = "glasseye_chn_tb"
-files = ["tb/glasseye_chn_model.sv", "tb/glasseye_chn_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=dropped", "+test=ready_hold", "+test=jumps", "+test=reset_seed"]
+files = ["$source/tb/glasseye_chn_model.sv", "$source/tb/glasseye_chn_tb.sv"]
+inc = ["$source/tb"]
+plusargs = ["+test=dropped", "+test=ready_hold", "+test=jumps", "+test=reset_seed", "+test=jump_hold", "+test=jump_symbol"]
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -113,3 +119,7 @@ built = "$build/views/glasseye_chn_pins.csv"
 [[rebuilt]]
 committed = "views/readback.txt"
 built = "$build/views/readback.txt"
+
+[[rebuilt]]
+committed = "views/glasseye_chn_spares.csv"
+built = "$build/views/glasseye_chn_spares.csv"
