@@ -102,7 +102,10 @@ Revision 3 changes the bench as follows.
 Results
 -------
 
-The figures come from the sign-off of run 13, the release run of release 1.0 (``make signoff`` from a clean checkout of commit c50b8a7, then ``signoff run signoff/glasseye_chn.toml --release``), whose databases and figures equal those of run 12 (commit f9e44e5, which holds the four runs added in commit 566edcd).
+On revision 3 (the copy that ``make source`` builds from commit b9698da's patches), ``signoff run signoff/glasseye_chn.toml -j 4 --only lock,design,bench,coverage,mutants`` passed every check: every run passes with ``bench_input_msps`` = 819.1, 99.7% of lines and 94.9% of branches (94.7% by the ``design.json`` runs alone), and 28 of 30 mutants over all modules and 20 of 20 in control logic (27 of 30 and 19 of 20 by the ``design.json`` runs alone); the survivors are those of ``nco`` and ``sincos`` below.
+Without the pause before ``test=dropped``'s jump, the ``drain`` borrow compare survived too (27 of 30).
+
+The figures below come from the sign-off of run 13, the release run of release 1.0 (``make signoff`` from a clean checkout of commit c50b8a7, then ``signoff run signoff/glasseye_chn.toml --release``), whose databases and figures equal those of run 12 (commit f9e44e5, which holds the four runs added in commit 566edcd).
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +207,10 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * Release 1.0 (revision 1) sends a symbol read once a ring's worth of words has been written since its first word with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``), and its bench accepts either outcome there. Revision 2 removes this.
 * Revision 2's rule gives no upper bound on when a word is read while ``fft_ready`` is low, so the two windows that ``test=ring_edge`` holds on the port are expected clean by the test's own setting, backed by a plan check that they reached the port long before their words could be replaced.
 * The model takes ranging ring word X + 512 as the only replacement of word X. After a backward time jump another word could overwrite it, and no run does that.
-* The four extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``.
+* The six extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``, so ``test=jump_hold`` and ``test=jump_symbol`` do not count there.
+* ``test=jump_symbol`` does not wait past each abandoned symbol's would-be end, which would cost about 13,000 cycles a case, so that the symbol is never sent rests on the port staying silent, ``SYM_ACTIVE`` clear and ``SYM_DONE`` at zero.
+* The model leaves six symbol ring words undecided after each jump that abandons a symbol, and its window for either outcome at a symbol's end is set in bus samples and was run at 100% fill only. ``test=dropped`` pauses the bus before its jump so that its offset is exact, and only that run kills the ``drain`` borrow mutant; no checked 4K symbol ends on the macro where that mutant changes a 4K base.
+* The model's segment check is one-sided (a segment never leaves early), with no upper bound outside ``test=jump_hold``'s own bounds, and it takes every word behind the furthest written time as written.
 * Halfband 3 keeps its pair and centre delay lines apart, so near a jump its outputs differ from the literal formula. The specification leaves those values open.
 * The floorplan, scan shift and clock-tree checks and the flow's constraint read leave out spares by their name prefix alone, so a working flop named ``spare_*`` would pass them; only ``scripts/check_spares.tcl`` shows that the cells with that prefix are tied and open, and it runs only where ``SPARE_PLAN`` names a plan.
 * ``tests/spares_missing_cluster`` fails the distance rule only because the cluster it removes, the busiest, leaves cells beyond 20 um; the other two rules it names fail whichever cluster is removed.

@@ -170,6 +170,35 @@ proc gather_far_tree_buffers {block limit report} {
   return $moved
 }
 
+# Repeaters that the tree builder's net repair puts on a long branch (named
+# wire*) come after its levels are balanced, so the leaves behind one arrive
+# a stage late. Each goes, and its loads hang on its driver's net, so that
+# gather_far_tree_buffers then moves the level buffer to them.
+proc remove_clock_repeaters {block report} {
+  set handle [open $report w]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set output_net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$output_net eq "NULL" || $input_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} { continue }
+    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    lassign [$inst getLocation] x y
+    puts $handle [format "removed %-20s at (%.1f, %.1f) um, %d loads moved to %s" [$inst getName] \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+      [llength $loads] [$input_net getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  close $handle
+  return $removed
+}
+
 # A clock buffer behind a clock gate.
 proc behind_gate {inst} {
   set net [[$inst findITerm A] getNet]

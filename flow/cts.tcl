@@ -35,8 +35,12 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -balance_levels -distance_between_buffers 80 -repair_clock_nets -dont_use_dummy_load
 # Tree buffers whose children all lie over 60 um away move to them (run 10:
-# one level buffer north of the SRAM row drove six leaves south of it).
+# one level buffer north of the SRAM row drove six leaves south of it). The
+# net repair's repeaters go first: in run 21 one stood between such a level
+# buffer and the drain band's six leaves, which then arrived 24 to 39 ps
+# after the mean.
 source [file dirname [info script]]/clock_leaves.tcl
+remove_clock_repeaters $block $reports/cts_repeaters.rpt
 gather_far_tree_buffers $block 60 $reports/cts_far_buffers.rpt
 detailed_placement
 # Sinks left far from their leaf buffer move to a nearer leaf of the same tree

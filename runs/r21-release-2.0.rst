@@ -1,0 +1,93 @@
+Run 21: release 2.0, revision 3 laid out by a new run
+=====================================================
+
+Revision 2 (releases 1.1 to 1.3) had two faults in its logic, rows F1 and F2 of the design review.
+A window queued or being sent at a backward timestamp jump waited for the bus time to come round to its last words again, since a segment counted as ready only against the newest ring write's stamp.
+A jump that kept the decimated step at eight left the open symbol running.
+Revision 3 mends both (``eco/eco4-rtl.patch``, ``eco/eco4-bench.patch``), and release 2.0 is its layout.
+
+Why a new run and not a change of metal
+---------------------------------------
+
+The mend of F1 needs a second ring stamp that only moves forward: a 27-bit register loaded under an enable when a write's stamp is at or past it, and a second 27-bit comparison for the segment.
+Mapped by ABC onto the spare kinds alone (NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2 and inverters), the added logic is 220 cells: 28 flops, 27 of them with an enable that the spare flops do not have, 55 inverters, 28 NAND2, 27 NOR2, 24 AOI22, 19 OAI22, 17 AOI21, 14 OAI21 and 8 XOR2 or XNOR2.
+The enables need about 27 more cells as multiplexers in front of the spare flops.
+F2 needs one flop and a few gates.
+
+The drain's stamp and segment registers lie at x 114 to 125 um and y 158 to 180 um in release 1.0's placement, which no later release moved.
+Release 1.3's spare list (``views_eco3/glasseye_chn_spares.csv`` at commit ea2c28a) gives these clusters around them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters within
+     - clusters
+     - flops
+     - AOI22
+     - all gates
+   * - 30 um
+     - 7
+     - 14
+     - 7
+     - 119
+   * - 50 um
+     - 19
+     - 38
+     - 19
+     - 323
+   * - 70 um
+     - 27
+     - 54
+     - 27
+     - 459
+
+Within 50 um the clusters hold too few flops with room for the enables, and too few AOI22 for the comparison and the multiplexers together.
+Beyond that the two 27-bit comparisons would chain cells of clusters up to 70 um apart through the datapath band at 1.125 GHz, and the 28 flops would add clock sinks to the frozen tree.
+So the change does not fit the spares, and release 2.0 is a new run of the whole flow: synthesis of revision 3, the stages to the final database, the leakage recovery and the spare cells, from the tree's copy with the patches of ``eco/`` applied (``make source``).
+
+First build
+-----------
+
+``make final NUM_CORES=8`` built revision 3 from the copy in 98 min, of which detailed routing took 69 min and ended with no violation.
+Global routing ended at setup -30.0 ps (TNS -186.4) and hold +10.2 ps with no overflow, against -15.3 ps (TNS -51.8) in run 12, release 1.0's flow on revision 1; the worst paths were the select registers into ``read_word``.
+The final database missed three targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - target
+   * - setup, func SS
+     - -13.7 ps, ``u_reset_sync/second_stage`` to ``fft_valid``
+     - 0
+   * - hold, func FF
+     - -9.9 ps, ``fft_ready`` to ``u_drain/u_output_queue/used[1]``
+     - 0
+   * - clock skew at SS (``scripts/check_clock_tree.tcl``)
+     - 84.3 ps, ``u_sincos/side_partial[4]`` (214.9 ps) to ``u_drain/read_lane[1]`` (299.2 ps)
+     - at most 80
+   * - port registers against the mean arrival, SS
+     - ``fft_*`` groups +24.1 to +39.5 ps
+     - within 13.4 ps in release 1.0
+   * - slew
+     - 394.6 ps at ``u_drain/window_state[0]/SI``, a scan hop from ``u_drain/pack_lane0[31]``
+     - 320
+
+Both timing misses come from the clock of the drain band, south of the SRAM row, where the output queue and the reset synchronizer's second stage sit.
+The tree builder's net repair put a repeater (``wire4415``) on the branch from the level buffer ``clkbuf_3_2_0_clk_regs``, at the row's north edge, to the band's six leaves, after the levels had been balanced:
+
+.. code-block:: text
+
+   [INFO RSZ-0047] Found 1 long wires.
+   [INFO RSZ-0048] Inserted 1 buffers in 1 nets.
+   [INFO CTS-0033] Balancing latency for clock clk
+
+   32.6  128.3 ^ clkbuf_3_2_0_clk_regs/Y (BUFx12_ASAP7_75t_SL)
+   40.1  168.5 ^ wire4415/Y (BUFx16f_ASAP7_75t_SL)
+   33.2  201.7 ^ clkbuf_leaf_68_clk_regs/Y (BUFx12_ASAP7_75t_SL)
+    7.2  208.9 ^ u_drain/u_output_queue/used[1]$_SDFF_PN0_/CLK
+
+Every register of the band therefore had one stage more than the rest, and the port registers there arrived 24 to 39 ps after the mean that the port budgets are taken from.
+``flow/cts.tcl`` moves a level buffer whose children all lie over 60 um away to them, but the repeater, its only child, stood at (78.6, 55.4) um, inside the SRAM row and 58.7 um away, so the report of that step was empty, and legalisation then put the repeater at the row's south edge.
+The leakage recovery then refused the final database, since it starts only from one within the slew and capacitance limits (``FLW-0093``), so the later stages did not run.

@@ -8,100 +8,47 @@ It is hardened as one flat macro, `glasseye_chn`, on ASAP7 at 1.125 GHz with eig
 
 The picture is run 13, the release run, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
 
-## Release 1.0
+## Release 2.0 (revision 3): open
 
-Release 1.0 is commit c50b8a7.
-It is **signed off** by run 13: `make signoff NUM_CORES=8` from a clean checkout of that commit, with `build` linked to an empty folder, gave SIGNOFF PASS in both modes at SS, TT and FF (29 checks passed, among them `rebuilt`, which proves the views committed under `views/` equal to the fresh build, and `record`; frozen, antenna, levels and faults not applicable, and the lock had no copy beside the clone), and the project's checks passed (`scripts/checks.sh`, 17 of 17).
-`signoff run signoff/glasseye_chn.toml --release` on that build, with the lock compared, then gave SIGNOFF PASS with 30 checks passed and every release bar met.
-Every stage of run 13 gave the same database as run 12 (commit f9e44e5), and the sign-off figures are the same.
-See `runs/r13-release-1.0.rst`; `runs/signoff.csv` is the sign-off recorded from run 12, which run 13's `record` check matched in 16 of 16 figures, and `signoff/pending` is empty.
+Revision 3 mends two faults of revision 2's logic (rows F1 and F2 of `doc/design_review.rst`).
+A window queued or being sent at a backward timestamp jump now goes at once from the ring words already written, where revision 2 held the FFT port until the bus time came round to its words again (up to 2.6 s), and a jump that keeps the decimated step at eight now abandons the open symbol, as `doc/interface.rst` requires.
+`ID` reads 0x47454303.
+The tree's RTL and its locked bench stay release 1.0's: `eco/eco4-rtl.patch` and `eco/eco4-bench.patch`, after ECO 1's two patches, make revision 3, and `make source` applies the four to a copy under `build/source`, from which the flow synthesises.
+The bench's new runs `test=jump_hold` and `test=jump_symbol` fail on revision 2 and pass on revision 3, and on revision 3 the sign-off's function checks pass: 819.1 samples/us, 99.7% of lines and 94.9% of branches, 28 of 30 mutants and 20 of 20 in control logic, the survivors being the `nco` and `sincos` ones that `formal/run.sh` proves.
 
-Closed: the RTL and its bench, the RTL comparison of the frozen RTL, scan stitching and the shift simulation, the clock tree with the chain register's own branch, routing to GDS, the ECO stage, timing in both modes at every corner, the block's share of static drop (0.85% against the 1.5% planned), the hand-off views with their stand-alone constraints read back at every corner, the Liberty models against the routed macro, the project's own checks with their rejected inputs, coverage in CI, the recorded sign-off figures, and release 1.0.
-Open: the mutant survivors in `nco` and `sincos`, which no input within the interface exposes, and the other cases listed in `doc/verification.rst`; the hand-off SDC keeps a register clock pin of `final.v` as the mean-arrival reference of its port budgets (`doc/integration.rst`).
-The hold margin at FF on the chain inputs is 1.6 ps, and the select path into `read_word` keeps 5.9 ps of setup at SS.
+The change does not fit release 1.3's spare cells: the mend of F1 adds a 27-bit register with an enable and two 27-bit comparisons, about 220 cells with 28 flops when mapped onto the spare kinds, and the 19 clusters within 50 um of the drain's stamp registers hold 38 flops without enables and 19 AOI22 (`runs/r21-release-2.0.rst`).
+Release 2.0 is therefore a new run of the whole flow on revision 3: the stages up to the final database in `build/glasseye_chn`, the leakage recovery of ECO 2 as a stage on it (`make recover`), and the spare cells of ECO 3 as a stage on that (`make spares`), whose final database, GDS and views are the hand-off (`make handoff`).
 
-## Release 1.1
+Run 21 (`runs/r21-release-2.0.rst`) builds release 2.0 in the workspace.
+Its first build, at commit 299da9d, reached the final database with no routing violation but missed setup by 13.7 ps (`u_reset_sync/second_stage` to `fft_valid`), hold by 9.9 ps (`fft_ready` into the output queue) and the clock skew limit (84.3 ps against 80), and one scan input read 394.6 ps of slew against 320, so the leakage recovery refused to start.
+The drain band's leaves hung behind a repeater that the tree builder's net repair had added after balancing, so the FFT port's registers arrived 24 to 39 ps after the mean; `flow/cts.tcl` now removes such repeaters before it moves far level buffers to their leaves, which brought those registers to -6.2 to +5.7 ps of the mean at the tree stage and global routing from -30.0 to -7.4 ps of setup with no overflow.
 
-Release 1.1 is ECO 1 (revision 2) of release 1.0, at commit f2cd28e.
-It is **signed off** by run 15: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of that commit, with `build` linked to an empty folder, rebuilt release 1.0 and then ECO 1 from release 1.0's `final.odb`, and gave SIGNOFF PASS on both configurations (`signoff/glasseye_chn.toml`: 29 checks passed; `signoff/glasseye_chn_eco1.toml`: 30 checks passed, among them `frozen`, `goals`, `rebuilt` against `views_eco1/`, `routing`, `drc` and `lvs`), with the project's checks passing on both final databases (17 of 17 and 22 of 22).
-`signoff run --release` on that build then gave SIGNOFF PASS for both: 31 checks for `signoff/glasseye_chn_eco1.toml` and 30 for `signoff/glasseye_chn.toml`, every release bar met, the lock compared and `record` matching 16 of 16 figures in each, so release 1.0 stays signed off from the same checkout.
-Release 1.0's stages and views came out as run 13's, and ECO 1's routed database, final DEF and views byte for byte as the workspace build of the same ECO inputs; the recorded figures equal the committed `runs/signoff.csv`.
-See `runs/r15-release-1.1.rst`.
+**Release 2.0 is not signed off.**
+Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy through the hand-off stages, CI.
+Open: the timing, skew and slew misses above until a build closes them, the leakage recovery, spares, views and sign-off of that build, and the release run from a clean checkout.
 
-Closed for ECO 1: the exact overrun flag and `ID` 0x47454302 in the RTL and documents (`eco/eco1-rtl.patch`), the bench's new run `test=ring_edge` and the changed `test=dropped` (`eco/eco1-bench.patch`), the gate patch, placement and routing on release 1.0's database with nothing moved, timing at every corner, the views in `views_eco1/`, and release 1.1.
-Open: the items listed for release 1.0 above, which ECO 1 leaves as they were; ECO 1 lists no new one. Release 1.1's hold margin at FF on the chain inputs is 2.0 ps, and the select path into `read_word` keeps 5.7 ps of setup at SS.
+## Releases 1.0 to 1.3
 
-## Release 1.2
+These releases are built and signed off at commit ea2c28a, whose README and run records give their figures; the targets table below is theirs.
 
-Release 1.2 is ECO 2 (leakage recovery) of release 1.1, at commit 15c4b54, released from ECO 2's best database with its leakage goal open.
-Run 18 built it: one `make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of that commit, with `build` linked to an empty folder, rebuilt release 1.0, ECO 1 and ECO 2 in turn and ran the three sign-offs and the project's checks side by side, in 188.8 min.
-It gave SIGNOFF PASS for release 1.0 (29 checks) and release 1.1 (30), and SIGNOFF OPEN for ECO 2 (29 checks passed, among them `frozen` with 20 of 20 items, `rebuilt` against `views_eco2/`, `routing`, `drc` and `lvs`), whose one failed item, the goal `leakage_power_mw` (1.9189 mW against at most 1.3538), is listed in `signoff/pending`; the project's checks passed 17, 22 and 21 of each.
-`signoff run --release` on that build then gave SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31), so both stay signed off from the same checkout, and SIGNOFF FAIL for ECO 2 on the leakage goal alone (30 checks passed), since the release bars allow no open item.
-**Release 1.2 is therefore not signed off**: only SIGNOFF PASS is, and ECO 2 cannot reach it while the goal stands, because the SRAMs and the clock tree, which ECO 2 keeps by its rules, leak 1.691 mW on their own.
-Every view and ECO 2's final DEF came out byte for byte as run 16's and run 17's, and the recorded figures equal the committed `runs/signoff.csv`.
-See `runs/r18-release-1.2.rst`.
+| release | what | commit | signed off by |
+|---|---|---|---|
+| 1.0 | revision 1 | c50b8a7 | run 13, SIGNOFF PASS (`runs/r13-release-1.0.rst`) |
+| 1.1 | ECO 1 (revision 2: exact `fft_error`, `ID` 0x47454302) of release 1.0 | f2cd28e | run 15, SIGNOFF PASS (`runs/r15-release-1.1.rst`) |
+| 1.2 | ECO 2 (leakage recovery) of release 1.1 | 15c4b54 | not signed off: SIGNOFF OPEN on its leakage goal (`runs/r18-release-1.2.rst`, `signoff/pending`) |
+| 1.3 | ECO 3 (spare cells) of release 1.2 | 9daaada | run 20, SIGNOFF PASS (`runs/r20-release-1.3.rst`) |
 
-## ECO 3 (spare cells) and release 1.3
-
-Release 1.3 is ECO 3 of release 1.2, at commit 9daaada: 44 clusters of 17 spare cells and two tie cells each, placed on free sites of release 1.2's routed database with no release cell moved, so that a later logic fix can be a change of metal alone (the specification's floorplan section, and `doc/integration.rst` on metal-only changes).
-It is **signed off** by run 20 (`runs/r20-release-1.3.rst`): one `make -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of that commit, with `build` linked to an empty folder, rebuilt release 1.0, ECO 1, ECO 2 and ECO 3 in turn, starting each configuration's sign-off and checks as soon as its build was done, in 236 min.
-It gave SIGNOFF PASS for release 1.0 (29 checks), release 1.1 (30) and ECO 3 (30), SIGNOFF OPEN for ECO 2 on its leakage goal as in run 18, and the project's checks passed 21, 26, 25 and 31 of each; the recorded figures equal the committed `runs/signoff.csv`.
-`signoff run --release` on that build then gave SIGNOFF PASS for ECO 3 (31 checks, `record` 16 of 16 against its committed rows, `goals` 11 of 11, `frozen` 16 of 16) and for releases 1.0 (30) and 1.1 (31), which stay signed off from the same checkout; with it the release run took 259 min.
-Every view under `views/` to `views_eco3/` and every final DEF came out byte for byte as the workspace's (run 19).
-
-Run 19 (commits 891aec7 and bbf4657, `runs/r19-eco3.rst`) built ECO 3 in the workspace from run 18's release 1.2: `make eco3-route` (`eco_flow/spares.tcl` places the clusters where the release's wiring clears each master's shapes, and the tie nets are routed on M2 and M3 in rounds with every other wire held, five rounds and 21 cells moved, 26 min), then the release's extraction, ECO, final, GDS and view stages.
-`signoff run signoff/glasseye_chn_eco3.toml --record` gave **SIGNOFF PASS** (30 checks passed, among them `frozen` with 16 of 16 items against release 1.2's `final.odb` with only `spare_*` excepted, `goals` 11 of 11, `rebuilt` against `views_eco3/`, `routing`, `drc` and `lvs`), and its 14 recorded figures are ECO 3's rows of `runs/signoff.csv`.
-It added 836 cells and routed 88 tie nets (570 um on M2 and M3); nothing was removed, moved or resized, and V3 and M4 to M7 are release 1.2's.
-Leakage rose by 17.7 uW, from 1.9189 to 1.9366 mW, against the 18.0 uW estimated for the spares, power from 57.277 to 57.296 mW, and setup and hold moved from +5.9 to +5.7 ps and from +1.9 to +1.7 ps (goals +5.0 and +1.6 ps).
-`make eco3-picture` draws the clusters (`runs/eco3-spares.png`).
-
-The two mutant survivors open since release 1.0 now rest on proofs against the RTL (`formal/run.sh`, `make formal`, in CI; `doc/verification.rst`): `nco`'s is equivalent at every output for resets of any length, and `sincos`'s agrees at `out_valid` and at every mixer output after the three-edge reset that the interface allows, but its data outputs differ while `out_valid` is low, which is listed as a miss with its trace; a one-edge reset exposes it, and both stay survivors in the sign-off's mutant figures.
-
-Closed for ECO 3: the measurements and plan, the spares, their placement and tie-net routing, timing, power and drop, the sign-off in the workspace, the views in `views_eco3/` with the spare list, and the project's checks on its build (31 of 31, among them the spare check with its five rejected inputs, and the scan, floorplan and clock-tree checks leaving the spares out while rejecting foreign flops).
-Closed with run 20: release 1.3, and the timing of a four-configuration `make signoff` (236 min, 259 with `--release`).
-Open: the hold margin over ECO 3's goal is 0.08 ps; the checks find the spares by their prefix alone; `eco_flow/spare_sites.tcl` repeats ECO 1's hold-net and rule-reading procedures rather than sharing them, since sharing would change ECO 1's stage inputs and rebuild it; the `.odb` files of a clean build do not match the workspace's byte for byte (the DEFs, netlists and views do), and the cause is not traced.
-
-## ECO 2 (leakage recovery)
-
-ECO 2 makes cells with setup slack to spare one or two flavours slower (SLVT to LVT to RVT) on release 1.1's routed database; SLVT, LVT and RVT cells share one layout, so only masters change and no cell, wire or via moves.
-It is release 1.2 (above).
-`make eco2-recover` runs `flow/vt_recover.tcl` on ECO 1's `final.odb`: 13 rounds from 250 ps of slack down to a 6 ps setup reserve, most slack first, each round giving back the swaps behind any endpoint that falls below the setup reserve or the 8 ps hold reserve of a changed flop, or behind a pin over its limit.
-The clock tree's buffers and gates, the cells between the ports and the first or last flops, and the flops on the clock leaves of those flops and of the ports' mean-arrival reference register keep their flavour, so that the block's interface timing and its Liberty models stay as release 1.1's.
-`make eco2-views` then runs the release's extraction, ECO, final, GDS and view stages on it, and `signoff/glasseye_chn_eco2.toml` signs it off against revision 2, with `[frozen]` keeping ports, pins, pin order, outline, clock tree, placement, logic and every wire and via on M1 to M7.
-
-Run 16 (commit c4bbce1, attempt 3 of three) swapped 19,866 cells, 6,797 of them flops: leakage fell from 2.708 to 1.919 mW at SS and 100 C and power from 59.4 to 57.3 mW, with +5.9 ps of setup and +1.9 ps of hold, the SLVT share from 23.0% to 4.9%, and the LEF, pin map and pin capacitances equal to release 1.1's and every Liberty entry within 3.2 ps of them.
-Its sign-off passed 29 checks and failed the goal `leakage_power_mw` alone (at most 1.3538 mW, half of release 1.1's): the SRAM macros and the clock tree, which the ECO keeps by its rules, leak 1.691 mW on their own.
-The goal is listed in `signoff/pending` with the best figure, and ECO 2 is built from its best database, attempt 3's (`runs/r16-eco2.rst`).
-
-Closed for ECO 2: the measurements before the change, the stage and its three attempts, timing at every mode and corner, the views in `views_eco2/`, and the project's checks on its build (21 of 21).
-Run 17 (`runs/r17-three-configurations.rst`) rebuilt release 1.0, ECO 1 and ECO 2 in a clean clone, in two invocations (`make -j2 eco1-views` at commit 0c2c0ff, then `make -j2 signoff` at 9c790e6), in 195 min: the same databases and views byte for byte, SIGNOFF PASS for release 1.0 and ECO 1, SIGNOFF OPEN for ECO 2 on the leakage goal, the project's checks passing on all three, and `--release` on ECO 2 failing on that goal alone.
-Run 18 (`runs/r18-release-1.2.rst`) is release 1.2's run, one clean-checkout `make signoff` of commit 15c4b54.
-Open: the leakage goal (`signoff/pending`), with which ECO 2's sign-off is OPEN and `--release` cannot pass; and the hold spread between the stage's session and sign-off, which reached 9.5 ps on ECO 2's database against the 8 ps that the stage allows for (sign-off's hold is +1.9 ps all the same).
-
-## ECO 1 (revision 2)
-
-ECO 1 makes `fft_error` exact (a unit is flagged exactly when one of its words was overwritten before it was read) and sets `ID` to 0x47454302, as a functional ECO on release 1.0's routed database; it is release 1.1.
-The frozen `rtl/`, `tb/`, `flow/` and `signoff/glasseye_chn.toml` are untouched, so `make` still builds release 1.0.
-The change is `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`; `make eco1-src` applies them to a copy under `build/glasseye_chn_eco1/src`, `make eco1-synth` synthesises it with release 1.0's settings, `make eco1-patch` writes the gate patch (`eco_flow/cones.py`), `make eco1` places and routes it on release 1.0's `final.odb` (`eco_flow/place.tcl`, `baseline.tcl`, `route.tcl`, `check.tcl`) and runs the release's extraction, threshold-voltage ECO and final stages on it, and `make eco1-views` writes its GDS and views.
-`signoff/glasseye_chn_eco1.toml` signs it off with the same limits, a `[frozen]` table started from release 1.0's `final.odb` and its own goals (no cell moved, at most 120 cells added, 60 removed, 300 nets rerouted).
-
-Routing holds every release wire as it is and routes only the changed nets, in rounds: after each, the router's own rule check runs over the ECO's area against a baseline taken on release 1.0's database, and a new finding sends its routed net to the next round with a routing blockage over the held wire it met (a short, or a blockage across a net's only way to its pin, sends the held net too).
-Attempts 1 and 2 (held wires alone, then rerouting both nets of each finding) left corner spacing findings and shorts or did not converge; attempt 3 converged in nine rounds (`runs/r14-eco1.rst`).
-
-Run 14 (attempt 3's second build, commit 4ee295c) signed it off first, and run 15 repeated it from a clean checkout: 66 cells added, 0 removed, 0 resized, 0 moved, 158 nets rerouted; `equiv` and `rtl` on revision 2, `bench` 16 of 16 with `test=ring_edge`, `gatesim`, +5.7 ps setup at func SS and +2.0 ps hold at func FF.
-Its views against release 1.0's: LEF and pin map equal, Liberty within 1.55 ps (`scripts/compare_liberty.py`), area +6.758 um2.
-`runs/eco1-final-diff.png` draws the pixels of the routed picture that changed (`make eco1-picture`): 14,997 of 4,988,000, all in the band above the SRAM row.
-
+ECO 1's gate-patch computation and its placement and routing stages (`eco_flow/cones.py`, `netlist.tcl`, `place.tcl`, `baseline.tcl`, `route.tcl`, `check.tcl`, `rules.tcl`), its rejected patches (`tests/eco_cones`) and the ECO configurations `signoff/glasseye_chn_eco1.toml`, `_eco2.toml` and `_eco3.toml` stay in the tree outside the build and CI; they run at commit ea2c28a, where `make -j2 signoff` builds all four releases (run 20, 236 min).
 ## RTL freeze
 
 The RTL was frozen at commit c735c56.
 Commit 468f6da changed it for the sign-off RTL comparison of run 9, which could not pair registers that hold fixed bits; the two RTLs were proved equal.
-A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit, and reaches the tree as a patch in `eco/` (revisions 2 and 3).
 The floorplan derives the die from 53% utilization of the scan netlist with its macros: 171.504 um wide and 218.160 um high, 37,415 um2 (aspect 1.27).
 
 ## Targets and results
 
-Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e), release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), and release 1.3's (ECO 3) from run 19 (commits 891aec7 and bbf4657, the workspace build), whose recorded figures run 20 (commit 9daaada, the release run) matched, each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
+The table gives releases 1.0 to 1.3, built at commit ea2c28a; release 2.0's figures are in its section above. Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision 2) from run 15 (commit f2cd28e), release 1.2's (ECO 2) from run 18 (commit 15c4b54), whose figures equal those of run 16 (commit c4bbce1, the workspace build that first made ECO 2's database), and release 1.3's (ECO 3) from run 19 (commits 891aec7 and bbf4657, the workspace build), whose recorded figures run 20 (commit 9daaada, the release run) matched, each from the sign-off of its configuration unless a script is named; `runs/index.rst` lists every run with its commit.
 
 | target | specification | release 1.0, run 13 | release 1.1, run 15 | release 1.2 (ECO 2), run 18 | release 1.3 (ECO 3), runs 19 and 20 |
 |---|---|---|---|---|---|
@@ -132,39 +79,35 @@ Release 1.0's figures come from run 13 (commit c50b8a7), release 1.1's (revision
 
 | view | file | comes from |
 |---|---|---|
-| GDS | `build/glasseye_chn/views/final.gds` | `make gds`, copied by `make views`; not committed |
-| netlist | `build/glasseye_chn/views/final.v` | the final stage, copied by `make views`; not committed |
-| parasitics | `build/glasseye_chn/views/final.spef` | the final stage's extraction, copied by `make views`; not committed |
-| LEF abstract | `views/glasseye_chn.lef` | `make views`, `flow/views.tcl` in its SS session |
-| Liberty models | `views/glasseye_chn_<corner>_max.lib` and `_min.lib` for SS, TT and FF | `make views`, `flow/views.tcl`, one session a corner |
-| constraints | `views/glasseye_chn_func.sdc`, `views/glasseye_chn_shift.sdc` | `make views`, `flow/views_sdc.tcl`, from the final database and `flow/constraints/<mode>.sdc` |
-| constraints read back | `views/readback.txt` | `make views`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
-| pin map | `views/glasseye_chn_pins.csv` | `make views`, `flow/pin_map.tcl` |
-| release 1.1 (ECO 1, revision 2) views | `views_eco1/`: the same files for release 1.1; the LEF and pin map equal release 1.0's, the Liberty models differ by at most 1.55 ps and in area (+6.758 um2) | `make eco1-views`; written by run 14 (commit 4ee295c), rebuilt byte for byte by run 15 and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco1.toml` |
-| release 1.2 (ECO 2) views | `views_eco2/`: the same files for release 1.2; the LEF, pin map and pin capacitances equal release 1.1's, the Liberty tables within 3.2 ps of them | `make eco2-views`; written by run 16 (commit c4bbce1), rebuilt byte for byte by runs 17 and 18, and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco2.toml` |
-| release 1.3 (ECO 3) views | `views_eco3/`: the same files for ECO 3; the LEF and pin map equal release 1.2's, the Liberty tables within 0.41 ps of them, the area 102.7 um2 larger | `make eco3-views`; written by run 19, rebuilt byte for byte by run 20, and listed under `[[rebuilt]]` in `signoff/glasseye_chn_eco3.toml` |
-| spare list | `views_eco3/glasseye_chn_spares.csv`: each spare and tie cell with its master, function, flavour, place, orientation and the tie net of each input | `make eco3-views`, `eco_flow/spare_list.tcl`; listed under `[[rebuilt]]` |
+| GDS, netlist, parasitics | `build/glasseye_chn_spares/views/final.gds`, `final.v`, `final.spef` | `make handoff`; not committed |
+| LEF abstract | `views/glasseye_chn.lef` | `make handoff`, `flow/views.tcl` in its SS session |
+| Liberty models | `views/glasseye_chn_<corner>_max.lib` and `_min.lib` for SS, TT and FF | `make handoff`, `flow/views.tcl`, one session a corner |
+| constraints | `views/glasseye_chn_func.sdc`, `views/glasseye_chn_shift.sdc` | `make handoff`, `flow/views_sdc.tcl`, from the final database and `flow/constraints/<mode>.sdc` |
+| constraints read back | `views/readback.txt` | `make handoff`, `flow/readback.tcl`, in OpenSTA at SS, TT and FF |
+| pin map | `views/glasseye_chn_pins.csv` | `make handoff`, `flow/pin_map.tcl` |
+| spare list | `views/glasseye_chn_spares.csv`: each spare and tie cell with its master, function, flavour, place, orientation and the tie net of each input | `make handoff`, `eco_flow/spare_list.tcl` |
 | specification, interface, integration notes | `doc/` | written |
-| reference model and testbench | `tb/` | written |
+| reference model and testbench | `tb/` with the patches of `eco/` | written |
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
-The views of `views/` are release 1.0's: first written from run 12's database, built again byte for byte by run 13 and by run 15 from clean checkouts, and listed under `[[rebuilt]]` in `signoff/glasseye_chn.toml`, so that sign-off proves them equal to a fresh build. The chip team takes release 1.1 by swapping `views/` for `views_eco1/`, release 1.2 by swapping in `views_eco2/`, and release 1.3 by swapping in `views_eco3/`: the macro's name, pins and outline are the same.
+`signoff/glasseye_chn.toml` lists the committed views under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
+Until release 2.0 is closed, `views/` holds release 1.0's views (without a spare list) and `views_eco1/`, `views_eco2/` and `views_eco3/` those of releases 1.1, 1.2 and 1.3, all built at commit ea2c28a; the chip team takes release 1.3, the last signed off, by swapping in `views_eco3/`, since the macro's name, pins and outline are the same.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification with floorplan and clocking, interface, design review, integration notes, verification, generated tables |
-| `rtl/` | Verilog, one module per file; `glasseye_tables.vh` is generated by `scripts/make_tables.py` |
+| `rtl/` | Verilog of revision 1 (release 1.0), one module per file; `glasseye_tables.vh` is generated by `scripts/make_tables.py` |
 | `models/` | simulation models of the two SRAM macros |
-| `tb/` | self-checking testbench and reference model |
+| `tb/` | self-checking testbench and reference model of revision 1, locked; revisions 2 and 3 change it by the patches of `eco/` |
 | `flow/` | ORFS configuration, the project's own Tcl stages, and the constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`), the picture difference (`picture_diff.py`), the flavour map (`flavour_map.py`), the power tables (`power_tables.py`), the spare check and cluster picture (`check_spares.tcl`, `spare_map.py`) and the four sign-offs of `make signoff` (`signoff_all.sh`) |
+| `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`), the picture difference (`picture_diff.py`), the flavour map (`flavour_map.py`), the power tables (`power_tables.py`), the spare check and cluster picture (`check_spares.tcl`, `spare_map.py`) and the sign-off of `make signoff` (`signoff_all.sh`) |
 | `tests/` | bad inputs on which the project's own checks must fail |
 | `runs/` | the runs table, run records and layout pictures |
-| `eco/` | the patches of ECO 1 (revision 2) to the frozen RTL and bench |
-| `eco_flow/` | ECO 1's patch computation (`cones.py`) and its placement, routing and check stages, the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`), and ECO 3's spare recipe, placement, tie-net routing rounds and spare list (`spare_*.tcl`, `spares.tcl`) |
+| `eco/` | the patches of revision 2 (`eco1-*.patch`, ECO 1) and revision 3 (`eco4-*.patch`) to the frozen RTL and bench, which `make source` applies in turn |
+| `eco_flow/` | the spare recipe, placement, tie-net routing rounds and spare list (`spare_*.tcl`, `spares.tcl`), the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`), and ECO 1's patch computation (`cones.py`) with its placement, routing and check stages, which run at commit ea2c28a |
 | `formal/` | the proofs of the `nco` and `sincos` mutant survivors against the RTL (`run.sh`) |
 | `views_eco1/` | the hand-off views of ECO 1, which is release 1.1 |
 | `views_eco2/` | the hand-off views of ECO 2 (leakage recovery), which is release 1.2 |
@@ -172,17 +115,16 @@ The views of `views/` are release 1.0's: first written from run 12's database, b
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the sign-off of this design, and Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and tclsh; the ECO's patch computation also needs Z3 (`z3`), ABC (`yosys-abc`) and GNU patch, and the mutant proofs SymbiYosys (`sby`) with `yosys-smtbmc` and Yices.
+The project needs the machine's `signoff` command, which is the sign-off of this design, and Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and tclsh; `make source` needs GNU patch, and the mutant proofs SymbiYosys (`sby`) with `yosys-smtbmc` and Yices.
 The project writes no copy, wrapper or test of the sign-off checks.
 
 ## Test command
 
 The test command is `.ci/run`, which CI runs on every landing.
-It runs `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants`, `make eco1-src` and `signoff run signoff/glasseye_chn_eco1.toml --only lock,design,bench` (ECO 1's patches applied, and its bench on revision 2), `signoff run signoff/glasseye_chn_eco2.toml --only lock,design` and the same for `glasseye_chn_eco3.toml`, the mutant proofs (`formal/run.sh`), the four-state reset run with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
-The rest of ECO 1's, ECO 2's and ECO 3's sign-off (coverage, mutants, gate-level runs, equivalence, frozen and layout checks) and their own checks run only in `make signoff`.
+It runs `make source` (the patches of `eco/` applied to a copy of the tree), `signoff run signoff/glasseye_chn.toml --only lock,design,bench,coverage,mutants` on that copy (revision 3), the mutant proofs (`formal/run.sh`), the four-state reset run on revision 3 with its rejected copies, the flow through placement (`make ci-place`), `signoff run --early` on the placed database and the floorplan check with its rejected cases, and ends with a pass and fail count.
 
-`make final` builds synthesis, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make gds` streams the GDS and `make views` writes the hand-off views into `build/glasseye_chn/views/`: a max and a min Liberty model for each corner, the LEF abstract, the netlist, SPEF and GDS, the pin map (`glasseye_chn_pins.csv`), and one plain SDC file for each of `func` and `shift`, written from the final database and read back in OpenSTA at SS, TT and FF (`readback.txt`).
-`make -j2 signoff` builds release 1.0, ECO 1, ECO 2 and ECO 3 in turn, with their GDS and views, and starts each configuration's sign-off (`signoff run` at `SIGNOFF_CORES` threads, 4 by default) and the project's checks (`scripts/checks.sh`, with their rejected inputs) as soon as its build is done, beside the next build (`scripts/signoff_all.sh one NAME`). A build stage runs at `NUM_CORES` (8) beside one sign-off with its checks or beside views at `VIEWS_CORES` (4), so at most 14 threads run side by side; the views come out the same at 4 threads as at 8. On the ECOs the checks add the comparison of their views with those of the build they started from (`scripts/compare_liberty.py`), on ECO 1 the patch's rejected cases, and on ECO 3 the spare check. Since a run with `--record` rewrites `runs/signoff.csv`, the rows of each configuration are counted before the first sign-off and after the last, and the target fails if any number changed; it also fails if any of the eight runs fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the four sign-off runs.
+`make final` builds synthesis of the copy, floorplan, placement with scan stitching, the clock tree, global and detailed routing, the ECO stage and the final database under `build/glasseye_chn/`; `make recover` runs the leakage recovery on it and the stages from extraction to the final database again under `build/glasseye_chn_recover/`; `make spares` places and ties the spare cells on that and runs the same stages under `build/glasseye_chn_spares/`; and `make handoff` streams that build's GDS and writes the hand-off views into `build/glasseye_chn_spares/views/`: a max and a min Liberty model for each corner, the LEF abstract, the netlist, SPEF and GDS, the pin map (`glasseye_chn_pins.csv`), the spare list (`glasseye_chn_spares.csv`), and one plain SDC file for each of `func` and `shift`, written from the final database and read back in OpenSTA at SS, TT and FF (`readback.txt`).
+`make signoff` builds the hand-off and then runs `signoff run signoff/glasseye_chn.toml` at `SIGNOFF_CORES` threads (4 by default) beside the project's checks (`scripts/checks.sh`, with their rejected inputs and the spare check), through `scripts/signoff_all.sh`; it fails if either fails, writes its step times to `build/signoff_logs/steps.txt`, and `SIGNOFF_ARGS=--record` passes `--record` to the sign-off, with the rows of `runs/signoff.csv` counted before and after.
 The ECO stage mends the last setup, hold and slew misses on the routed database by swapping cells between SLVT, LVT and RVT, so it routes nothing; `ECO=0` takes the routed database to the final stage without it.
-Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build.
+Each stage is rebuilt when the content of its inputs changes, not their dates, and `BUILD=build/NAME` keeps a run apart from the main build; `SOURCE=.` builds the tree itself, which is release 1.0.
 `make synth HB3_TAPS=N BUILD=build/trialN` synthesizes another tap count.
