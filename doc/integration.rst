@@ -7,7 +7,7 @@ The chain bus passes from each copy's east edge straight into the next copy's we
 Pin map
 -------
 
-``make views`` writes the pin map of the final layout to ``views/glasseye_chn_pins.csv``.
+``make handoff`` writes the pin map of the final layout to ``glasseye_chn_pins.csv`` among the views.
 Each row is one pin shape with its direction, edge, layer, centre from the die's lower-left corner, width along the edge and length into the die, and each chain pin names its partner on the opposite edge.
 The die is 171.504 um wide and 218.160 um tall, and every signal pin is 0.024 um wide and 0.300 um long.
 
@@ -136,7 +136,7 @@ The constraints sit in ``flow/constraints``.
      - the place-and-route flow
      - none
 
-The hand-off constraints are ``views/glasseye_chn_func.sdc`` and ``views/glasseye_chn_shift.sdc``, one plain SDC file a mode, written by ``make views`` from the final database with the reason of each exception kept as a comment.
+The hand-off constraints are ``views/glasseye_chn_func.sdc`` and ``views/glasseye_chn_shift.sdc``, one plain SDC file a mode, written by ``make handoff`` from the final database with the reason of each exception kept as a comment.
 They source nothing and name no file.
 Port delays count from a ``-reference_pin``, the register clock pin of ``final.v`` nearest the mean arrival at SS, TT and FF together, so the files apply with the final netlist and SPEF, and the Liberty models carry the same budgets for a chip-level run.
 ``views/readback.txt`` gives the worst setup and hold of each file read back in OpenSTA at every corner.
