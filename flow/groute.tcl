@@ -19,9 +19,11 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 # not have (GRT-0116), after setup repair as well as after hold repair. The
 # design is routed globally again from the start once the repairs are done.
 # Extraction read slews on nets of many loads up to 35% above the global
-# route's estimate (run 10: 247 ps here, 333 ps extracted, on 104 loads).
+# route's estimate (run 10: 247 ps here, 333 ps extracted, on 104 loads; run
+# 21: a buffer's net of 96 loads repaired with a margin of 30% read 320.8 ps
+# against 320), so the margin covers that with 5% to spare.
 # A fanout limit of 32 instead split 382 nets and cost the scan enable 281 ps.
-repair_design -slew_margin 30 -cap_margin 15
+repair_design -slew_margin 40 -cap_margin 15
 # The last pass took trial t3 from -9.6 to +0.3 ps in 12 s.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

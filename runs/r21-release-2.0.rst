@@ -91,3 +91,50 @@ The tree builder's net repair put a repeater (``wire4415``) on the branch from t
 Every register of the band therefore had one stage more than the rest, and the port registers there arrived 24 to 39 ps after the mean that the port budgets are taken from.
 ``flow/cts.tcl`` moves a level buffer whose children all lie over 60 um away to them, but the repeater, its only child, stood at (78.6, 55.4) um, inside the SRAM row and 58.7 um away, so the report of that step was empty, and legalisation then put the repeater at the row's south edge.
 The leakage recovery then refused the final database, since it starts only from one within the slew and capacitance limits (``FLW-0093``), so the later stages did not run.
+
+Second build: the repeater removed
+----------------------------------
+
+``flow/cts.tcl`` now removes the net repair's repeaters (``remove_clock_repeaters`` in ``flow/clock_leaves.tcl``) before it gathers far level buffers, so that ``clkbuf_3_2_0_clk_regs`` moved to the drain band's six leaves and the branch crosses the SRAM row on one wire from ``clkbuf_0_clk_regs``:
+
+.. code-block:: text
+
+   removed wire4415             at (78.6, 55.4) um, 6 loads moved to clknet_3_2_0_clk_regs
+   moved  clkbuf_3_2_0_clk_regs                    from (78.0, 114.1) to (88.3, 3.8) um: 6 children, the nearest 113.1 um away
+
+The build ran from the clock tree on in a separate worktree, with the stages before it taken from the first build, whose stamps were unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - second build
+   * - FFT port registers against the mean, tree stage (placement parasitics), SS
+     - +6.6 to +21.3 ps
+     - -6.2 to +5.7 ps
+   * - global routing, after repair
+     - setup -30.0 ps (TNS -186.4), hold +10.2 ps
+     - setup -7.4 ps (TNS -20.3), hold +5.3 ps, no overflow
+   * - detailed routing
+     - 69 min, 0 violations
+     - 61 min, 0 violations
+   * - final setup, func SS
+     - -13.7 ps
+     - +0.9 ps
+   * - final hold, func FF
+     - -9.9 ps
+     - -0.7 ps, ``chain_in_q[7]`` into the chain register
+   * - clock skew at SS
+     - 84.3 ps
+     - 76.1 ps (at most 80)
+   * - FFT port registers against the mean, final, SS
+     - +24.1 to +39.5 ps
+     - -10.2 to +3.1 ps
+   * - pins over the slew limit (320 ps)
+     - 1 (394.6 ps)
+     - 5, at most 320.8 ps, all loads of ``u_drain/u_sincos/place3315`` (BUFx10 SLVT, 96 loads)
+
+The ECO stage cannot make an SLVT buffer faster, so the five pins stayed over the limit and the leakage recovery again refused the database.
+The long scan hop of the first build was within the limit here.
+Global routing's repair now works to a slew margin of 40% instead of 30% (``flow/groute.tcl``), since this net of 96 loads, repaired to 30% below the limit at the global route's estimate, read 0.3% over it extracted, as run 10's net of 104 loads had read 35% above its estimate.
