@@ -388,5 +388,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router)
      - not measured (no sign-off)
      - :doc:`r21-release-2.0`
+   * - run 21, third build: slew margin of 40% at global routing, from global routing on
+     - a7a253b
+     - final database, sign-off ``slack`` FAIL (setup and hold), ``electrical`` PASS, skew 77.5 ps
+     - -5.2 (sign-off)
+     - -6.8 (sign-off)
+     - -1.4 (func, FF, chain input; sign-off)
+     - 0
+     - 0 (router)
+     - not measured (no full sign-off)
+     - :doc:`r21-release-2.0`
 
 The spare clusters of ECO 3 are drawn in ``eco3-spares.png`` (``make eco3-picture``, :doc:`r19-eco3`). The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

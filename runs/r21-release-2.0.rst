@@ -138,3 +138,53 @@ The build ran from the clock tree on in a separate worktree, with the stages bef
 The ECO stage cannot make an SLVT buffer faster, so the five pins stayed over the limit and the leakage recovery again refused the database.
 The long scan hop of the first build was within the limit here.
 Global routing's repair now works to a slew margin of 40% instead of 30% (``flow/groute.tcl``), since this net of 96 loads, repaired to 30% below the limit at the global route's estimate, read 0.3% over it extracted, as run 10's net of 104 loads had read 35% above its estimate.
+
+Third build: a slew margin of 40%
+---------------------------------
+
+``flow/groute.tcl`` repairs slew to a margin of 40%, and the build ran again from global routing on.
+The repair found 384 slew violations against 186, and inserted 596 buffers in 306 nets against 225 in 125.
+Global routing ended at setup -18.2 ps (TNS -89.5), hold +5.8 ps and no overflow: the added repeaters on the ``scan_en`` tree to the clock gates cost 11 ps there (``scan_en`` to ``u_drain/u_mixer/u_gate_early/u_cell``, -18.2 ps), which the ECO stage's swaps took back.
+Detailed routing took 75 min and ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second build
+     - third build
+   * - pins over the slew limit
+     - 5
+     - 0 (sign-off ``electrical`` 13 of 13)
+   * - final setup, func SS
+     - +0.9 ps
+     - -5.1 ps, ``fft_ready`` to ``u_drain/u_output_queue/head[13]``; sign-off ``slack`` -5.2 ps, 3 of 19,405 endpoints
+   * - final hold, func FF
+     - -0.7 ps
+     - -1.3 ps, ``chain_in_q[7]`` into the chain register; sign-off ``slack`` -1.4 ps, 2 of 19,399 endpoints
+   * - clock skew at SS
+     - 76.1 ps
+     - 77.5 ps
+   * - FFT port registers against the mean, final, SS
+     - -10.2 to +3.1 ps
+     - -16.8 to -3.9 ps
+
+The sign-off's checks ``slack``, ``clocks`` and ``electrical`` were run on the third build's final database alone (``signoff run signoff/glasseye_chn.toml --only slack,clocks,electrical -D build=build/glasseye_chn``):
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 206 s
+           fail setup/func/SS: -0.005151 ns (at least 0), fft_ready to u_drain/u_output_queue/head[13]$_DFFE_PP_/D; 3 of 19405 endpoints miss, by 0.00679 ns in all
+           fail hold/func/FF: -0.001437 ns (at least 0), chain_in_q[7] to u_chain_reg/chain_out_q[7]$_DFF_P_/D; 2 of 19399 endpoints miss, by 0.002162 ns in all
+   PASS  electrical   13 of 13 items passed, 205 s
+
+With the clock tree unchanged, the FFT port's registers came out 7 to 14 ps earlier against the mean than in the second build, where the routing of the first stages was different, and the setup from ``fft_ready``, whose budget is taken from the mean, went below zero.
+The register tree gives these registers no branch of their own, so their place against the mean follows the tree's wiring across the SRAM row; the chain register has such a branch, timed to the mean (``branch_port_registers``), and its inputs keep the thin hold margin that release 1.0 had (+1.6 ps there).
+The leakage recovery, spare cells, views and sign-off of a closed build were not run in this session.
+
+What is next
+------------
+
+* A branch of its own for the FFT port's registers in the drain band, fed like the chain register's from the tree buffer that lands them nearest the mean at SS and FF, so that their arrival no longer follows the crossing's wiring.
+* More hold margin at the chain inputs than the port hold repair's 15 ps at placement parasitics, which the second and third builds lost by extraction (-0.7 and -1.3 ps).
+* Then the leakage recovery, spares, views and sign-off of that build, and the release run from a clean checkout.

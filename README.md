@@ -19,13 +19,23 @@ The bench's new runs `test=jump_hold` and `test=jump_symbol` fail on revision 2 
 The change does not fit release 1.3's spare cells: the mend of F1 adds a 27-bit register with an enable and two 27-bit comparisons, about 220 cells with 28 flops when mapped onto the spare kinds, and the 19 clusters within 50 um of the drain's stamp registers hold 38 flops without enables and 19 AOI22 (`runs/r21-release-2.0.rst`).
 Release 2.0 is therefore a new run of the whole flow on revision 3: the stages up to the final database in `build/glasseye_chn`, the leakage recovery of ECO 2 as a stage on it (`make recover`), and the spare cells of ECO 3 as a stage on that (`make spares`), whose final database, GDS and views are the hand-off (`make handoff`).
 
-Run 21 (`runs/r21-release-2.0.rst`) builds release 2.0 in the workspace.
-Its first build, at commit 299da9d, reached the final database with no routing violation but missed setup by 13.7 ps (`u_reset_sync/second_stage` to `fft_valid`), hold by 9.9 ps (`fft_ready` into the output queue) and the clock skew limit (84.3 ps against 80), and one scan input read 394.6 ps of slew against 320, so the leakage recovery refused to start.
-The drain band's leaves hung behind a repeater that the tree builder's net repair had added after balancing, so the FFT port's registers arrived 24 to 39 ps after the mean; `flow/cts.tcl` now removes such repeaters before it moves far level buffers to their leaves, which brought those registers to -6.2 to +5.7 ps of the mean at the tree stage and global routing from -30.0 to -7.4 ps of setup with no overflow.
+Run 21 (`runs/r21-release-2.0.rst`) builds release 2.0 in the workspace, in three builds of the stages up to the final database; none has reached the hand-off.
+
+| figure | target | first build (299da9d) | second (f786e49): tree repeater removed | third (a7a253b): slew margin 40% |
+|---|---|---|---|---|
+| setup, func SS | 0 or more | -13.7 ps | +0.9 ps | -5.1 ps (sign-off `slack`: -5.2 ps, `fft_ready` to the output queue) |
+| hold, func FF | 0 or more | -9.9 ps | -0.7 ps | -1.3 ps (sign-off `slack`: -1.4 ps, `chain_in_q[7]`) |
+| clock skew at SS | at most 80 ps | 84.3 ps | 76.1 ps | 77.5 ps |
+| FFT port registers against the mean, SS | | +24.1 to +39.5 ps | -10.2 to +3.1 ps | -16.8 to -3.9 ps |
+| pins over the slew limit | none | 1 | 5 (at most 0.8 ps over) | none (sign-off `electrical` 13 of 13) |
+
+In the first build the drain band's clock leaves hung behind a repeater that the tree builder's net repair had added after balancing; `flow/cts.tcl` now removes such repeaters before it moves far level buffers to their leaves.
+The second build's five slew misses led to a 40% slew margin at global routing (`flow/groute.tcl`).
+The FFT port's registers, which have no clock branch of their own, still move against the mean by about 15 ps from build to build with the wiring across the SRAM row, and the chain inputs' hold is as thin as release 1.0's was; both are the next work (`signoff/pending`).
 
 **Release 2.0 is not signed off.**
-Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy through the hand-off stages, CI.
-Open: the timing, skew and slew misses above until a build closes them, the leakage recovery, spares, views and sign-off of that build, and the release run from a clean checkout.
+Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock tree's crossing of the SRAM row, the slew limit, CI.
+Open: setup from `fft_ready` and hold at the chain inputs on the third build (`signoff/pending`), and then the leakage recovery, spares, views and sign-off of a closed build, and the release run from a clean checkout; the leakage recovery and spare stages have not yet run on revision 3.
 
 ## Releases 1.0 to 1.3
 
