@@ -180,7 +180,9 @@ The sign-off's checks ``slack``, ``clocks`` and ``electrical`` were run on the t
 
 With the clock tree unchanged, the FFT port's registers came out 7 to 14 ps earlier against the mean than in the second build, where the routing of the first stages was different, and the setup from ``fft_ready``, whose budget is taken from the mean, went below zero.
 The register tree gives these registers no branch of their own, so their place against the mean follows the tree's wiring across the SRAM row; the chain register has such a branch, timed to the mean (``branch_port_registers``), and its inputs keep the thin hold margin that release 1.0 had (+1.6 ps there).
-The leakage recovery, spare cells, views and sign-off of a closed build were not run in this session.
+The sign-off's ``clocks`` check passed on it (16 of 16).
+``make signoff`` then went on to the leakage recovery (``make recover``) on this database: it swapped 19,633 cells in 13 rounds and left setup at -5.13 ps and hold at -1.26 ps, as it found them, with no pin over a limit, and shift mode at +553.9 ps of setup and +8.95 ps of hold.
+So the stage runs on revision 3 from the new Makefile; its leakage was not measured, and the spare stage, views and sign-off of a closed build were not run in this session.
 
 What is next
 ------------

@@ -35,7 +35,7 @@ The FFT port's registers, which have no clock branch of their own, still move ag
 
 **Release 2.0 is not signed off.**
 Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock tree's crossing of the SRAM row, the slew limit, CI.
-Open: setup from `fft_ready` and hold at the chain inputs on the third build (`signoff/pending`), and then the leakage recovery, spares, views and sign-off of a closed build, and the release run from a clean checkout; the leakage recovery and spare stages have not yet run on revision 3.
+Open: setup from `fft_ready` and hold at the chain inputs on the third build (`signoff/pending`), and then the leakage recovery, spares, views and sign-off of a closed build, and the release run from a clean checkout; the leakage recovery has run once on the third build (19,633 cells swapped, setup and hold as it found them), and the spare stage not yet.
 
 ## Releases 1.0 to 1.3
 
