@@ -108,7 +108,7 @@ The tree is built for at most 350 ps of insertion delay and 80 ps of skew, which
      - +1.9 to +13.4 ps
 
 The SS figures without derates come from ``scripts/check_clock_tree.tcl``, and the mean arrivals from the sign-off, which takes them midway between early and late.
-The chain register has leaf buffers of its own, so that its clock stays at the mean, from which both halves of a chain crossing count.
+The chain register and the FFT port's registers have leaf buffers of their own, so that their clocks stay within a few ps of the mean, from which both halves of a chain crossing and the FFT port's budgets count.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous.
 Each is sampled by two flops in its own domain for assertion and release, and a pulse must cover at least three edges of its clock.

@@ -3,8 +3,8 @@ source [file dirname [info script]]/rules.tcl
 source [file dirname [info script]]/spare_sites.tcl
 
 # BASELINE RULE CHECK
-# The router's checker on release 1.2's database, in each cluster's box
-# (spare_boxes.txt from spares.tcl): what it finds there is not ECO 3's.
+# The router's checker on the recovered final database, in each cluster's box
+# (spare_boxes.txt from spares.tcl): what it finds there is not the spares'.
 set block [open_stage $::env(RELEASE_ODB)]
 set findings {}
 set boxes [read_list $build/spare_boxes.txt]
@@ -17,4 +17,4 @@ foreach line $boxes {
 }
 write_list $build/spare_baseline_findings.txt $findings
 file copy -force $build/spare_boxes.txt $build/spare_baseline.txt
-utl::info FLW 182 "Rule check before routing, on release 1.2: [llength $findings] findings in [llength $boxes] cluster boxes."
+utl::info FLW 182 "Rule check before routing, on the recovered database: [llength $findings] findings in [llength $boxes] cluster boxes."

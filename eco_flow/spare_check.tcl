@@ -6,7 +6,7 @@ source [file dirname [info script]]/spare_recipe.tcl
 # RULE CHECK, ANTENNAS AND FILL AFTER A ROUND
 # The router's checker runs on a box around each cluster, its cells and the
 # guides of its tie nets grown by check_margin, and what it finds there that the baseline on
-# release 1.2's database (spare_baseline.tcl) did not is new. One box over
+# the recovered database (spare_baseline.tcl) did not is new. One box over
 # every cluster would be the whole die. A new finding moves the spare
 # nearest to it; a clean block gets its fill and becomes route.odb.
 set routing $build/spare_routing.odb

@@ -222,10 +222,15 @@ proc behind_gate {inst} {
 # Registers on a port path take their clock budget from the mean arrival, and
 # the chain register passes data between two copies, each side with 45 ps of
 # their skew. On a leaf shared with the datapath it arrived 42 ps after the
-# mean at FF in run 11b. Such a group gets leaf buffers of its own beside it,
-# one for each run of group_size registers in y, all fed from the tree buffer
-# that brings the group nearest the mean at SS and FF. The candidates are
-# timed in turn with placement parasitics.
+# mean at FF in run 11b; the FFT port's registers, on leaves of their own but
+# fed wherever the tree builder put them, came out 3.9 to 16.8 ps before the
+# mean in run 21's third build. Such a group gets leaf buffers of its own
+# beside it, one for each run of group_size registers along the group's
+# longer side (y for the chain register's column, x for the FFT port's band),
+# all fed from the tree buffer that brings the group nearest its target
+# offset from the mean at SS and FF, directly or through one trunk buffer at
+# the leaves' centre. The candidates are timed in turn with placement
+# parasitics.
 proc group_offsets {pins} {
   lassign [::clock_arrival::measure clk] name latencies means
   set sums {}
@@ -247,14 +252,18 @@ proc format_offsets {offsets} {
   join [lmap {corner offset} $offsets {format "%s %+.1f ps" $corner $offset}] ", "
 }
 
-proc branch_port_registers {block name flops master group_size candidates report} {
+# axis: y (leaf west of each run) or x (leaf at each run's centre); target:
+# the wanted offset from the mean in ps; trunk_master: "" for leaves fed
+# straight from the chosen buffer.
+proc branch_port_registers {block name flops master group_size candidates report {axis y} {target 0.0} {trunk_master ""}} {
   set dbu [$block getDbUnitsPerMicron]
-  set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $flops]
+  set index [expr {$axis eq "x" ? 0 : 1}]
+  set flops [lsort -command [list apply {{index a b} {expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}}} $index] $flops]
   set pins [lmap flop $flops {string map {\\ {}} "[$flop getName]/CLK"}]
   set handle [open $report w]
-  puts $handle [format "%s: %d registers, before: %s" $name [llength $flops] [format_offsets [group_offsets $pins]]]
+  puts $handle [format "%s: %d registers, target %+.1f ps, before: %s" $name [llength $flops] $target [format_offsets [group_offsets $pins]]]
 
-  # Leaf buffers west of the group
+  # Leaf buffers beside each run
   set old_nets {}
   set buffers {}
   for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
@@ -264,31 +273,68 @@ proc branch_port_registers {block name flops master group_size candidates report
     $net setSigType CLOCK
     [$leaf findITerm Y] connect $net
     set left 1e12
+    set sum_x 0
     set sum_y 0
     foreach flop $members {
       set clock_pin [$flop findITerm CLK]
+      set driver [[$clock_pin getNet] getFirstDriverInst]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [behind_gate $driver]} {
+        utl::error FLW 62 "[$flop getName] of the $name group is not clocked from the ungated register tree."
+      }
       lappend old_nets [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
       set left [expr {min($left, [[$flop getBBox] xMin])}]
+      incr sum_x [lindex [$flop getLocation] 0]
       incr sum_y [lindex [$flop getLocation] 1]
     }
-    $leaf setLocation [expr {round($left - [$master getWidth] - 0.5 * $dbu)}] [expr {$sum_y / [llength $members]}]
+    if {$axis eq "x"} {
+      $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    } else {
+      $leaf setLocation [expr {round($left - [$master getWidth] - 0.5 * $dbu)}] [expr {$sum_y / [llength $members]}]
+    }
     $leaf setPlacementStatus PLACED
     lappend buffers $leaf
   }
 
-  # Leaves left without sinks go.
-  foreach net [lsort -unique $old_nets] {
+  # Leaves left without sinks go, and so do tree buffers left without leaves.
+  set nets [lsort -unique $old_nets]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 0} {
+    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        puts $handle "removed empty leaf [$inst getName]"
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+        puts $handle "removed empty clock buffer [$inst getName]"
         odb::dbInst_destroy $inst
       }
       odb::dbNet_destroy $net
     }
+  }
+
+  # Trunk
+  set fed $buffers
+  if {$trunk_master ne ""} {
+    set trunk [odb::dbInst_create $block $trunk_master ${name}_clkbuf_trunk]
+    set trunk_net [odb::dbNet_create $block ${name}_clkbuf_trunk_clk]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $buffers {
+      [$leaf findITerm A] connect $trunk_net
+      incr sum_x [lindex [$leaf getLocation] 0]
+      incr sum_y [lindex [$leaf getLocation] 1]
+    }
+    $trunk setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+    $trunk setPlacementStatus PLACED
+    set fed [list $trunk]
+    puts $handle "trunk ${name}_clkbuf_trunk drives [llength $buffers] leaves"
   }
 
   # Driver, timed
@@ -296,21 +342,21 @@ proc branch_port_registers {block name flops master group_size candidates report
   set best_score 1e9
   foreach candidate $candidates {
     set net [[$candidate findITerm Y] getNet]
-    foreach leaf $buffers {
+    foreach leaf $fed {
       set input [$leaf findITerm A]
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $net
     }
     estimate_parasitics -placement
     set offsets [group_offsets $pins]
-    set score [tcl::mathfunc::max {*}[lmap {corner offset} $offsets {expr {abs($offset)}}]]
+    set score [tcl::mathfunc::max {*}[lmap {corner offset} $offsets {expr {abs($offset - $target)}}]]
     puts $handle [format "  from %-40s %s" [$candidate getName] [format_offsets $offsets]]
     if {$score < $best_score} {
       set best $candidate
       set best_score $score
     }
   }
-  foreach leaf $buffers {
+  foreach leaf $fed {
     set input [$leaf findITerm A]
     $input disconnect
     $input connect [[$best findITerm Y] getNet]

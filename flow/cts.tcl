@@ -55,36 +55,75 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 
-# CHAIN REGISTER BRANCH
+# PORT REGISTER BRANCHES
 # Candidates are the tree buffers above the leaves, ranked by their arrival at
-# SS plus about 20 ps for the new leaf and 0.3 ps a micron of stem.
-set chain_flops {}
-foreach port [get_ports chain_out_*] {
-  foreach cell [sta::get_fanin -to $port -flat -only_cells -startpoints_only] {
+# SS plus about 20 ps for each new stage and 0.3 ps a micron of stem; the
+# first count of them are timed. That estimate missed the FFT port's trunk
+# and leaves by up to 13 ps, so twelve are timed there.
+set mean_slow [mean_clock_arrival clk slow]
+proc branch_candidates {block x y stages target count} {
+  set ranked {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [clock_root [$inst findITerm A]] ne "clk" || [behind_gate $inst]} { continue }
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads] || [llength [lsearch -all -inline -not -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*]]} { continue }
+    lassign [$output getAvgXY] found bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double([$block getDbUnitsPerMicron])}]
+    set arrival [get_property [get_pins [$output getName]] arrival_max_rise]
+    lappend ranked [list [expr {abs($arrival + 20.0 * $stages + 0.3 * $distance - $::mean_slow - $target)}] $inst]
+  }
+  lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $item 1}
+}
+proc sequential_cells {cells} {
+  set flops {}
+  foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-      lappend chain_flops $inst
+      lappend flops $inst
     }
   }
+  lsort -unique $flops
 }
-set chain_flops [lsort -unique $chain_flops]
-set mean_slow [mean_clock_arrival clk slow]
+
+# The chain register: a column of 65 registers, 22 to a leaf. Its inputs'
+# hold at FF is the side that binds: in run 21's third build, at sign-off
+# extraction, the chain inputs kept 31.6 ps of setup at SS or more and
+# -1.3 ps of hold at FF, with the largest delay cell in place, while the
+# chain outputs kept 85 ps of setup and 32.5 ps of hold. The group is clocked
+# 8 ps before the mean, which moves 8 ps from the inputs' setup to their hold
+# and takes 8 ps of the outputs' hold.
+set chain_flops [sequential_cells [sta::get_fanin -to [get_ports chain_out_*] -flat -only_cells -startpoints_only]]
 lassign [[lindex $chain_flops [expr {[llength $chain_flops] / 2}]] getLocation] column_x column_y
-set ranked {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} { continue }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [clock_root [$inst findITerm A]] ne "clk" || [behind_gate $inst]} { continue }
-  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {![llength $loads] || [llength [lsearch -all -inline -not -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*]]} { continue }
-  lassign [$output getAvgXY] found x y
-  set distance [expr {(abs($x - $column_x) + abs($y - $column_y)) / double([$block getDbUnitsPerMicron])}]
-  set arrival [get_property [get_pins [$output getName]] arrival_max_rise]
-  lappend ranked [list [expr {abs($arrival + 20.0 + 0.3 * $distance - $mean_slow)}] $inst]
+branch_port_registers $block chain $chain_flops [[ord::get_db] findMaster $clock_buffer] 22 \
+  [branch_candidates $block $column_x $column_y 1 -8.0 6] $reports/cts_chain_branch.rpt y -8.0
+detailed_placement
+estimate_parasitics -placement
+
+# The FFT port: the registers that fft_ready reaches and those that drive the
+# port's outputs, a band along the south edge, 26 to a leaf along x, through
+# one trunk buffer. Setup from fft_ready binds: in run 21's third build
+# fft_ready's paths into the output queue's head register missed setup by
+# 5.1 ps at SS, while its hold kept 24.5 ps at FF and the port's outputs
+# 40.9 ps of setup and 44.3 ps of hold. The group is clocked 8 ps after the
+# mean, which gives fft_ready's paths 8 ps and takes 8 ps of its hold and of
+# the outputs' setup.
+set fft_flops [sequential_cells [concat \
+  [sta::get_fanout -from [get_ports fft_ready] -flat -endpoints_only -only_cells] \
+  [sta::get_fanin -to [get_ports {fft_data[*] fft_valid fft_first fft_last fft_kind fft_tag[*] fft_error fft_restart}] \
+     -flat -only_cells -startpoints_only]]]
+set sum_x 0
+set sum_y 0
+foreach flop $fft_flops {
+  incr sum_x [lindex [$flop getLocation] 0]
+  incr sum_y [lindex [$flop getLocation] 1]
 }
-set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $item 1}]
-branch_port_registers $block chain $chain_flops [[ord::get_db] findMaster $clock_buffer] 22 $candidates \
-  $reports/cts_chain_branch.rpt
+set band_x [expr {$sum_x / [llength $fft_flops]}]
+set band_y [expr {$sum_y / [llength $fft_flops]}]
+branch_port_registers $block fft $fft_flops [[ord::get_db] findMaster $clock_buffer] 26 \
+  [branch_candidates $block $band_x $band_y 2 8.0 12] $reports/cts_fft_branch.rpt x 8.0 \
+  [[ord::get_db] findMaster $clock_buffer]
 detailed_placement
 estimate_parasitics -placement
 

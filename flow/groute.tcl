@@ -34,8 +34,10 @@ repair_timing -hold -hold_margin 15
 # The cells are judged on placement parasitics: the global route's estimate
 # drops a changed net's wire, and run 11 gave up 21 chain pins on such
 # readings (an HB1 read setup 4.4 ps, and taken out again, 74.4 ps).
+# A margin of 15 ps here left the chain inputs -1.3 ps of hold at sign-off
+# extraction in run 21's third build, so the margin is 25.
 source $::flow_dir/port_hold.tcl
-repair_port_hold 15 5 4 {estimate_parasitics -placement}
+repair_port_hold 25 5 4 {estimate_parasitics -placement}
 detailed_placement
 global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 30
 estimate_parasitics -global_routing
