@@ -24,8 +24,14 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 # against 320), so the margin covers that with 5% to spare.
 # A fanout limit of 32 instead split 382 nets and cost the scan enable 281 ps.
 repair_design -slew_margin 40 -cap_margin 15
-# The last pass took trial t3 from -9.6 to +0.3 ps in 12 s.
-repair_timing -setup -repair_tns 100
+# The last pass took trial t3 from -9.6 to +0.3 ps in 12 s. Buffer removal
+# is left out: in run 22 it took out the buffers that the slew repair had put
+# on ranging_hold_valid's net, to gain on its path into the ranging RAM, and
+# left 109 loads on one BUFx5 (337 ps here, 360 ps extracted, against 320),
+# which the ECO stage cannot mend. Slew is repaired once more after setup,
+# so that no other move leaves a pin over the limit.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin 40 -cap_margin 15
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Extraction read hold up to 16 ps worse than here (run 9's mixer paths), and
 # the ECO can only swap threshold voltages.
@@ -42,6 +48,10 @@ detailed_placement
 global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 30
 estimate_parasitics -global_routing
 report_stage_slack $reports/groute_slack.rpt
+set handle [open $reports/groute_slack.rpt a]
+puts $handle [format "max slew violations %d, max capacitance violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+close $handle
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/groute_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/groute_hold_paths.rpt
 
