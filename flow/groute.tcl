@@ -5,6 +5,49 @@ set block [open_stage $build/cts.odb]
 estimate_parasitics -placement
 read_stage_constraints 1
 
+# Buffers driving a pin whose slew at SS is above (100 - margin)% of the
+# Liberty's 320 ps limit are made larger, within their threshold voltage, up
+# to BUFx16f; any other driver over it is only reported.
+proc slew_over_margin {pins margin} {
+  set over -1e9
+  foreach pin $pins {
+    set over [expr {max($over, [get_property $pin slew_max] - (1.0 - $margin / 100.0) * 320.0)}]
+  }
+  return $over
+}
+proc size_slew_drivers {margin} {
+  set block [ord::get_db_block]
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} { continue }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [string map {\\ {}} [$iterm getName]] : [continue]}}]
+    if {![llength $loads]} { continue }
+    set pins [get_pins -quiet $loads]
+    if {[slew_over_margin $pins $margin] <= 0} { continue }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF[^_]+)_ASAP7_75t_(.+)$} $master -> size flavour] || [lsearch $sizes $size] < 0} {
+      utl::warn FLW 64 "[$net getName] is over the slew margin and its driver [$driver getName] ($master) is no buffer."
+      continue
+    }
+    if {$size eq [lindex $sizes end]} {
+      utl::warn FLW 67 "[$net getName] is over the slew margin and its driver [$driver getName] ($master) is the largest buffer."
+      continue
+    }
+    set cell [get_cells [string map {\\ {}} [$driver getName]]]
+    foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+      replace_cell $cell [lindex [get_lib_cells */${larger}_ASAP7_75t_$flavour] 0]
+      if {[slew_over_margin $pins $margin] <= 0} { break }
+    }
+    incr resized
+    utl::info FLW 65 [format "%s on %s (%d loads): %s to %s, %.1f ps over the margin." [$driver getName] [$net getName] \
+      [llength $loads] $master [[$driver getMaster] getName] [slew_over_margin $pins $margin]]
+  }
+  utl::info FLW 66 "$resized buffers made larger for slew."
+}
+
 # GLOBAL ROUTING
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 pin_access
@@ -24,14 +67,17 @@ report_stage_slack $reports/groute_slack_before_repair.rpt
 # against 320), so the margin covers that with 5% to spare.
 # A fanout limit of 32 instead split 382 nets and cost the scan enable 281 ps.
 repair_design -slew_margin 40 -cap_margin 15
-# The last pass took trial t3 from -9.6 to +0.3 ps in 12 s. Buffer removal
-# is left out: in run 22 it took out the buffers that the slew repair had put
-# on ranging_hold_valid's net, to gain on its path into the ranging RAM, and
-# left 109 loads on one BUFx5 (337 ps here, 360 ps extracted, against 320),
-# which the ECO stage cannot mend. Slew is repaired once more after setup,
-# so that no other move leaves a pin over the limit.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_design -slew_margin 40 -cap_margin 15
+# The last pass took trial t3 from -9.6 to +0.3 ps in 12 s.
+repair_timing -setup -repair_tns 100
+# In run 22 setup repair took out the buffers that the slew repair had put on
+# ranging_hold_valid's net, to gain on its path into the ranging RAM, and left
+# 109 loads on one BUFx5 (337 ps here, 360 ps extracted, against 320), which
+# the ECO stage cannot mend. Slew repair again would buffer such nets anew and
+# lose the gain: with buffer removal left out, that path read -15.4 ps here,
+# and a second slew repair split the select registers' net into read_word
+# (-34.4 ps). So buffers whose nets setup repair left over the slew margin are
+# only made larger.
+size_slew_drivers 40
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Extraction read hold up to 16 ps worse than here (run 9's mixer paths), and
 # the ECO can only swap threshold voltages.
