@@ -739,8 +739,36 @@ proc spare_move {block names refused_file plan_file} {
   }
 }
 
-# The new cells on the nets of a finding, or under it, nearest its box.
+# The new cells on the nets of a finding, or under it, nearest its box. A
+# cell that an earlier round moved already gives way to the next nearest
+# within reach: in run 22 one finding beside a tie net stood through four
+# rounds that each moved the same inverter again.
+proc spare_moved_before {} {
+  set names {}
+  if {[file exists $::build/spare_rounds.txt]} {
+    foreach line [split [read_list_text $::build/spare_rounds.txt] "\n"] {
+      if {[lindex $line 0] eq "moved"} {
+        lappend names [lindex $line 1]
+      }
+    }
+  }
+  return $names
+}
+proc read_list_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
 proc spare_culprit {block names box} {
+  set moved [spare_moved_before]
+  set fresh [spare_nearest_culprit $block $names $box $moved]
+  if {$fresh ne ""} {
+    return $fresh
+  }
+  return [spare_nearest_culprit $block $names $box {}]
+}
+proc spare_nearest_culprit {block names box moved} {
   set dbu [$block getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
   foreach name $names {
@@ -766,6 +794,7 @@ proc spare_culprit {block names box} {
   }
   set best ""
   foreach inst $candidates {
+    if {[$inst getName] in $moved} { continue }
     set cell [$inst getBBox]
     set dx [expr {max(0.0, max([$cell xMin] / double($dbu) - $x1, $x0 - [$cell xMax] / double($dbu)))}]
     set dy [expr {max(0.0, max([$cell yMin] / double($dbu) - $y1, $y0 - [$cell yMax] / double($dbu)))}]
