@@ -398,5 +398,35 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router)
      - not measured (no full sign-off)
      - :doc:`r21-release-2.0`
+   * - run 22, release 2.0: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean clone; first pass, with the FFT port's and the chain register's clock branches
+     - 7841b16
+     - final database; the leakage recovery refused it (64 pins of one net over the slew limit, up to 360.7 ps)
+     - +8.9
+     - 0
+     - +5.3 (func, FF)
+     - 0
+     - 0 (router)
+     - not measured (no sign-off)
+     - :doc:`r22-release-2.0`
+   * - run 22, second pass: setup repair without buffer removal and a second slew repair, from global routing on
+     - 1b20d2f
+     - global routing, stopped: setup -34.4 ps there
+     - -34.4 (global route)
+     - -206.8 (global route)
+     - +11.2 (global route)
+     - 0
+     -
+     - not measured
+     - :doc:`r22-release-2.0`
+   * - run 22, third pass: buffers left over the slew margin by setup repair made larger, from global routing on; then the spare stage again with commit c51867f
+     - 6c6d202, c51867f
+     - leakage recovery done (setup +6.3 ps, hold +3.7 ps); spare stage stopped in its ninth round on one rule-check finding, then started again
+     - +5.8
+     - 0
+     - +3.9 (func, FF, chain input)
+     - 0
+     - 0 (router)
+     - not measured (no sign-off yet)
+     - :doc:`r22-release-2.0`
 
 The spare clusters of ECO 3 are drawn in ``eco3-spares.png`` (``make eco3-picture``, :doc:`r19-eco3`). The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

@@ -19,23 +19,26 @@ The bench's new runs `test=jump_hold` and `test=jump_symbol` fail on revision 2 
 The change does not fit release 1.3's spare cells: the mend of F1 adds a 27-bit register with an enable and two 27-bit comparisons, about 220 cells with 28 flops when mapped onto the spare kinds, and the 19 clusters within 50 um of the drain's stamp registers hold 38 flops without enables and 19 AOI22 (`runs/r21-release-2.0.rst`).
 Release 2.0 is therefore a new run of the whole flow on revision 3: the stages up to the final database in `build/glasseye_chn`, the leakage recovery of ECO 2 as a stage on it (`make recover`), and the spare cells of ECO 3 as a stage on that (`make spares`), whose final database, GDS and views are the hand-off (`make handoff`).
 
-Run 21 (`runs/r21-release-2.0.rst`) builds release 2.0 in the workspace, in three builds of the stages up to the final database; none has reached the hand-off.
+Run 21 (`runs/r21-release-2.0.rst`) built release 2.0 in the workspace, in three builds of the stages up to the final database, and missed setup from `fft_ready` and hold at the chain inputs.
+Run 22 (`runs/r22-release-2.0.rst`) is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean clone of commit 7841b16, where the FFT port's registers get a clock branch of their own and the chain register's branch aims 8 ps before the mean, where its inputs' hold binds.
+It stopped on two faults of global routing's repairs and one of the spare stage; each fix was committed and pulled into the clone, and the same command then redid the stages whose inputs had changed.
 
-| figure | target | first build (299da9d) | second (f786e49): tree repeater removed | third (a7a253b): slew margin 40% |
+| figure (flow's timer, final database) | target | run 21, third build (a7a253b) | run 22, first pass (7841b16) | run 22, third pass (6c6d202) |
 |---|---|---|---|---|
-| setup, func SS | 0 or more | -13.7 ps | +0.9 ps | -5.1 ps (sign-off `slack`: -5.2 ps, `fft_ready` to the output queue) |
-| hold, func FF | 0 or more | -9.9 ps | -0.7 ps | -1.3 ps (sign-off `slack`: -1.4 ps, `chain_in_q[7]`) |
-| clock skew at SS | at most 80 ps | 84.3 ps | 76.1 ps | 77.5 ps |
-| FFT port registers against the mean, SS | | +24.1 to +39.5 ps | -10.2 to +3.1 ps | -16.8 to -3.9 ps |
-| pins over the slew limit | none | 1 | 5 (at most 0.8 ps over) | none (sign-off `electrical` 13 of 13) |
+| setup, func SS | 0 or more | -5.1 ps | +8.9 ps | +5.8 ps |
+| hold, func FF | 0 or more | -1.3 ps | +5.3 ps | +3.9 ps |
+| clock skew at SS | at most 80 ps | 77.5 ps | 77.5 ps | 78.9 ps |
+| FFT port registers against the mean, SS | | -16.8 to -3.9 ps | -5.6 to -0.5 ps | -3.7 to +1.8 ps |
+| pins over the slew limit | none | none | 64 (one net, up to 360.7 ps) | none |
 
-In the first build the drain band's clock leaves hung behind a repeater that the tree builder's net repair had added after balancing; `flow/cts.tcl` now removes such repeaters before it moves far level buffers to their leaves.
-The second build's five slew misses led to a 40% slew margin at global routing (`flow/groute.tcl`).
-The FFT port's registers, which have no clock branch of their own, still move against the mean by about 15 ps from build to build with the wiring across the SRAM row, and the chain inputs' hold is as thin as release 1.0's was; both are the next work (`signoff/pending`).
+In the first pass, global routing's setup repair took out the buffers that its slew repair had put on `ranging_hold_valid`'s net of 109 loads, which the ECO stage cannot mend; `flow/groute.tcl` now makes such a net's buffer larger instead (the second pass, which buffered it again, lost 34 ps).
+The third pass's leakage recovery swapped 19,634 cells and ended at setup +6.3 ps and hold +3.7 ps.
+Its spare stage was left with one rule-check finding that five rounds did not cure, since each moved the same spare again; `eco_flow/spare_sites.tcl` now moves the nearest spare not yet moved (commit c51867f), and the spare stage is running again in the clone.
 
 **Release 2.0 is not signed off.**
-Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock tree's crossing of the SRAM row, the slew limit, CI.
-Open: setup from `fft_ready` and hold at the chain inputs on the third build (`signoff/pending`), and then the leakage recovery, spares, views and sign-off of a closed build, and the release run from a clean checkout; the leakage recovery has run once on the third build (19,633 cells swapped, setup and hold as it found them), and the spare stage not yet.
+Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, setup, hold and slew on run 22's final database by the flow's own timer, the leakage recovery, CI.
+Open: the spare stage, views and sign-off of run 22, then `views/` (still release 1.0's, so `rebuilt` cannot pass before release 2.0's are committed) and `--release`; the two timing rows in `signoff/pending` stand until the sign-off reads run 22.
+The skew of 78.9 ps is within its limit by 1.1 ps.
 
 ## Releases 1.0 to 1.3
 
