@@ -151,8 +151,16 @@ The spare stage placed 44 clusters of 836 cells with 88 tie nets (0.0180 mW of l
 After three rounds that moved the spares whose routes the router or the rule check had faulted, one new finding was left, ``Corner Spacing M3`` between ``spare_c04_tielo_0_net`` and ``u_drain/_00784_`` at (115.146, 13.291) um, and the rounds from the fifth to the ninth each moved the same spare, ``spare_c04_inv2_0``, again without curing it.
 The run was stopped in its ninth round, and ``eco_flow/spare_sites.tcl`` now takes as the culprit the nearest spare that no earlier round has moved, where one lies within reach (commit c51867f); the same command then began the spare stage again from its placement.
 
+Spare stage and sign-off
+------------------------
+
+With commit c51867f the spare stage moved ``spare_c04_inv2_1`` in place of the spare moved before, and its rule check then found no new finding (35 findings, all in the baseline); the views were written.
+The sign-off of ``make signoff`` then ended SIGNOFF FAIL with 1 check passed (``lock``) and the others in error: ``design: there is no file build/source.json``.
+The clone's ``build`` holds ``source`` and ``source.stamp`` but no ``source.json``, so the sign-off configuration's design file was never written in this build; the cause in the Makefile is not yet traced.
+
 Status
 ------
 
-At the time of this record the spare stage of commit c51867f is running in the clone, and the views and the sign-off have not run on run 22, so release 2.0 is not signed off.
-The flow's own figures above, on the final database before the leakage recovery, meet setup and hold and the slew limit; the sign-off reads its own extraction, which in run 21 gave figures within 0.1 ps of these.
+Release 2.0 is not signed off: the sign-off has not yet read run 22's hand-off database.
+The flow's own figures above, on the final database before the leakage recovery, meet setup and hold and the slew limit.
+Next: trace why ``build/source.json`` is missing, write it, and run the sign-off on run 22's build (``make signoff`` again redoes only what changed), then commit release 2.0's views and run ``--release``.

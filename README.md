@@ -33,11 +33,11 @@ It stopped on two faults of global routing's repairs and one of the spare stage;
 
 In the first pass, global routing's setup repair took out the buffers that its slew repair had put on `ranging_hold_valid`'s net of 109 loads, which the ECO stage cannot mend; `flow/groute.tcl` now makes such a net's buffer larger instead (the second pass, which buffered it again, lost 34 ps).
 The third pass's leakage recovery swapped 19,634 cells and ended at setup +6.3 ps and hold +3.7 ps.
-Its spare stage was left with one rule-check finding that five rounds did not cure, since each moved the same spare again; `eco_flow/spare_sites.tcl` now moves the nearest spare not yet moved (commit c51867f), and the spare stage is running again in the clone.
+Its spare stage was left with one rule-check finding that five rounds did not cure, since each moved the same spare again; `eco_flow/spare_sites.tcl` now moves the nearest spare not yet moved (commit c51867f), and with it the spare stage finished clean and the views were written. The sign-off then stopped in error on every check but `lock`, since the build had no `build/source.json` (its design file); that is the next work.
 
 **Release 2.0 is not signed off.**
 Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, setup, hold and slew on run 22's final database by the flow's own timer, the leakage recovery, CI.
-Open: the spare stage, views and sign-off of run 22, then `views/` (still release 1.0's, so `rebuilt` cannot pass before release 2.0's are committed) and `--release`; the two timing rows in `signoff/pending` stand until the sign-off reads run 22.
+Open: `build/source.json` missing in run 22's build, the sign-off of run 22, then `views/` (still release 1.0's, so `rebuilt` cannot pass before release 2.0's are committed) and `--release`; the two timing rows in `signoff/pending` stand until the sign-off reads run 22.
 The skew of 78.9 ps is within its limit by 1.1 ps.
 
 ## Releases 1.0 to 1.3
