@@ -87,7 +87,10 @@ SIGNOFF_ALL = SIGNOFF_CORES=$(SIGNOFF_CORES) SOURCE=$(SOURCE) BUILD=$(BUILD) SPA
 
 .PHONY: signoff-begin signoff-handoff
 
-signoff-begin:
+# The sign-off reads the copy's design file, which make writes first.
+SOURCE_JSON = $(if $(filter .,$(SOURCE)),,$(SOURCE).json)
+
+signoff-begin: $(SOURCE_JSON)
 	$(SIGNOFF_ALL) begin
 
 signoff-handoff: handoff | signoff-begin
