@@ -156,11 +156,76 @@ Spare stage and sign-off
 
 With commit c51867f the spare stage moved ``spare_c04_inv2_1`` in place of the spare moved before, and its rule check then found no new finding (35 findings, all in the baseline); the views were written.
 The sign-off of ``make signoff`` then ended SIGNOFF FAIL with 1 check passed (``lock``) and the others in error: ``design: there is no file build/source.json``.
-The clone's ``build`` holds ``source`` and ``source.stamp`` but no ``source.json``, so the sign-off configuration's design file was never written in this build; the cause in the Makefile is not yet traced.
+The clone's ``build`` held ``source`` and ``source.stamp`` but no ``source.json``: only ``make source`` wrote it, and ``make signoff`` did not depend on it.
+Commit 16b9645 makes the sign-off's first step depend on it, and commit df0f3ed commits the views of this build to ``views/`` (they equalled the build's byte for byte).
+
+In the same clone at df0f3ed, ``make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`` rebuilt nothing but the views (the stamps of every stage were unchanged) and ran the sign-off and the project's checks in 28 min.
+The checks passed 27 of 27.
+The sign-off passed every check but ``slack``, which failed only on the two rows of ``signoff/pending`` under which nothing failed any more; commit f8eadd9 removed them.
+``signoff run signoff/glasseye_chn.toml --record -j 7`` at f8eadd9 then gave SIGNOFF PASS (29 checks; frozen, antenna, levels, faults and record not applicable), and its figures are in ``runs/signoff.csv`` (commit 123ab04).
+``signoff run signoff/glasseye_chn.toml --release -j 7`` at 123ab04 on the same build gave SIGNOFF PASS (30 checks, ``record`` among them; frozen, antenna, levels and faults not applicable): release 2.0 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off unless a script is named)
+     - run 22
+     - limit or goal
+   * - setup, func SS
+     - +5.9 ps, ``fft_ready`` into ``u_drain/u_output_queue/head[25]``
+     - 0 or more
+   * - hold, func FF
+     - +3.6 ps, ``chain_in_i[7]`` into ``u_chain_reg/chain_out_i[7]``
+     - 0 or more
+   * - hold, shift FF
+     - +8.7 ps
+     - 0 or more
+   * - slew and capacitance
+     - 0 pins over; worst slew 270.1 ps at SS
+     - 320 ps
+   * - clock slew at TT
+     - 38.7 ps
+     - 60 ps
+   * - port register skew, ``clk`` at SS
+     - 21.4 ps (``u_ranging/fetch_context[0]``)
+     - 44.45 ps
+   * - ``clk`` insertion and skew at SS (``scripts/check_clock_tree.tcl``)
+     - 261.1 ps, 78.9 ps
+     - 350 ps, 80 ps
+   * - utilisation, placed cells
+     - 54.8%, 56,658
+     -
+   * - wire, vias
+     - 389,031 um, 569,319; 0 router violations, 0 opens, 0 shorts
+     -
+   * - DRC and LVS
+     - pass (80 of 396 windows drawn by the deck)
+     -
+   * - IR drop
+     - 0.85% on VSS, 0.76% on VDD
+     - 3%
+   * - power, leakage
+     - 57.62 mW in the workload at SS, leakage 1.933 mW
+     -
+   * - logic cells, cells at synthesis
+     - 49,761, 53,135
+     -
+   * - SLVT share (``scripts/check_floorplan.tcl``)
+     - 4.6% of 56,658 cells
+     - 35%
+   * - Liberty against the routed macro (``scripts/compare_views.tcl``)
+     - within 7.2 ps (SS), 4.4 ps (TT), 3.7 ps (FF)
+     - 10 ps
+   * - two abutted copies with 80 ps of skew (``scripts/flat_pair.tcl``)
+     - hold +46.7 ps at FF, setup +304.1 ps at SS
+     - 0 or more
+   * - spares (``scripts/check_spares.tcl``)
+     - 44 clusters, 836 cells, largest distance 17.22 um
+     - 20 um
 
 Status
 ------
 
-Release 2.0 is not signed off: the sign-off has not yet read run 22's hand-off database.
-The flow's own figures above, on the final database before the leakage recovery, meet setup and hold and the slew limit.
-Next: trace why ``build/source.json`` is missing, write it, and run the sign-off on run 22's build (``make signoff`` again redoes only what changed), then commit release 2.0's views and run ``--release``.
+Release 2.0 is signed off by this run: SIGNOFF PASS with ``--release`` at commit 123ab04, and the project's checks 27 of 27 at df0f3ed.
+Its stages come from three commits (7841b16 to the clock tree, 6c6d202 from global routing to the final database, c51867f for the spare stage), whose stage inputs equal those of df0f3ed; run 23, ``make signoff`` from a clean clone of df0f3ed, rebuilds them from one commit.
+The ``clk`` skew of 78.9 ps is within its limit by 1.1 ps.

@@ -4,41 +4,50 @@ glasseye-CHN is the upstream OFDMA channelizer of a DOCSIS 4.0 cable termination
 Each instance takes one channel off the 819.2 Msps wideband bus, mixes it to baseband with a 32-bit NCO, decimates it by eight through three halfband filters, and hands symbol bodies and ranging windows to the shared FFT engine.
 It is hardened as one flat macro, `glasseye_chn`, on ASAP7 at 1.125 GHz with eight 256x128 SRAMs and one 64x28 SRAM, and the chip abuts six copies in a row on each upstream port.
 
-![routed layout](runs/release-1.0-final.png)
+![routed layout](runs/release-2.0-final.png)
 
-The picture is run 13, the release run, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
+The picture is run 22's hand-off database of release 2.0, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
 
-## Release 2.0 (revision 3): open
+## Release 2.0 (revision 3)
 
 Revision 3 mends two faults of revision 2's logic (rows F1 and F2 of `doc/design_review.rst`).
 A window queued or being sent at a backward timestamp jump now goes at once from the ring words already written, where revision 2 held the FFT port until the bus time came round to its words again (up to 2.6 s), and a jump that keeps the decimated step at eight now abandons the open symbol, as `doc/interface.rst` requires.
 `ID` reads 0x47454303.
 The tree's RTL and its locked bench stay release 1.0's: `eco/eco4-rtl.patch` and `eco/eco4-bench.patch`, after ECO 1's two patches, make revision 3, and `make source` applies the four to a copy under `build/source`, from which the flow synthesises.
-The bench's new runs `test=jump_hold` and `test=jump_symbol` fail on revision 2 and pass on revision 3, and on revision 3 the sign-off's function checks pass: 819.1 samples/us, 99.7% of lines and 94.9% of branches, 28 of 30 mutants and 20 of 20 in control logic, the survivors being the `nco` and `sincos` ones that `formal/run.sh` proves.
+The bench's new runs `test=jump_hold` and `test=jump_symbol` fail on revision 2 and pass on revision 3.
 
 The change does not fit release 1.3's spare cells: the mend of F1 adds a 27-bit register with an enable and two 27-bit comparisons, about 220 cells with 28 flops when mapped onto the spare kinds, and the 19 clusters within 50 um of the drain's stamp registers hold 38 flops without enables and 19 AOI22 (`runs/r21-release-2.0.rst`).
 Release 2.0 is therefore a new run of the whole flow on revision 3: the stages up to the final database in `build/glasseye_chn`, the leakage recovery of ECO 2 as a stage on it (`make recover`), and the spare cells of ECO 3 as a stage on that (`make spares`), whose final database, GDS and views are the hand-off (`make handoff`).
 
-Run 21 (`runs/r21-release-2.0.rst`) built release 2.0 in the workspace, in three builds of the stages up to the final database, and missed setup from `fft_ready` and hold at the chain inputs.
-Run 22 (`runs/r22-release-2.0.rst`) is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean clone of commit 7841b16, where the FFT port's registers get a clock branch of their own and the chain register's branch aims 8 ps before the mean, where its inputs' hold binds.
-It stopped on two faults of global routing's repairs and one of the spare stage; each fix was committed and pulled into the clone, and the same command then redid the stages whose inputs had changed.
+Run 21 (`runs/r21-release-2.0.rst`) built release 2.0 in the workspace and missed setup from `fft_ready` and hold at the chain inputs.
+Run 22 (`runs/r22-release-2.0.rst`) is `make signoff NUM_CORES=8` from a clean clone of commit 7841b16, where the FFT port's registers get a clock branch of their own and the chain register's branch aims 8 ps before the mean; it stopped on two faults of global routing's repairs and one of the spare stage, and each fix was committed and pulled into the clone, so that its stages up to the tree come from commit 7841b16, those from global routing to the final database from 6c6d202, and the spare stage from c51867f; the same command redid only the stages whose inputs had changed.
+With `make signoff` writing the copy's design file first (commit 16b9645) and release 2.0's views committed (df0f3ed), run 22's sign-off passed every check, the two stale rows of `signoff/pending` aside, and the project's checks passed 27 of 27.
+`signoff run signoff/glasseye_chn.toml --record` at f8eadd9 gave SIGNOFF PASS (29 checks), recorded in `runs/signoff.csv`, and `--release` at 123ab04 gave SIGNOFF PASS (30 checks): **release 2.0 is signed off**, with the figures below from that sign-off unless a script is named.
 
-| figure (flow's timer, final database) | target | run 21, third build (a7a253b) | run 22, first pass (7841b16) | run 22, third pass (6c6d202) |
-|---|---|---|---|---|
-| setup, func SS | 0 or more | -5.1 ps | +8.9 ps | +5.8 ps |
-| hold, func FF | 0 or more | -1.3 ps | +5.3 ps | +3.9 ps |
-| clock skew at SS | at most 80 ps | 77.5 ps | 77.5 ps | 78.9 ps |
-| FFT port registers against the mean, SS | | -16.8 to -3.9 ps | -5.6 to -0.5 ps | -3.7 to +1.8 ps |
-| pins over the slew limit | none | none | 64 (one net, up to 360.7 ps) | none |
+| target | specification | release 2.0, run 22 |
+|---|---|---|
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps (func SS, `fft_ready` into `u_drain/u_output_queue/head[25]`); +73.4 ps at TT, +105.9 ps at FF |
+| hold | every mode and corner | +3.6 ps in func at FF (`chain_in_i[7]` into the chain register); shift +8.7 ps at FF |
+| register-port clock, scan shift | 4 ns, 10 ns | met (sign-off `slack`); all nine chains of 8,963 flops shift through the final netlist in 1,310 cycles, 88 spare flops left out (`scripts/scan_shift.sh`) |
+| throughput | 819.2 Msps | 819.1 samples/us accepted; the 12 runs of `design.json` pass on revision 3 at RTL (sign-off `bench`) and on the synthesised and final netlists (`gatesim`); 99.7% of lines, 94.9% of branches, 28 of 30 mutants and 20 of 20 in control logic (27 of 30 and 19 of 20 by the `design.json` runs alone), the `nco` and `sincos` survivors proved by `formal/run.sh` |
+| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +3.6 ps at FF; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +46.7 ps at FF, setup +304.1 ps at SS |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met (sign-off `slack`); the FFT port's output setup +40.1 ps at SS |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 261.1 ps and 78.9 ps over every register and SRAM clock pin at SS (`scripts/check_clock_tree.tcl`); port register groups within 21.4 ps of the mean at SS (sign-off `clocks`, limit 44.45 ps) |
+| clock slew | 60 ps at TT | 38.7 ps (sign-off `clocks`) |
+| SLVT share | at most 35% of cells | 4.6% of 56,658 cells (`scripts/check_floorplan.tcl`) |
+| utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.8% (sign-off), 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) |
+| routing layers | M1 to M7 | M2 to M7 with M1 pin access, 0 router violations, 389,031 um of wire; sign-off routing, DRC and LVS pass |
+| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 270.1 ps against 320 at SS |
+| static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins (sign-off `ir`) |
+| power, leakage | not specified | 57.6 mW in the workload at SS, of which the SRAMs 36.7 mW; leakage 1.933 mW at SS and 100 C, the cells outside the interface logic recovered to higher Vt (19,634 swapped) |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 7.2 ps (SS), 4.4 ps (TT) and 3.7 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) |
+| size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,761 logic cells in sign-off's count (53,135 at synthesis), with `HB3_TAPS = 43` |
+| spare cells | about 1 to 2% of the standard cells | 836 (748 spares and 88 tie cells) in 44 clusters, largest distance to a cluster 17.22 um against 20 (`scripts/check_spares.tcl`) |
 
-In the first pass, global routing's setup repair took out the buffers that its slew repair had put on `ranging_hold_valid`'s net of 109 loads, which the ECO stage cannot mend; `flow/groute.tcl` now makes such a net's buffer larger instead (the second pass, which buffered it again, lost 34 ps).
-The third pass's leakage recovery swapped 19,634 cells and ended at setup +6.3 ps and hold +3.7 ps.
-Its spare stage was left with one rule-check finding that five rounds did not cure, since each moved the same spare again; `eco_flow/spare_sites.tcl` now moves the nearest spare not yet moved (commit c51867f), and with it the spare stage finished clean and the views were written. The sign-off then stopped in error on every check but `lock`, since the build had no `build/source.json` (its design file); that is the next work.
-
-**Release 2.0 is not signed off.**
-Closed: revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, setup, hold and slew on run 22's final database by the flow's own timer, the leakage recovery, CI.
-Open: `build/source.json` missing in run 22's build, the sign-off of run 22, then `views/` (still release 1.0's, so `rebuilt` cannot pass before release 2.0's are committed) and `--release`; the two timing rows in `signoff/pending` stand until the sign-off reads run 22.
-The skew of 78.9 ps is within its limit by 1.1 ps.
+**Closed:** revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, the leakage recovery and spares as stages, release 2.0's views in `views/`, its sign-off with `--release` (run 22), the project's checks (27 of 27), CI.
+**Open:** of release 2.0, nothing stands in `signoff/pending`; the one row left there is release 1.2's leakage goal (ECO 2), which stays unmet as `runs/r18-release-1.2.rst` gives.
+Run 22's stages come from three commits whose stage inputs equal those of df0f3ed; run 23, `make signoff` from a clean clone of df0f3ed, rebuilds them from one commit and has not yet ended.
+The `clk` skew of 78.9 ps is within its limit by 1.1 ps, and the descriptor port's registers lie up to 21.4 ps after the mean at SS, within the sign-off's port skew limit of 44.45 ps.
 
 ## Releases 1.0 to 1.3
 
@@ -104,7 +113,7 @@ The table gives releases 1.0 to 1.3, built at commit ea2c28a; release 2.0's figu
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
 `signoff/glasseye_chn.toml` lists the committed views under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
-Until release 2.0 is closed, `views/` holds release 1.0's views (without a spare list) and `views_eco1/`, `views_eco2/` and `views_eco3/` those of releases 1.1, 1.2 and 1.3, all built at commit ea2c28a; the chip team takes release 1.3, the last signed off, by swapping in `views_eco3/`, since the macro's name, pins and outline are the same.
+`views/` holds release 2.0's views, written by run 22 (`views/README.md`); `views_eco1/`, `views_eco2/` and `views_eco3/` hold those of releases 1.1, 1.2 and 1.3, built at commit ea2c28a, and release 1.0's are those of commit c50b8a7. The macro's name, pins and outline are the same in every release.
 
 ## Repository
 
