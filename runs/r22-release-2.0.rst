@@ -165,6 +165,42 @@ The sign-off passed every check but ``slack``, which failed only on the two rows
 ``signoff run signoff/glasseye_chn.toml --record -j 7`` at f8eadd9 then gave SIGNOFF PASS (29 checks; frozen, antenna, levels, faults and record not applicable), and its figures are in ``runs/signoff.csv`` (commit 123ab04).
 ``signoff run signoff/glasseye_chn.toml --release -j 7`` at 123ab04 on the same build gave SIGNOFF PASS (30 checks, ``record`` among them; frozen, antenna, levels and faults not applicable): release 2.0 is signed off.
 
+The verdict lines of the ``--release`` run (``build/signoff/release/``, not committed):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 57 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  lvs          7 of 7 items passed, 268 s
+   PASS  equiv        6 of 6 items passed, 288 s
+   PASS  electrical   13 of 13 items passed, 297 s
+   PASS  parasitics   3 of 3 items passed, 300 s
+   PASS  corners      11 of 11 items passed, 301 s
+   PASS  slack        36 of 36 items passed, 302 s
+   PASS  crossings    11 of 11 items passed, 527 s
+   PASS  coverage     3 of 3 items passed, 710 s
+   PASS  bench        16 of 16 items passed, 725 s
+   PASS  constrained  19 of 19 items passed, 746 s
+   PASS  exceptions   3 of 3 items passed, 746 s
+   PASS  clocks       16 of 16 items passed, 746 s
+   PASS  sdc          23 of 23 items passed, 747 s
+   PASS  power        4 of 4 items passed, 772 s
+   PASS  macros       11 of 11 items passed, 773 s
+   PASS  rtl          7 of 7 items passed, 865 s
+   PASS  routing      5 of 5 items passed, 905 s
+   PASS  gatesim      24 of 24 items passed, 915 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 1246 s
+   PASS  mutants      2 of 2 items passed, 1296 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS glasseye_chn: 30 passed; not applicable: frozen, antenna, levels, faults
+
 .. list-table::
    :header-rows: 1
 
