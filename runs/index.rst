@@ -438,5 +438,15 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,651.8
      - :doc:`r22-release-2.0`
+   * - run 23: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean clone of one commit, release 2.0 rebuilt; then a trial of cloned ``fft_ready`` drivers at global routing from its tree database
+     - df0f3ed
+     - hand-off database; SIGNOFF FAIL (``slack``: setup -2.7 ps from ``fft_ready``; ``rebuilt``: another routing), the project's checks 27 of 27; trial: global routing -36.8 ps on the ranging RAM's read path, not taken
+     - -2.7 (sign-off)
+     - -7.1 (sign-off)
+     - +3.4 (func, FF; sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,651.8
+     - :doc:`r23-clean-rebuild`
 
 The spare clusters of ECO 3 are drawn in ``eco3-spares.png`` (``make eco3-picture``, :doc:`r19-eco3`). The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

@@ -46,7 +46,8 @@ With `make signoff` writing the copy's design file first (commit 16b9645) and re
 
 **Closed:** revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, the leakage recovery and spares as stages, release 2.0's views in `views/`, its sign-off with `--release` (run 22), the project's checks (27 of 27), CI.
 **Open:** of release 2.0, nothing stands in `signoff/pending`; the one row left there is release 1.2's leakage goal (ECO 2), which stays unmet as `runs/r18-release-1.2.rst` gives.
-Run 22's stages come from three commits whose stage inputs equal those of df0f3ed; run 23, `make signoff` from a clean clone of df0f3ed, rebuilds them from one commit and has not yet ended.
+Run 22's stages come from three commits whose stage inputs equal those of df0f3ed. Run 23 (`runs/r23-clean-rebuild.rst`), `make signoff` from a clean clone of df0f3ed, rebuilt them from one commit: every report up to global routing came out the same, but detailed routing does not repeat between runs, and its hand-off missed setup at sign-off by 2.7 ps on the `fft_ready` paths into the output queue's head register (7 endpoints), where run 22 met it by 5.9 ps; its views differ from the committed ones, and the project's checks passed 27 of 27.
+**Weakness, listed:** the `fft_ready` paths keep about 6 ps, less than the 8 ps that routing alone moves them, so a rebuild of release 2.0 is not sure to sign off. A trial that cloned the port's high-fanout drivers gained 8 ps there at global routing but left the ranging RAM's read path at -36.8 ps, and was not taken into the flow (`runs/r23-trial-port-clones.patch`).
 The `clk` skew of 78.9 ps is within its limit by 1.1 ps, and the descriptor port's registers lie up to 21.4 ps after the mean at SS, within the sign-off's port skew limit of 44.45 ps.
 
 ## Releases 1.0 to 1.3
@@ -127,7 +128,7 @@ Each corner's timing model is a pair of files because the model must carry the b
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `scripts/` | table generator, the scan shift and reset runs, the floorplan, clock tree and two-copy timing checks, `checks.sh`, which runs them, the drop map drawing (`ir_map.py`), the picture difference (`picture_diff.py`), the flavour map (`flavour_map.py`), the power tables (`power_tables.py`), the spare check and cluster picture (`check_spares.tcl`, `spare_map.py`) and the sign-off of `make signoff` (`signoff_all.sh`) |
 | `tests/` | bad inputs on which the project's own checks must fail |
-| `runs/` | the runs table, run records and layout pictures |
+| `runs/` | the runs table, run records, layout pictures and the change tried in run 23 (`r23-trial-port-clones.patch`, not in the flow) |
 | `eco/` | the patches of revision 2 (`eco1-*.patch`, ECO 1) and revision 3 (`eco4-*.patch`) to the frozen RTL and bench, which `make source` applies in turn |
 | `eco_flow/` | the spare recipe, placement, tie-net routing rounds and spare list (`spare_*.tcl`, `spares.tcl`), the cell and endpoint listing of a final database (`measure.tcl`) for the power tables (`scripts/power_tables.py`), and ECO 1's patch computation (`cones.py`) with its placement, routing and check stages, which run at commit ea2c28a |
 | `formal/` | the proofs of the `nco` and `sincos` mutant survivors against the RTL (`run.sh`) |
