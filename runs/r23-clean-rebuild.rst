@@ -82,6 +82,13 @@ It cloned three buffers into five copies (``place3698``, 45 loads, into 3; ``pla
 
 The copies gain 8 ps on the port's paths, but the repairs then took another course and left the ranging RAM's read path, which run 22's second pass had also lost (-34.4 ps), 31 ps worse; so the change was judged at global routing and not taken into the flow.
 
+The same procedure was then called later in the stage, so that the repairs would run their course unchanged:
+
+* after setup repair and the slew sizing, before hold repair (twice, the second time with ``detailed_placement`` after the copies): both runs stopped with signal 11 in hold repair, inside the global router's update of nets it had no route for (``grt::GlobalRouter::addDirtyNet``, called from ``rsz::RepairHold``);
+* after every repair, before the last ``detailed_placement`` and global route (8 threads): the stage ended at setup -3.9 ps and hold +10.5 ps, against run 23's -5.8 ps and +10.5 ps. The ranging RAM's read path came back to -3.3 ps, but the worst path is now another ``fft_ready`` path, through the OR2x6 that feeds the copies (37.9 ps before, 43.7 ps now, with two more loads) and the unsplit BUFx3 ``place3696`` (57.3 ps), into ``head[93]``, which no repair saw after the copies were made.
+
+None of the three forms was taken into the flow; the patch holds the first.
+
 Status
 ------
 

@@ -47,7 +47,7 @@ With `make signoff` writing the copy's design file first (commit 16b9645) and re
 **Closed:** revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, the leakage recovery and spares as stages, release 2.0's views in `views/`, its sign-off with `--release` (run 22), the project's checks (27 of 27), CI.
 **Open:** of release 2.0, nothing stands in `signoff/pending`; the one row left there is release 1.2's leakage goal (ECO 2), which stays unmet as `runs/r18-release-1.2.rst` gives.
 Run 22's stages come from three commits whose stage inputs equal those of df0f3ed. Run 23 (`runs/r23-clean-rebuild.rst`), `make signoff` from a clean clone of df0f3ed, rebuilt them from one commit: every report up to global routing came out the same, but detailed routing does not repeat between runs, and its hand-off missed setup at sign-off by 2.7 ps on the `fft_ready` paths into the output queue's head register (7 endpoints), where run 22 met it by 5.9 ps; its views differ from the committed ones, and the project's checks passed 27 of 27.
-**Weakness, listed:** the `fft_ready` paths keep about 6 ps, less than the 8 ps that routing alone moves them, so a rebuild of release 2.0 is not sure to sign off. A trial that cloned the port's high-fanout drivers gained 8 ps there at global routing but left the ranging RAM's read path at -36.8 ps, and was not taken into the flow (`runs/r23-trial-port-clones.patch`).
+**Weakness, listed:** the `fft_ready` paths keep about 6 ps, less than the 8 ps that routing alone moves them, so a rebuild of release 2.0 is not sure to sign off. A trial that cloned the port's high-fanout drivers before the repairs gained 8 ps there at global routing but left the ranging RAM's read path at -36.8 ps; made after the repairs, the copies slowed their shared driver and left another `fft_ready` path at -3.9 ps. Neither was taken into the flow (`runs/r23-trial-port-clones.patch`, `runs/r23-clean-rebuild.rst`).
 The `clk` skew of 78.9 ps is within its limit by 1.1 ps, and the descriptor port's registers lie up to 21.4 ps after the mean at SS, within the sign-off's port skew limit of 44.45 ps.
 
 ## Releases 1.0 to 1.3
