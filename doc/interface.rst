@@ -392,7 +392,7 @@ Where requests meet
    * - ``fft_ready`` low for up to 12,000 consecutive cycles, with every window taken before its opening and opening no more than 128 decimated samples before the end of the window ahead of it
      - no overrun and no late window
    * - a unit's words overwritten before they are read
-     - the unit is sent in full with ``fft_error`` on its last beat, and counted, exactly when at least one of its words was overwritten in its SRAM before it was read: symbol ring word n by the writer's word n + 1,536, ranging ring word X (time bits 31:5) by word X + 512; a write that meets the read of the word it replaces waits a cycle, so the read gets the old word
+     - the unit is sent in full with ``fft_error`` on its last beat, and counted, exactly when at least one of its words was overwritten before it was read: symbol ring word n by the writer's word n + 1,536 in its SRAM, and ranging ring word X (time bits 31:5) once a word X + 512 or later in time (a signed difference) has been written, which after a forward jump can happen before anything is written in its place; a write that meets the read of the word it replaces waits a cycle, so the read gets the old word
    * - symbol completed with four symbols queued
      - the new symbol is dropped, ``SYM_DROPPED`` set, ``SYM_ERRORS`` counted
 

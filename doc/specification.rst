@@ -246,6 +246,7 @@ The head of the queue is the output register, whose D input is a 2:1 mux with ``
 
 Every unit is sent with its full beat count and ``fft_last``.
 A ring word is overwritten when the word one ring later (1,536 words in the symbol ring, 512 in the ranging ring) is written in its place.
+A ranging ring word also counts as overwritten once any word 512 or more words later in time has been written, as after a forward jump.
 If at least one of a unit's words was overwritten before it was read, ``fft_error`` is set on its last beat and the unit is counted as an overrun, and otherwise it is not.
 A capture write that meets the read of the word it replaces waits in the holding register, so that read still gets the old word.
 A window queued or being drained when a jump arrives is also sent with ``fft_error``, unless the late rule discards it when it reaches the head of the queue.

@@ -209,6 +209,7 @@ The mutant survivors and the cases that no run reaches yet are listed here until
 * Release 1.0 (revision 1) sends a symbol read once a ring's worth of words has been written since its first word with ``fft_error``, although none of its words was overwritten (symbol 3 in ``test=dropped``), and its bench accepts either outcome there. Revision 2 removes this.
 * Revision 2's rule gives no upper bound on when a word is read while ``fft_ready`` is low, so the two windows that ``test=ring_edge`` holds on the port are expected clean by the test's own setting, backed by a plan check that they reached the port long before their words could be replaced.
 * The model takes ranging ring word X + 512 as the only replacement of word X. After a backward time jump another word could overwrite it, and no run does that.
+  A window taken after a forward jump, over words written before it, gets ``fft_error`` from the design's time rule (:doc:`specification`, Drain and FFT port). The model flags only the windows queued when a jump arrives, so it would expect such a window clean, and no run takes one.
 * The six extra runs count for coverage and mutants but not at a release, which counts only the runs in ``design.json``, so ``test=jump_hold`` and ``test=jump_symbol`` do not count there.
 * ``test=jump_symbol`` does not wait past each abandoned symbol's would-be end, which would cost about 13,000 cycles a case, so that the symbol is never sent rests on the port staying silent, ``SYM_ACTIVE`` clear and ``SYM_DONE`` at zero.
 * The model leaves six symbol ring words undecided after each jump that abandons a symbol, and its window for either outcome at a symbol's end is set in bus samples and was run at 100% fill only. ``test=dropped`` pauses the bus before its jump so that its offset is exact, and only that run kills the ``drain`` borrow mutant; no checked 4K symbol ends on the macro where that mutant changes a 4K base.
