@@ -322,7 +322,7 @@ Insertion delay counts from the clock port's loads, since the port's driver belo
 The flow clones each clock gate until every copy clocks at most 32 registers within 40 um and places it at their centre, so the gates sit at the leaves of one tree and no branch runs out to a distant gate.
 The SRAM clock pins hang on their own branch, timed to arrive before the flops that drive their inputs, so that the macros' 50 ps hold is met without buffer chains.
 The chain register gets three leaf buffers of its own beside its column, fed from the tree buffer that brings it nearest 8 ps before the mean arrival at SS and FF: each half of the chain crossing carries its share of the skew between copies from that mean, and of the chain register's paths its inputs' hold is the side that binds, so 8 ps of their setup goes to their hold.
-The FFT port's registers (those that ``fft_ready`` reaches and those that drive the port's outputs) get six leaf buffers of their own along the south edge, 26 registers to a leaf, behind one trunk buffer fed from the tree buffer that brings them nearest 8 ps after the mean, since setup from ``fft_ready`` binds there and the port's hold and output setup have room.
+The FFT port's registers (those that ``fft_ready`` reaches and those that drive the port's outputs) get six leaf buffers of their own along the south edge, 26 registers to a leaf, behind one trunk buffer fed from the tree buffer that brings them nearest 16 ps after the mean, since setup from ``fft_ready`` binds there and the port's hold and output setup have room.
 A tree buffer whose children all lie more than 60 um away moves to their centre, so that a branch that crosses the SRAM row crosses it on one wire, and a register more than 35 um from its leaf buffer moves to a nearer leaf of the same tree.
 The reset pins' paths get their shift-mode hold after the tree is built, in a session with the shift constraints, since both the functional and the flow's constraints drop hold from them.
 After routing, the last hold and slew misses are mended by swapping cells between SLVT, LVT and RVT, which leaves every wire in place.

@@ -106,9 +106,15 @@ estimate_parasitics -placement
 # one trunk buffer. Setup from fft_ready binds: in run 21's third build
 # fft_ready's paths into the output queue's head register missed setup by
 # 5.1 ps at SS, while its hold kept 24.5 ps at FF and the port's outputs
-# 40.9 ps of setup and 44.3 ps of hold. The group is clocked 8 ps after the
-# mean, which gives fft_ready's paths 8 ps and takes 8 ps of its hold and of
-# the outputs' setup.
+# 40.9 ps of setup and 44.3 ps of hold. The group is clocked 16 ps after the
+# mean, which gives fft_ready's paths 16 ps and takes 16 ps of its hold and of
+# the outputs' setup. With a target of 8 ps the best candidate in run 23 read
+# -1.4 ps at SS and +5.8 ps at FF (-4.1 to +0.9 ps at SS at sign-off), and
+# fft_ready's paths missed setup there by 2.7 ps, with 62.1 ps left on the
+# port's outputs, 75.7 ps on the group's paths into the core and 16.6 ps of
+# hold on fft_ready's paths at FF (flow's timer, final database). The band's
+# registers lay at 247 to 252 ps at SS, inside the clock's 214 to 293 ps, so
+# a later group leaves the skew as it is, and the port skew limit is 44.45 ps.
 set fft_flops [sequential_cells [concat \
   [sta::get_fanout -from [get_ports fft_ready] -flat -endpoints_only -only_cells] \
   [sta::get_fanin -to [get_ports {fft_data[*] fft_valid fft_first fft_last fft_kind fft_tag[*] fft_error fft_restart}] \
@@ -122,7 +128,7 @@ foreach flop $fft_flops {
 set band_x [expr {$sum_x / [llength $fft_flops]}]
 set band_y [expr {$sum_y / [llength $fft_flops]}]
 branch_port_registers $block fft $fft_flops [[ord::get_db] findMaster $clock_buffer] 26 \
-  [branch_candidates $block $band_x $band_y 2 8.0 12] $reports/cts_fft_branch.rpt x 8.0 \
+  [branch_candidates $block $band_x $band_y 2 16.0 12] $reports/cts_fft_branch.rpt x 16.0 \
   [[ord::get_db] findMaster $clock_buffer]
 detailed_placement
 estimate_parasitics -placement
