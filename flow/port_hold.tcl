@@ -71,6 +71,10 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
   set serial 0
   for {set round 0} {$round < $rounds} {incr round} {
     set changes 0
+    # insert_buffer after a replace_cell, with no estimate between them, stops
+    # with EST-0104 (inconsistent parasitics state): run 24's second round
+    # made a cell larger and then put a new one on an fft_ready pin.
+    set resized 0
     # One cell a pin, made larger in later rounds. Cells added in series cost
     # the chain inputs 60 ps of setup in a trial of run 11.
     foreach item [port_hold_pins $margin $ports] {
@@ -90,6 +94,7 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
         incr size
         replace_cell [get_cells $name] [port_hold_lib_cell [lindex $sizes $size]]
         dict set placed $name [list $pin_name $size]
+        set resized 1
         incr changes
         continue
       }
@@ -104,6 +109,11 @@ proc repair_port_hold {margin setup_reserve rounds estimate {ports {}}} {
         lappend given_up $pin_name
         puts [format "port_hold: %s setup %.1f ps leaves no room for a cell" $pin_name $setup]
         continue
+      }
+      if {$resized} {
+        {*}$estimate
+        sta::find_timing_cmd 1
+        set resized 0
       }
       set name port_hold_$serial
       # Beside the pin, so that the cell drives no long wire (run 10: an HB4
