@@ -333,7 +333,7 @@ recover-picture: recover
 # hand-off.
 SPARES        ?= build/$(DESIGN)_spares
 SPARES_RUN     = $(subst BUILD_DIR=$(BUILD),BUILD_DIR=$(SPARES),$(RUN))
-SPARES_ROUNDS  = 10
+SPARES_ROUNDS  = 20
 
 .PHONY: spares-route spares spares-gds handoff spares-picture
 
@@ -353,7 +353,10 @@ $(SPARES)/spare_route.stamp: $(SPARES)/spare_place.stamp FORCE
 # Each round routes the tie nets without wires (spare_route.tcl) and runs
 # the rule check in the clusters' boxes (spare_check.tcl), which writes
 # route.odb once they are clean. A round that finds a cell it cannot serve
-# moves it and writes spare_routing.odb for the next.
+# moves it and writes spare_routing.odb for the next. Run 24 used all ten
+# rounds of the earlier bound: from the fourth round one M2 short of the tie
+# net of spare_c34_tielo_1 moved the spare nearest to it, one a round, seven
+# of cluster c34 before the tie cell itself in the tenth.
 $(SPARES)/route.odb: $(SPARES)/spare_route.stamp | $(SPARES)/spare_place.odb
 	rm -f $@ $(SPARES)/spare_routing.odb $(SPARES)/spare_routed.odb $(SPARES)/spare_refused.txt $(SPARES)/spare_rounds.txt \
 	  $(SPARES)/logs/spare_route_*.log $(SPARES)/logs/spare_check_*.log
