@@ -1,6 +1,6 @@
 # Hand-off views
 
-These files are the views of release 2.0 (revision 3). `make handoff` writes them from the final database of the spares' build (`build/glasseye_chn_spares/`, whose stages are the leakage recovery and the placed and routed spares after the final database). They were copied here from run 22's build (record `runs/r22-release-2.0.rst`; stages up to the tree from commit 7841b16, from global route on from 6c6d202, spares from c51867f). Sign-off compares each with a fresh build (`[[rebuilt]]` in `signoff/glasseye_chn.toml`).
+These files are the views of release 2.0 (revision 3). `make handoff` writes them from the final database of the spares' build (`build/glasseye_chn_spares/`, whose stages are the leakage recovery and the placed and routed spares after the final database). They were copied here from run 24's build (record `runs/r24-release-2.0-rebuild.rst`; every stage from commit 3fac750 or from an earlier commit whose stage inputs equal its own). Sign-off compares each with a fresh build (`[[rebuilt]]` in `signoff/glasseye_chn.toml`).
 
 | file | generator |
 |---|---|
