@@ -1,18 +1,18 @@
 name,figure,value
 glasseye_chn,bench_input_msps,819.1
-glasseye_chn,cell_area_um2,8651.76
+glasseye_chn,cell_area_um2,8656.76
 glasseye_chn,core_area_um2,36578.3
 glasseye_chn,die_area_um2,37415.3
 glasseye_chn,excepted_endpoints,490
 glasseye_chn,exceptions,11
-glasseye_chn,hold_slack_ns,0.003588
+glasseye_chn,hold_slack_ns,0.003896
 glasseye_chn,max_delays_ns,4.889
 glasseye_chn,period_ns,0.889
-glasseye_chn,power_mw,57.6181
-glasseye_chn,setup_slack_ns,0.005897
+glasseye_chn,power_mw,57.6212
+glasseye_chn,setup_slack_ns,0.005988
 glasseye_chn,synth_cells,53135
 glasseye_chn,timed_endpoints,48613
-glasseye_chn,wire_length_um,389031
+glasseye_chn,wire_length_um,389145
 glasseye_chn_eco1,bench_input_msps,819.1
 glasseye_chn_eco1,cell_area_um2,8434.79
 glasseye_chn_eco1,core_area_um2,36578.3
