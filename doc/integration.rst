@@ -88,30 +88,30 @@ The tree is built for at most 350 ps of insertion delay and 80 ps of skew, which
 .. list-table::
    :header-rows: 1
 
-   * - run 22 (release 2.0), extracted
+   * - run 24 (release 2.0), extracted
      - SS
      - FF
    * - ``clk`` mean register arrival from the clock pin
-     - 251.8 ps
-     - 162.6 ps
+     - 251.5 ps
+     - 162.3 ps
    * - ``clk`` insertion from the port's loads, and skew
-     - 261.1 ps, 78.9 ps
+     - 259.8 ps, 78.0 ps
      -
    * - ``cfg_clk`` mean register arrival
-     - 62.1 ps
-     - 38.6 ps
+     - 62.2 ps
+     - 38.7 ps
    * - chain register against the ``clk`` mean
-     - -7.4 to -6.8 ps
-     - -2.3 to -1.7 ps
+     - -8.6 to -8.0 ps
+     - -3.8 to -3.2 ps
    * - FFT port registers against the ``clk`` mean
-     - -3.6 to +1.9 ps
-     - +3.6 to +8.9 ps
+     - +13.7 to +19.4 ps
+     - +11.6 to +17.1 ps
    * - descriptor port registers against the ``clk`` mean
-     - +1.6 to +21.4 ps
-     - +8.6 to +26.2 ps
+     - +4.0 to +22.1 ps
+     - +7.6 to +27.0 ps
 
 The insertion, skew and port register figures come from ``scripts/check_clock_tree.tcl``, without derates, and the mean arrivals from the sign-off, which takes them midway between early and late.
-The chain register and the FFT port's registers have leaf buffers of their own, so that their clocks stay within a few ps of the mean, from which both halves of a chain crossing and the FFT port's budgets count.
+The chain register and the FFT port's registers have leaf buffers of their own, so that their clocks keep a set offset from the mean, from which both halves of a chain crossing and the FFT port's budgets count: the chain register a few ps before it, and the FFT port's registers about 16 ps after it, which gives ``fft_ready``'s paths into the output queue's head that much more of the cycle and takes it from the port's output setup (+46.0 ps at SS in run 24's sign-off) and from ``fft_ready``'s hold.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous.
 Each is sampled by two flops in its own domain for assertion and release, and a pulse must cover at least three edges of its clock.
@@ -221,11 +221,11 @@ What the chip must do
 ---------------------
 
 - Abut the copies with no gap, so that each ``chain_out_*`` pin lands on the next copy's ``chain_in_*`` pin.
-- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, run 13, release 1.0, holds by 50.0 ps at FF with 310.8 ps of setup at SS, and run 22, release 2.0, by 46.7 ps at FF with 304.1 ps of setup at SS.
+- Time two abutted copies flat at SS and FF with 80 ps of skew between them (``scripts/flat_pair.tcl``). Run 4, before the chain ports carried their hold budget, missed hold at FF by 4.1 ps with the east copy's clock late, run 13, release 1.0, holds by 50.0 ps at FF with 310.8 ps of setup at SS, run 22, release 2.0, by 46.7 ps at FF with 304.1 ps of setup at SS, and run 24, whose build is release 2.0's hand-off, by 48.8 ps at FF with 306.6 ps of setup at SS.
 - Assert and release the resets at power-up in the order given under Resets in :doc:`interface`.
 - Hold ``test_mode`` and ``scan_en`` low in functional operation, and set ``test_mode`` before the clocks start.
 - Give ``fft_ready`` to each copy with at least a third of the cycle left, as the 580 ps budget assumes.
-- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 13, release 1.0, measured 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD in the workload at SS with the supplies fed at the M7 pins, worst at the context table SRAM, and run 22, release 2.0, the same (0.85% and 0.76%), so the chip's grid has 2.15% left under this block.
+- Join the M7 supply pins on M8. We design the block to 1.5% of static drop, against the 3% limit, because the chip's own grid adds to it. Run 13, release 1.0, measured 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD in the workload at SS with the supplies fed at the M7 pins, worst at the context table SRAM, and runs 22 and 24, release 2.0, the same (0.85% and 0.76%), so the chip's grid has 2.15% left under this block.
 - Balance the copies' clock insertion delays, which are at most 350 ps each.
 - Treat every figure that passes through an SRAM as an estimate: the kit has typical timing only for the macros, which the constraints derate by 10% at every corner.
 - Read each corner's timing model as a pair, ``glasseye_chn_<corner>_max.lib`` with ``read_liberty -max`` and ``glasseye_chn_<corner>_min.lib`` with ``read_liberty -min``, and set the cell derate on ``glasseye_chn`` to 1.0. The models already carry the block's 5% derates, its clock latency and both bounds of every clock-to-output delay, and they assume an ideal edge at the clock pin.

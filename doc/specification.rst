@@ -377,7 +377,7 @@ The grid has M1 and M2 rails, M5 straps every 5.4 um that also cross the 256x128
 The context table draws 3.4 mW at SS through only eight M4 stripes a rail, so it has M5 and M6 straps of its own every 1.08 um, which took its drop from 14.9 mV in run 11b to 5.4 mV in run 12 and in run 13, release 1.0.
 The chip joins them on M8.
 The drop limit is 3% per rail at SS, counting 1.0 mW for each 256x128 and 0.2 mW for the 64x28.
-The chip's grid adds its own drop to ours, so we design the block to 1.5% and state the measured figure in the integration notes (run 13, release 1.0, and run 22, release 2.0: 0.85%).
+The chip's grid adds its own drop to ours, so we design the block to 1.5% and state the measured figure in the integration notes (run 13, release 1.0, and runs 22 and 24, release 2.0: 0.85%).
 
 Spare cells
 ~~~~~~~~~~~

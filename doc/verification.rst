@@ -123,7 +123,7 @@ The figures below come from the sign-off of run 13, the release run of release 1
    * - RTL comparison of the final netlist
      - every output, clock, reset and macro input proved equal to the RTL, and 9,090 of 9,107 registers' next states; the other 17 (``u_hb2`` pipeline bits) show no difference in 64 random runs of 20,000 cycles
 
-Release 2.0 (revision 3) was signed off by run 22 (``runs/r22-release-2.0.rst``): its sign-off at commit df0f3ed passed ``bench`` (the 12 runs of ``design.json``, ``bench_input_msps`` = 819.1), ``coverage`` (99.7% of lines and 94.9% of branches, 99.7% and 94.7% by the ``design.json`` runs alone), ``mutants`` (28 of 30 and 20 of 20 in control logic, 27 of 30 and 19 of 20 by the ``design.json`` runs alone; the survivors are those of ``nco`` and ``sincos`` below), ``gatesim`` (the 12 runs on the synthesised and the final netlist from three random starts and from all ones) and ``rtl`` (241 of 241 outputs and 9,118 of 9,135 registers' next states proved equal to the RTL, the other 17 in ``u_hb2`` without a difference in 64 random runs of 20,000 cycles) on the netlists of its build.
+Release 2.0 (revision 3) was signed off by run 22 (``runs/r22-release-2.0.rst``) and again by run 24 (``runs/r24-release-2.0-rebuild.rst``), whose build holds the committed views: run 24's sign-off at commit 5ae0dc5 passed ``bench``, ``coverage``, ``mutants``, ``gatesim`` and ``rtl`` with the same figures as run 22's, which at commit df0f3ed passed ``bench`` (the 12 runs of ``design.json``, ``bench_input_msps`` = 819.1), ``coverage`` (99.7% of lines and 94.9% of branches, 99.7% and 94.7% by the ``design.json`` runs alone), ``mutants`` (28 of 30 and 20 of 20 in control logic, 27 of 30 and 19 of 20 by the ``design.json`` runs alone; the survivors are those of ``nco`` and ``sincos`` below), ``gatesim`` (the 12 runs on the synthesised and the final netlist from three random starts and from all ones) and ``rtl`` (241 of 241 outputs and 9,118 of 9,135 registers' next states proved equal to the RTL, the other 17 in ``u_hb2`` without a difference in 64 random runs of 20,000 cycles) on the netlists of its build.
 
 The figures below come from ``signoff run signoff/glasseye_chn.toml -j 4 --only bench,coverage,mutants``, once on a clean export of commit b342f07 and once on the tree of the next commit, which adds the last four runs, before it was committed.
 

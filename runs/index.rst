@@ -448,5 +448,55 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
      - 0 (router and sign-off DRC)
      - 8,651.8
      - :doc:`r23-clean-rebuild`
+   * - run 24: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean clone, the FFT port group aimed 16 ps after the mean; first pass
+     - 8da5bb0
+     - global routing, stopped in port hold repair (EST-0104)
+     -
+     -
+     -
+     -
+     -
+     - not measured
+     - :doc:`r24-release-2.0-rebuild`
+   * - run 24, second pass: port hold repair estimates again after a resize, from the clock tree on
+     - 16fc283
+     - spare stage, stopped after its ten rounds (one short at cluster c34); leakage recovery done (setup +6.2 ps, hold +4.1 ps)
+     - +6.2
+     - 0
+     - +4.1 (func, FF)
+     - 0
+     - 0 (router)
+     - not measured (no sign-off yet)
+     - :doc:`r24-release-2.0-rebuild`
+   * - run 24, third pass and sign-off: 20 spare rounds, then ``signoff run --record`` at 5ae0dc5 and ``--release`` at 4a7f105
+     - 3fac750, 5ae0dc5, 4a7f105
+     - hand-off database of the spare stage; SIGNOFF PASS (29 checks), the project's checks 27 of 27; ``--release`` SIGNOFF PASS (30 checks)
+     - +6.0 (sign-off)
+     - 0
+     - +3.9 (func, FF, chain input; sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 8,656.8
+     - :doc:`r24-release-2.0-rebuild`
+   * - run 24, trial: only the FFT port's head and output flag registers clocked late, 4 threads, from run 24's placement
+     - 8da5bb0 with ``runs/r24-trial-late-head-group.patch``
+     - global routing: -9.6 ps on the ranging RAM's write data, worst ``fft_ready`` path -0.7 ps; not taken
+     - -9.6 (global route)
+     - -17.8 (global route)
+     - +11.2 (global route)
+     - 0
+     -
+     - not measured
+     - :doc:`r24-release-2.0-rebuild`
+   * - run 24, trial: as above, and ``fft_ready`` 10 ps earlier in the flow's constraints, 4 threads, from run 24's floorplan
+     - 8da5bb0 with ``runs/r24-trial-flow-margin.patch``
+     - global routing: -70.1 ps on ``scan_en`` into clock gate enables, 104 slew violations; not taken
+     - -70.1 (global route)
+     - -2,207.4 (global route)
+     - +6.5 (global route)
+     - 0
+     -
+     - not measured
+     - :doc:`r24-release-2.0-rebuild`
 
 The spare clusters of ECO 3 are drawn in ``eco3-spares.png`` (``make eco3-picture``, :doc:`r19-eco3`). The flavour of every placed cell of release 1.1 and of ECO 2 is drawn in ``eco2-flavours.png`` (``make eco2-picture``, :doc:`r16-eco2`). The changes of ECO 1's routed layout against release 1.0's are drawn in ``eco1-final-diff.png`` (``make eco1-picture``, :doc:`r14-eco1`); the routed layout of run 13, release 1.0, is ``release-1.0-final.png``; that of run 12 is ``run12-final.png`` and its drop maps beside run 11b's are ``ir-drop-run11b-run12.png``; the routed layout of run 11 is ``run11-final.png``, that of run 9 ``run9-final.png``, that of run 4 ``run4-final.png``, and the placed layout of run 3 is ``place.png``: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east.

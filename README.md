@@ -6,7 +6,7 @@ It is hardened as one flat macro, `glasseye_chn`, on ASAP7 at 1.125 GHz with eig
 
 ![routed layout](runs/release-2.0-final.png)
 
-The picture is run 22's hand-off database of release 2.0, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
+The picture is run 24's hand-off database of release 2.0, routed on M2 to M7: the SRAM row of four facing pairs with blocked channels, the datapath band above it, the drain band below, and the context table at the north-east corner.
 
 ## Release 2.0 (revision 3)
 
@@ -20,35 +20,36 @@ The change does not fit release 1.3's spare cells: the mend of F1 adds a 27-bit 
 Release 2.0 is therefore a new run of the whole flow on revision 3: the stages up to the final database in `build/glasseye_chn`, the leakage recovery of ECO 2 as a stage on it (`make recover`), and the spare cells of ECO 3 as a stage on that (`make spares`), whose final database, GDS and views are the hand-off (`make handoff`).
 
 Run 21 (`runs/r21-release-2.0.rst`) built release 2.0 in the workspace and missed setup from `fft_ready` and hold at the chain inputs.
-Run 22 (`runs/r22-release-2.0.rst`) is `make signoff NUM_CORES=8` from a clean clone of commit 7841b16, where the FFT port's registers get a clock branch of their own and the chain register's branch aims 8 ps before the mean; it stopped on two faults of global routing's repairs and one of the spare stage, and each fix was committed and pulled into the clone, so that its stages up to the tree come from commit 7841b16, those from global routing to the final database from 6c6d202, and the spare stage from c51867f; the same command redid only the stages whose inputs had changed.
-With `make signoff` writing the copy's design file first (commit 16b9645) and release 2.0's views committed (df0f3ed), run 22's sign-off passed every check, the two stale rows of `signoff/pending` aside, and the project's checks passed 27 of 27.
-`signoff run signoff/glasseye_chn.toml --record` at f8eadd9 gave SIGNOFF PASS (29 checks), recorded in `runs/signoff.csv`, and `--release` at 123ab04 gave SIGNOFF PASS (30 checks): **release 2.0 is signed off**, with the figures below from that sign-off unless a script is named.
+Run 22 (`runs/r22-release-2.0.rst`), from a clean clone whose stages came from three commits with equal stage inputs, was signed off with `--release` at 123ab04.
+Run 23 (`runs/r23-clean-rebuild.rst`), `make signoff` from a clean clone of one of them, missed setup at sign-off by 2.7 ps on the `fft_ready` paths into the output queue's head register: detailed routing does not repeat between runs, those paths kept about 6 ps, and every cell on them was already SLVT, out of the ECO stage's reach.
+Run 24 (`runs/r24-release-2.0-rebuild.rst`) is `make signoff NUM_CORES=8` from a clean clone, with the FFT port's register group aimed 16 ps after the `clk` mean in place of 8 (commit 8da5bb0); it stopped once in the port hold repair (EST-0104, commit 16fc283) and once in the spare stage's round bound (commit 3fac750), and each fix was pulled into the clone and the same command redid the stages whose inputs had changed, so every stage comes from commit 3fac750 or from an earlier commit whose stage inputs equal its own.
+Its ECO stage took setup from -5.1 ps to +10.6 ps after detailed routing, and the `fft_ready` paths keep +10.5 ps on the hand-off database (flow's timer), against -2.2 ps in run 23.
+With its views committed (5ae0dc5), `signoff run signoff/glasseye_chn.toml --record` gave SIGNOFF PASS (29 checks), recorded in `runs/signoff.csv` at 4a7f105, and `--release` at 4a7f105 gave SIGNOFF PASS (30 checks); the project's checks passed 27 of 27. **Release 2.0 is signed off on run 24's build**, whose views are the ones committed, with the figures below from that sign-off unless a script is named.
 
-| target | specification | release 2.0, run 22 |
+| target | specification | release 2.0, run 24 |
 |---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +5.9 ps (func SS, `fft_ready` into `u_drain/u_output_queue/head[25]`); +73.4 ps at TT, +105.9 ps at FF |
-| hold | every mode and corner | +3.6 ps in func at FF (`chain_in_i[7]` into the chain register); shift +8.7 ps at FF |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | +6.0 ps (func SS, `u_drain/read_phase[12]` into `u_drain/u_sincos/base_cos[4]`; the leakage recovery keeps a 6 ps reserve); `fft_ready` into the output queue's head +10.5 ps at SS by the flow's timer; +75.2 ps at TT, +105.7 ps at FF |
+| hold | every mode and corner | +3.9 ps in func at FF (`chain_in_time[13]` into the chain register); shift +8.4 ps at FF (`fft_ready` into `u_drain/u_output_queue/used[1]`) |
 | register-port clock, scan shift | 4 ns, 10 ns | met (sign-off `slack`); all nine chains of 8,963 flops shift through the final netlist in 1,310 cycles, 88 spare flops left out (`scripts/scan_shift.sh`) |
 | throughput | 819.2 Msps | 819.1 samples/us accepted; the 12 runs of `design.json` pass on revision 3 at RTL (sign-off `bench`) and on the synthesised and final netlists (`gatesim`); 99.7% of lines, 94.9% of branches, 28 of 30 mutants and 20 of 20 in control logic (27 of 30 and 19 of 20 by the `design.json` runs alone), the `nco` and `sincos` survivors proved by `formal/run.sh` |
-| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +3.6 ps at FF; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +46.7 ps at FF, setup +304.1 ps at SS |
-| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met (sign-off `slack`); the FFT port's output setup +40.1 ps at SS |
-| clock insertion and skew | at most 350 ps and 80 ps | clk 261.1 ps and 78.9 ps over every register and SRAM clock pin at SS (`scripts/check_clock_tree.tcl`); port register groups within 21.4 ps of the mean at SS (sign-off `clocks`, limit 44.45 ps) |
-| clock slew | 60 ps at TT | 38.7 ps (sign-off `clocks`) |
-| SLVT share | at most 35% of cells | 4.6% of 56,658 cells (`scripts/check_floorplan.tcl`) |
+| chain ports | 320 ps each way (544 ps set, see the specification) | block alone: hold +3.9 ps at FF; two abutted copies with 80 ps of skew (`scripts/flat_pair.tcl`): hold +48.8 ps at FF, setup +306.6 ps at SS |
+| FFT port, descriptor, register port | 580 ps, 400 ps, 1.8 ns | met (sign-off `slack`); the FFT port's output setup +46.0 ps at SS |
+| clock insertion and skew | at most 350 ps and 80 ps | clk 259.8 ps and 78.0 ps over every register and SRAM clock pin at SS (`scripts/check_clock_tree.tcl`); port register groups within 22.2 ps of the mean at SS (sign-off `clocks`, limit 44.45 ps), the FFT port's registers +13.7 to +19.4 ps |
+| clock slew | 60 ps at TT | 39.8 ps (sign-off `clocks`) |
+| SLVT share | at most 35% of cells | 4.6% of 56,694 cells (`scripts/check_floorplan.tcl`) |
 | utilization and aspect | 53%, height 1.0 to 1.3 times width | 54.8% (sign-off), 171.504 x 218.160 um (1.27), 37,415 um2 (goal at most 37,420) |
-| routing layers | M1 to M7 | M2 to M7 with M1 pin access, 0 router violations, 389,031 um of wire; sign-off routing, DRC and LVS pass |
-| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 270.1 ps against 320 at SS |
+| routing layers | M1 to M7 | M2 to M7 with M1 pin access, 0 router violations, 389,145 um of wire; sign-off routing, DRC and LVS pass |
+| electrical limits | Liberty's and the constraints' slew and capacitance | 0 pins over; worst slew 257.7 ps against 320 at SS |
 | static IR drop | 3% per rail (1.5% planned for the block) | 0.85% (5.4 mV) on VSS and 0.76% (4.8 mV) on VDD at the context table SRAM, with the workload's activity at SS, fed over the M7 pins (sign-off `ir`) |
-| power, leakage | not specified | 57.6 mW in the workload at SS, of which the SRAMs 36.7 mW; leakage 1.933 mW at SS and 100 C, the cells outside the interface logic recovered to higher Vt (19,634 swapped) |
-| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 7.2 ps (SS), 4.4 ps (TT) and 3.7 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) |
+| power, leakage | not specified | 57.6 mW in the workload at SS, of which the SRAMs 36.7 mW; leakage 1.935 mW at SS and 100 C, the cells outside the interface logic recovered to higher Vt (19,622 swapped) |
+| Liberty against the routed macro | within 10 ps at SS, TT and FF | within 7.3 ps (SS), 3.8 ps (TT) and 3.6 ps (FF), with a max and a min library a corner (`scripts/compare_views.tcl`) |
 | size | about 50,000 placed cells, `HB3_TAPS` 43 to 63 | 49,761 logic cells in sign-off's count (53,135 at synthesis), with `HB3_TAPS = 43` |
-| spare cells | about 1 to 2% of the standard cells | 836 (748 spares and 88 tie cells) in 44 clusters, largest distance to a cluster 17.22 um against 20 (`scripts/check_spares.tcl`) |
+| spare cells | about 1 to 2% of the standard cells | 836 (748 spares and 88 tie cells) in 44 clusters, largest distance to a cluster 17.19 um against 20 (`scripts/check_spares.tcl`) |
 
-**Closed:** revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, the leakage recovery and spares as stages, release 2.0's views in `views/`, its sign-off with `--release` (run 22), the project's checks (27 of 27), CI.
+**Closed:** revision 3 and its bench, the function checks on it, the flow from the patched copy, the clock branches of both port groups, the leakage recovery and spares as stages, release 2.0's views in `views/` from run 24, its sign-off with `--release` (run 24), the project's checks (27 of 27), CI.
 **Open:** of release 2.0, nothing stands in `signoff/pending`; the one row left there is release 1.2's leakage goal (ECO 2), which stays unmet as `runs/r18-release-1.2.rst` gives.
-Run 22's stages come from three commits whose stage inputs equal those of df0f3ed. Run 23 (`runs/r23-clean-rebuild.rst`), `make signoff` from a clean clone of df0f3ed, rebuilt them from one commit: every report up to global routing came out the same, but detailed routing does not repeat between runs, and its hand-off missed setup at sign-off by 2.7 ps on the `fft_ready` paths into the output queue's head register (7 endpoints), where run 22 met it by 5.9 ps; its views differ from the committed ones, and the project's checks passed 27 of 27.
-**Weakness, listed:** the `fft_ready` paths keep about 6 ps, less than the 8 ps that routing alone moves them, so a rebuild of release 2.0 is not sure to sign off. A trial that cloned the port's high-fanout drivers before the repairs gained 8 ps there at global routing but left the ranging RAM's read path at -36.8 ps; made after the repairs, the copies slowed their shared driver and left another `fft_ready` path at -3.9 ps. Neither was taken into the flow (`runs/r23-trial-port-clones.patch`, `runs/r23-clean-rebuild.rst`).
-The `clk` skew of 78.9 ps is within its limit by 1.1 ps, and the descriptor port's registers lie up to 21.4 ps after the mean at SS, within the sign-off's port skew limit of 44.45 ps.
+**Weaknesses, listed:** run 24 is one build of the changed flow; detailed routing still does not repeat, and no second build of commit 3fac750 has been run, so its margin on the `fft_ready` paths (+10.5 ps at the hand-off, before that the ECO's reach on cells that are no longer all SLVT) is shown once. The later FFT port clock costs its eight occupancy registers about 11 ps of hold at FF from `fft_ready`, which port hold repair meets with delay cells; those set global routing's worst path (-10.0 ps) before the ECO. Two further changes were tried at global routing and not taken into the flow (`runs/r24-trial-late-head-group.patch`, `runs/r24-trial-flow-margin.patch`, `runs/r24-release-2.0-rebuild.rst`), as was run 23's trial of cloned port drivers (`runs/r23-trial-port-clones.patch`).
+The `clk` skew of 78.0 ps is within its limit by 2.0 ps, and the descriptor port's registers lie up to 22.2 ps after the mean at SS, within the sign-off's port skew limit of 44.45 ps.
 
 ## Releases 1.0 to 1.3
 
@@ -114,7 +115,7 @@ The table gives releases 1.0 to 1.3, built at commit ea2c28a; release 2.0's figu
 
 Each corner's timing model is a pair of files because the model must carry the block's 5% derates and both bounds of every clock-to-output delay: the chip reads the max file with `read_liberty -max` and the min file with `read_liberty -min` (see `doc/integration.rst`).
 `signoff/glasseye_chn.toml` lists the committed views under `[[rebuilt]]`, so that sign-off proves them equal to a fresh build.
-`views/` holds release 2.0's views, written by run 22 (`views/README.md`); `views_eco1/`, `views_eco2/` and `views_eco3/` hold those of releases 1.1, 1.2 and 1.3, built at commit ea2c28a, and release 1.0's are those of commit c50b8a7. The macro's name, pins and outline are the same in every release.
+`views/` holds release 2.0's views, written by run 24 (`views/README.md`); `views_eco1/`, `views_eco2/` and `views_eco3/` hold those of releases 1.1, 1.2 and 1.3, built at commit ea2c28a, and release 1.0's are those of commit c50b8a7. The macro's name, pins and outline are the same in every release.
 
 ## Repository
 
